@@ -1,0 +1,41 @@
+// ============================================================================
+// matcher_pkg.sv  Shared sizes and record types of the matcher
+// ============================================================================
+
+package matcher_pkg;
+
+  // Lane array
+  localparam int LANES        = 12;
+  localparam int TERMS        = 68;
+  localparam int LANE_CYCLES  = (TERMS + LANES - 1) / LANES;
+  localparam int SLOT_CYCLES  = LANE_CYCLES + 1;
+  localparam int ROWS_PER_BIN = (LANE_CYCLES > 6) ? 6 : LANE_CYCLES;
+  localparam int OUTPUT_ROWS  = 12;
+
+  // Field widths
+  localparam int VALUE_BITS   = 18;
+  localparam int COEF_BITS    = 16;
+  localparam int ACC_BITS     = 40;
+  localparam int CHI2_BITS    = 16;
+  localparam int CHI2_SHIFT   = 6;
+  localparam int SLOPE_FRAC   = 12;
+  localparam int BINS         = 40;
+  localparam int SLOPE_ROW    = 240;
+
+  // Ring command
+  localparam int COMMAND_BITS = 76;
+  localparam logic [1:0] TARGET_COEF     = 2'd0;
+  localparam logic [1:0] TARGET_CONFIG   = 2'd1;
+  localparam logic [1:0] TARGET_SCHEDULE = 2'd2;
+
+  // Pair handed from linearization to the refit
+  typedef struct packed {
+    logic       empty;
+    logic       last;
+    logic [5:0] bin;
+    logic [3:0] slot;
+    logic [7:0] crossing;
+    logic       muon_index;
+  } pair_info_t;
+
+endpackage
