@@ -312,6 +312,7 @@ The refit runs in pair slots of ``C + 1`` cycles (7 at 12 lanes). In cycles
 bin. Cycle C leaves them free for one slope read or one ring write (section
 11). Slots follow each other without a gap while pairs are waiting.
 
+An empty slot reads no row, so all of its cycles are free cycles.
 A muon with two selected tracks takes two consecutive slots, pair 0 first.
 A muon with one takes one slot. A muon with none, with fewer than three
 stations or with a failed second-word check takes one empty slot, in which
@@ -343,7 +344,8 @@ through either reset.
 ================
 
 Every muon that is accepted at the muon port gets exactly one record of two
-beats on consecutive cycles. ``res_valid`` is high for both beats, and
+beats on consecutive cycles, unless a core reset clears it first.
+``res_valid`` is high for both beats, and
 ``res_data`` is zero in every cycle in which ``res_valid`` is low. Records
 leave in the order in which their muons were captured.
 
@@ -442,7 +444,9 @@ or by another start flag before its fourth data word, is forwarded and
 taken by nobody. A word without start outside a frame is forwarded and
 ignored. After the ring reset ends, the sector forwards nothing until the
 next word with the start flag, which it treats as a header. Frames of
-target 3 are taken and discarded.
+target 3 are taken and discarded. The chain of sectors must be open (the
+last sector's ring output is not fed back to the first), because hop counts
+wrap modulo 16.
 
 10.3 Command FIFO
 -----------------
@@ -523,6 +527,7 @@ write them again before sending muons.
 
 The minimum assertion of either reset is four ring_clk cycles (99.8 ns),
 which covers both synchronizers and the passage into the other domain.
+Both clocks must run while either reset is asserted.
 
 No port accepts a transfer while the logic behind it is in reset. Words at
 the track and muon ports are ignored while the synchronized core reset is

@@ -1,0 +1,594 @@
+.. ===========================================================================
+.. specification.rst  Design specification of the sector matcher
+.. ===========================================================================
+
+==============================================
+Cooper-MTM Sector Matcher: Specification
+==============================================
+
+1. Design
+=========
+
+The block ``matcher`` is the muon-to-track matcher of one 30-degree phi
+sector of the level-1 muon trigger ASIC. It stores the tracks of the last
+16 bunch crossings, selects up to two tracks for each muon of the same
+crossing, refits each muon-track pair with a stored gain matrix and a
+stored triangular square-root weight matrix, and reports the pair with the
+lower chi-square. The block is hardened flat on ASAP7 at 891 ps on
+core_clk (1.122 GHz) at the SS corner (0.63 V, 100 C) and is delivered as
+a hard macro that the ASIC places twelve times.
+
+Ports, stream fields, arithmetic, ring frames, registers and the result
+record are specified in "Cooper-MTM Sector Matcher: Interface", which is
+cited by section below. This document specifies how the block is built.
+
+1.1 Units
+---------
+
+The units are listed below in data-flow order. Each unit is one module in
+one file. SRAMs, clock gates, synchronizers and reset synchronizers are
+instantiated only through the wrappers ``sram_1p_256x64``,
+``sram_2p_128x64``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+
+==================  =========  ==============================================
+Unit                Clock      Function
+==================  =========  ==============================================
+track_input         core_clk   Track port register, slot numbers, count
+                               entries with tag and age
+track_buffer        core_clk   Four two-port SRAMs, 16 crossings of 16 tracks
+muon_queue          core_clk   Muon port register, four-entry queue, eta bin,
+                               station pattern and bin number
+seed_match          core_clk   Scan of the muon's crossing, windows, best two
+                               tracks, second-word read and tag check
+linearize           core_clk   Station residuals from the bin's slopes,
+                               operand set write
+pair_sequencer      core_clk   Pair slots, schedule table, SRAM arbitration,
+                               write interlock, clock gate enables
+coefficient_store   core_clk   Four single-port SRAMs, row and slope reads,
+                               ring writes
+operand_network     core_clk   16-to-1 crossbar of 18-bit operands into each
+                               lane input register
+mac_lane            core_clk   18x16 signed multiply, 40-bit accumulate,
+                               ``LANES`` copies
+reduction           core_clk   Segment join, rounding and saturation,
+                               squares, chi-square
+result_select       core_clk   Lower chi-square of the muon's pairs, two-beat
+                               record, result port register
+ring_node           ring_clk   Ring stage, start-flag framing, hop count
+ring_fifo           both       Dual-clock FIFO of write commands
+config_registers    core_clk   Windows, quality minimum, eta thresholds
+==================  =========  ==============================================
+
+1.2 Data flow
+-------------
+
+A track word is captured at the west edge and written in its capture cycle
+as a seed word and a second word into two different track SRAMs
+("Cooper-MTM Sector Matcher: Interface", section 3.3). A muon word is
+captured at the east edge, gets its bin number and waits in the muon
+queue. When seeding is free, the muon's count entry is checked and
+seed_match reads the seed words of its crossing four slots a cycle, keeps
+the two best candidates and reads their second words. linearize forms the eight residuals of each pair and writes
+them into an empty operand set.
+
+pair_sequencer then runs one pair slot per pair. In each lane cycle the
+coefficient SRAMs return one 256-bit row of the bin, the schedule table
+names a residual for each lane, and the operand network carries it to the
+lane input register. After the last lane cycle the reduction joins the
+row segments, rounds the twelve row sums and forms the chi-square.
+result_select keeps the better of the muon's pairs and drives the record
+at the south edge.
+
+Write commands arrive on the ring at the north edge, cross into core_clk
+in ring_fifo and are applied by pair_sequencer in free cycles of the
+coefficient SRAMs.
+
+2. Pipeline and schedule
+========================
+
+2.1 Pair slot
+-------------
+
+The 68 products of a pair are spread over ``LANES`` lanes in
+``C = ceil(68 / LANES)`` lane cycles, and a pair slot lasts ``C + 1``
+cycles. Cycles 0 to C-1 read the bin's rows. Cycle C leaves the four
+coefficient SRAMs free. The table below gives the schedule for each lane
+count that the requirements accept.
+
+=====  =====  ==========  ==========  ==========  ===============  ==========
+LANES  C      Slot        Pairs per   Rows per    Lanes carrying   Last
+              (cycles)    crossing    bin (R)     terms            row used
+=====  =====  ==========  ==========  ==========  ===============  ==========
+10     7      8           3           6           10               249
+11     7      8           3           6           10               249
+12     6      7           4           6           12               249
+13     6      7           4           6           12               249
+14     5      6           4           5           14               249
+=====  =====  ==========  ==========  ==========  ===============  ==========
+
+The design is built with 12 lanes. At 11 or 13 lanes the fill order of the
+reference schedule ("Cooper-MTM Sector Matcher: Interface", section 7.2)
+leaves one lane without a term, so those counts are not used. At 10
+lanes the slot is 8 cycles, which misses the throughput limit of 7 cycles
+per pair that sign-off holds, so 10 lanes cannot sign off against the
+specification's limits as they stand.
+
+With 12 lanes one lane can hold parts of three output rows (lane 10 holds
+the end of W3, all of W2 and the start of W1), and one row spans at most
+two lanes. At 14 lanes a gain row spans up to three lanes. The reduction
+is written for three segments per lane and three lanes per row, so all
+accepted counts elaborates from the same source.
+
+2.2 Schedule table and operand select
+-------------------------------------
+
+The schedule table holds a 3-bit residual index for each lane and lane
+cycle (72 entries at 12 lanes). In each lane cycle the index of lane ``l``
+and the operand set of the running pair form the 4-bit select of the
+lane's crossbar input, so the lanes stay in step with the coefficient row
+being read. The assignment of lane segments to output rows is fixed at
+elaboration and is not held in the table.
+
+The operand register holds two sets of eight 18-bit residuals, each with a
+full flag. linearize writes the sets alternately, only into an empty set,
+and stalls while both are full. A set is emptied after the last lane cycle
+of its pair. An unmatched muon passes the pair pipeline as one empty pair
+slot, which reads no row and writes no set, so records leave in capture
+order.
+
+2.3 Latency budget
+------------------
+
+The latency of a muon that finds the queue, seeding and pair slots empty
+is counted from its capture edge to the edge that drives the first beat of
+its record. The budget below is for 12 lanes.
+
+====================================================  ======
+Step                                                  Cycles
+====================================================  ======
+Port register, bin number, slope read issued          2
+Seed scan, four rows at four tracks each, compare     5
+Best-two update, second-word read                     2
+Slope product, subtraction, rounding                  2
+Crossbar, six lane cycles, multiply, accumulate       9
+Segment join, rounding, squares, chi-square sum       4
+Second pair, one slot later                           7
+Select and result register                            1
+Total                                                 32
+====================================================  ======
+
+The limit is 36 cycles, which leaves 4 cycles of margin.
+
+2.4 Free cycles and write commands
+----------------------------------
+
+A free cycle is cycle C of a pair slot, a cycle of an empty slot, or a
+cycle with no slot running. A free cycle serves one slope read or one
+coefficient write. The slope read of the next muon goes first, except
+that a command which has already lost one free cycle to a slope read goes
+first at the next free cycle that its interlock allows.
+
+A coefficient write to bin ``b`` waits while a muon of bin ``b`` is
+between its first and its last row read. For a muon of two pairs that span
+is 13 cycles at 12 lanes and contains one free cycle, the one between its
+pairs. The free cycle after its second pair is outside all spans, even
+when the next muon has the same bin. Slope writes do not wait. A schedule
+table write waits while any muon is in such a span, and a configuration
+write waits while a seeding scan runs.
+
+At full load a command at the head of the FIFO therefore waits at most 14
+cycles for an allowed free cycle, loses at most one to a slope read, and
+is applied within 28 core_clk cycles of reaching the head. The ring
+delivers at most one command every five ring_clk cycles (140 core_clk
+cycles), so at the specified ring period the FIFO holds at most one
+command while the core runs. The FIFO can fill only when ring_clk runs
+faster than specified, and a command that arrives then is dropped with the
+ring_drop flag.
+
+3. Memories
+===========
+
+The eight SRAMs are the kit's fakeram views behind the wrappers, each with
+a separate simulation model because the shipped model of the two-port
+view has the wrong ports. The instances are given below. Their maps are
+given in "Cooper-MTM Sector Matcher: Interface", sections 3.3 and 8.
+
+=====================  ====================  =============  ============
+Instance               View                  Size (um)      Orientation
+=====================  ====================  =============  ============
+u_track0 to u_track3   fakeregfile_128x64    8.36 x 33.6    MY
+u_coef0, u_coef1       fakeram_256x64        16.72 x 42.0   MY
+u_coef2, u_coef3       fakeram_256x64        16.72 x 42.0   R0
+=====================  ====================  =============  ============
+
+Each track SRAM takes at most one write per cycle on its write port,
+because the two words of a track go to SRAMs ``t mod 4`` and
+``(t+2) mod 4`` and consecutive tracks step ``t`` by one, across a
+crossing boundary too. The read port serves the seed scan (one row of all
+four SRAMs per cycle) and the second-word read. A read and a write of one
+row in the same cycle return the old word.
+
+The coefficient SRAMs are read together, one row address on all four, in
+each lane cycle. A slope read or a ring write uses one SRAM in a free
+cycle. At 10 lanes the coefficients of lane cycle 6 are taken from spare
+fields of the bin's rows during lane cycles 0 to 5 and held in a register
+until cycle 6.
+
+SRAM contents are not initialized and survive both resets.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks and modes
+--------------------
+
+The block has two clocks and two modes, named as below.
+
+==========  ===============  ==============  =================================
+Clock       Mode func        Mode shift      Uncertainty (setup, hold)
+==========  ===============  ==============  =================================
+core_clk    0.891 ns         10 ns           27 ps, 8 ps
+ring_clk    24.950 ns        10 ns           27 ps, 8 ps
+==========  ===============  ==============  =================================
+
+core_clk is 28 times the 40.079 MHz bunch-crossing rate. ring_clk is
+asynchronous to it. In shift mode ``scan_en`` is high, all clock gates are
+open and both clocks run at 100 MHz. ``scan_en`` is low in func mode.
+
+4.2 Clock-domain crossings
+--------------------------
+
+The signals that cross between the clocks are listed below. No other
+path between the domains exists, and the constraints bound the crossings
+with ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``
+rather than a clock group.
+
+=========================  ============  ======================================
+Signal                     Direction     Scheme
+=========================  ============  ======================================
+FIFO write pointer         ring to core  Gray code, two-flop synchronizer
+FIFO read pointer          core to ring  Gray code, two-flop synchronizer
+FIFO storage               ring to core  Read only when the synchronized
+                                         pointers show the entry full
+ring_drop                  ring to core  Level, two-flop synchronizer
+Synchronized ring reset    ring to core  reset_sync in the core domain
+Synchronized core reset    core to ring  reset_sync in the ring domain
+=========================  ============  ======================================
+
+The FIFO has four entries of 76 bits and 3-bit Gray pointers. It follows
+the Gray-pointer and two-flop scheme of the article "Application of
+Asynchronous FIFOs in FPGA and DSP Communication" (EETOP), section 1. The
+maximum delay of each bounded path is one core_clk period (891 ps).
+
+4.3 Resets
+----------
+
+Each reset input is asynchronous, active low, and passes a two-flop
+``reset_sync`` of its own domain, which asserts as soon as its input falls
+and releases after two edges. The synchronized reset also enters the
+other domain through a ``reset_sync`` of that domain, where it holds that
+side of the command FIFO. All other flops reset synchronously,
+because no ASAP7 scan flop has an asynchronous reset. The reset
+synchronizer flops are the only asynchronous-reset flops and are not
+scanned.
+
+The reset that acts on each part of the block is given below. Data
+registers that are read only under a valid bit carry no reset.
+
+====================================  ==================  ==================================
+Part                                  Reset               State after reset
+====================================  ==================  ==================================
+Core pipeline, queue, operand sets,   core                Empty, valid bits low
+pair slots, result port
+Count entries                         core                Count 0, age 32
+Age step counter                      core                Restarts at release
+Overflow flags                        core                Clear
+Configuration registers               core                Reset values
+Schedule table                        core                Reference schedule
+Clock gate enable flops               core                Forced open while asserted
+ring_node                             ring                Outputs low, waiting for a start
+ring_drop (ring side)                 ring                Clear
+FIFO write side                       ring, or core via   Pointer zero, read pointer
+                                      its passage         synchronizer holding zero
+FIFO read side                        core, or ring via   Pointer zero, write pointer
+                                      its passage         synchronizer holding zero
+Coefficient and track SRAMs           none                Kept
+====================================  ==================  ==================================
+
+The reset synchronizers and both passages assert without a clock, so a
+reset takes hold in its domain and on both sides of the FIFO as soon as its
+input falls. The minimum length is chosen so that clearing is complete in
+both domains while the input is still low, and the order in which the two
+sides leave reset does not matter. The ring domain is the slower one, and
+its steps are given below.
+
+==================================================  ================
+Step                                                ring_clk cycles
+==================================================  ================
+First edge after the input falls (any phase)        1
+FIFO pointer synchronizers hold zero                2
+Margin for the phase of the release                 1
+Total                                               4
+==================================================  ================
+
+The minimum assertion of either reset input is therefore four ring_clk
+cycles (99.8 ns), and both clocks must run during it. The core domain needs
+two core_clk edges to open the gates and clear the gated flops, and two
+more for its pointer synchronizer, which is 3.6 ns and well inside that
+length. After release the ports take their first word at the third edge
+of their clock ("Cooper-MTM Sector Matcher: Interface", section 12).
+
+5. Clock gating
+===============
+
+core_clk is gated one level below the root. The trunk runs from the north
+pin to a tap at the block center, and the gates are placed at that tap.
+The gated branches are given below. Everything else is on the free
+branch, including the port registers of all streams, the track path, the
+SRAM clock pins, pair_sequencer, ring_fifo and config_registers.
+
+=======  ==========================  ==============================================
+Count    Branch                      Open while
+=======  ==========================  ==============================================
+1        muon_queue                  ``mu_valid`` is high at the pin, or the queue
+                                     is not empty
+1        seed_match, linearize       The queue is not empty, or a scan or operand
+                                     set write is in progress
+1        operand_network             A pair slot runs or starts next
+4        Lane quadrants of three     A pair slot runs or starts next, until its
+                                     last product is accumulated
+1        reduction                   A pair is in the reduction or enters next
+=======  ==========================  ==============================================
+
+Each enable is computed a cycle ahead and registered in a flop beside its
+gate, so the enable path is one short hop from a register at the tap. An
+enable that is high before edge ``t`` passes gated edge ``t + 1``.
+pair_sequencer knows its slots a cycle ahead. The muon gate's enable flop
+takes ``mu_valid`` from the pin at the edge that captures the word in the
+free-running port register, so the gate passes the next edge, at which the
+queue takes the word. The first muon after idle is therefore not lost.
+
+While the synchronized core reset is asserted, all enable flops are forced
+high, so synchronous resets reach the gated flops. In shift mode
+``scan_en`` drives the test enable of the gates.
+
+The tree is built by script with the gated nets listed and the SRAM clock
+pins moved onto the register tree. The shorter subtrees are padded at the
+gate outputs to within 40 ps of the longest, and the skew limit over all
+core_clk sinks is 80 ps. Port registers must stay within the sign-off
+bound of the mean clock arrival (on ASAP7, 5% of the period or 30 ps),
+which is why they stay on the free branch.
+
+6. Scan
+=======
+
+Scan is inserted after synthesis with eight chains. No chain mixes the
+two clocks, so no lockup latch is needed. The chains are given below.
+
+==========  ========  ===================================================
+Chain       Clock     Content
+==========  ========  ===================================================
+0 to 6      core_clk  All core_clk flops except the reset synchronizers,
+                      lengths balanced to within one flop
+7           ring_clk  All ring_clk flops except the reset synchronizers
+==========  ========  ===================================================
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. No chain ends on
+the first stage of a synchronizer. The scan ports are added at insertion
+and constrained in a separate SDC, and ``scan_en`` is left free in the
+flow so that the shift paths get hold repair.
+
+7. Floorplan
+============
+
+7.1 Regions
+-----------
+
+Data enters at the west and east edges, meets in the center and leaves to
+the south. The regions are given below. Pin edges are those of
+"Cooper-MTM Sector Matcher: Interface", section 2.
+
+=============  ================================================================
+Region         Content
+=============  ================================================================
+West edge      Track pins and port registers
+West           u_track0 to u_track3 in two stacks of two (67.2 um tall), pins
+               facing east, the outer stack's nets crossing the inner stack on
+               M5 to M7
+Upper center   seed_match and linearize, between the track buffer and the
+               muon queue
+East edge      Muon pins, muon_queue and the bin lookup
+Center         operand_network, with the lanes in four quadrants of three
+               around it
+Center sides   u_coef0 and u_coef1 west of their quadrants (pins east),
+               u_coef2 and u_coef3 east of theirs (pins west), each pair with
+               a channel between its SRAMs at the height of the operand network
+South          reduction, result_select, result pins
+North edge     Clock, reset, ring and scan pins, ring_node, ring_fifo,
+               config_registers, the core_clk trunk to the central tap
+=============  ================================================================
+
+The fakeram pins lie on one vertical M4 edge, so each macro is placed at
+R0 or MY and not rotated. Each macro has a 2 um placement halo, and the
+floorplan check holds macros to these orientations and halos, the pins to
+their edges and signal routing to M1 to M7.
+
+7.2 Power grid
+--------------
+
+The grid is built by script on the layers given below. The block's power
+pins are the M9 straps.
+
+=====  ===========  ===========  =================================================
+Layer  Direction    Nets         Use
+=====  ===========  ===========  =================================================
+M1     horizontal   VDD, VSS     Cell rails
+M2     horizontal   VDD, VSS     Rails over M1
+M5     vertical     VDD, VSS     Straps, also crossing the SRAMs' M4 power pins
+M6     horizontal   VDD, VSS     Straps
+M8     horizontal   VDD, VSS     Mesh
+M9     vertical     VDD, VSS     Mesh and block power pins
+=====  ===========  ===========  =================================================
+
+The SRAMs' M4 power pins run horizontally, so they are reached by the
+vertical M5 straps. The M5 pitch is chosen so that each 8.36 um regfile is
+crossed by at least one VDD and one VSS strap. The IR analysis counts each
+SRAM at 2 mW.
+
+7.3 Outline
+-----------
+
+The outline is near square and follows from the synthesized area at a
+utilization of 46%, counting cells and macros over the core area:
+
+``A_core = (A_cells + A_macros) / 0.46``, ``side = sqrt(A_core)``
+
+The macros take 3,933 um2 (four 702.2 um2 SRAMs and four 280.9 um2
+regfiles). The cell area is an estimate until the trial synthesis, and the
+figures below rest on it.
+
+======================  ==================  =================  ==============
+Cell area (estimate)    Core area           Core side          Macro share
+======================  ==================  =================  ==============
+4,300 um2               17,900 um2          134 um             22%
+7,000 um2               23,800 um2          154 um             17%
+======================  ==================  =================  ==============
+
+The two regfile stacks are 67.2 um tall, and the two coefficient SRAMs of
+one side are 84 um tall plus their channel, so both fit the smaller core.
+The outline is taken from the trial placement at 46% and is fixed at RTL
+freeze. Until then the floorplan check holds the utilization at the
+floorplan stage between 45% and 47%.
+
+8. Budgets
+==========
+
+8.1 Cells and area
+------------------
+
+The cell estimate for the RTL as specified is given below. Timing repair,
+scan and the clock tree add to it, and the requirements expect about
+48,000 cells as placed. The trial synthesis replaces these figures.
+
+==========================================  ===================
+Part                                        Cells (estimate)
+==========================================  ===================
+Lanes (12)                                  9,000
+Reduction                                   6,500
+Linearization                               3,500
+Operand network and schedule table          2,700
+Muon queue                                  1,200
+Ring and configuration                      1,000
+Seeding                                     1,500
+Other                                       1,500
+Total                                       26,900
+==========================================  ===================
+
+8.2 Pipeline timing
+-------------------
+
+Each lane is pipelined as an input register, Booth partial products
+compressed to two rows, and a 40-bit carry-propagate accumulate, so no
+stage holds a full multiply and add. The operand network is one cycle from
+the operand register at the center to the lane input registers. Clock
+gates, scan flops, 5% OCV and the uncertainty are in the timing from the
+first placement.
+
+8.3 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the registers. The
+outside delays are the specification's limits, and the inside budget is
+the period less the outside delay and the setup uncertainty. The budgets are
+given below.
+
+==============  ==========  =============  =============  ==================
+Ports           Clock       Outside delay  Outside delay  Inside budget
+                            (max)          (min)          (setup)
+==============  ==========  =============  =============  ==================
+trk\_\*         core_clk    400 ps         0 ps           464 ps
+mu\_\*          core_clk    360 ps         0 ps           504 ps
+res\_\*         core_clk    445 ps         0 ps           419 ps
+ring_in\_\*     ring_clk    9,980 ps       0 ps           14,943 ps
+ring_out\_\*    ring_clk    9,980 ps       0 ps           14,943 ps
+==============  ==========  =============  =============  ==================
+
+The ring delays are 40% of the ring period. Each port is driven by a
+BUFx4 in the constraints and loaded with 5 fF.
+
+8.4 SRAM derate
+---------------
+
+The fakeram views are typical only, characterized at 0.7 V and 25 C, and
+the kit's cells slow by about 1.33 from TT to SS. A 10% derate would leave
+the SRAM arcs about 50 ps optimistic at SS (218 ps clock to output at
+typical becomes about 290 ps, against 240 ps with the derate). The SDC
+therefore derates the SRAM arcs by 35% for setup (294 ps), above the 10%
+that sign-off asks of typical-only views.
+All SRAM timing figures are estimates.
+
+8.5 Power
+---------
+
+Idle power is taken with tracks streaming and no muons, and full load
+with four pairs per crossing, both from the testbench's workload run and
+for standard cells only. The idle figure rests on the gates of section 5,
+which stop everything but the track path, the port registers and the
+control.
+
+9. Sign-off targets
+===================
+
+The targets of the requirements, the figures that the testbench reports
+and the rules of this document are given below with the check that
+measures each one.
+
+================================  ======================  =====================================
+Target                            Limit                   Measured by
+================================  ======================  =====================================
+Setup, func, SS                   891 ps, 5% OCV          Sign-off timing on the routed layout
+Hold, func                        Met at SS and FF        Sign-off timing
+Setup and hold, shift             10 ns, SS and FF        Sign-off timing
+Port budgets                      Section 8.3             Sign-off timing, port check
+Port register arrival             Sign-off bound          Sign-off clocks check
+core_clk skew                     80 ps                   Skew script after the clock tree and
+                                                          on the final layout, at SS and FF
+Idle power                        15% of full load        Power ratio script, workload run
+SLVT share                        25% of cells            SLVT share script, final netlist
+Static IR drop                    3% per rail             Sign-off IR, SRAMs at 2 mW
+Pair throughput                   7 cycles per pair       Testbench workload run,
+                                                          ``bench_pair_cycles``
+Muon latency                      36 cycles               Testbench workload run,
+                                                          ``bench_muon_latency_cycles``
+Floorplan, utilization and scan   Sections 6 and 7        ``make check-floorplan``
+Scan shift                        All eight chains        Scan shift simulation
+Reset                             No unknown control      ``make reset-xcheck``
+                                  output after reset
+DRC and LVS                       No class of error       Sign-off
+                                  beyond a stock block's
+================================  ======================  =====================================
+
+10. Risks
+=========
+
+The operand network brings 16 operands of 18 bits to 12 lanes in one
+cycle, about 3,500 crosspoint bits, and the reduction returns 480
+accumulator bits to the south. The central operand register and the
+channels between the coefficient SRAMs are placed for this wiring. If the trial
+placement misses 891 ps there, the lane count moves within the counts of
+section 2.1.
+
+The clock gates near the root leave gated subtrees to balance within 80 ps,
+and the idle limit depends on gating everything but the track path and the
+port registers. The padding at the gate outputs costs insertion delay on
+the shorter branches. The enable paths are short, except that of the muon
+gate, which runs from the east pin to the tap within the muon input budget.
+
+The SRAM timing is an estimate on a typical-only view. The notes of the
+sign-off command (``signoff help closing``) report that fakeram inputs
+need about 50 ps of hold at every corner, so room is left at each macro's
+pin edge for hold buffers.
+
+The cell count is an estimate. The same notes report cell area growing by
+8 to 24% from the scan netlist to routing on ASAP7, which the outline at
+46% has to absorb after RTL freeze.
