@@ -1,0 +1,235 @@
+// ============================================================================
+// reduction.sv  Segment join, rounding, squares and chi-square
+// ============================================================================
+
+module reduction
+  import matcher_pkg::*;
+#(
+  parameter int SEGMENT_COUNT = 22
+) (
+  input  logic                                  clk,
+  input  logic [SEGMENT_COUNT-1:0][ACC_BITS-1:0] segment_sum,
+  input  logic                                  join_load,
+  output logic [3:0][VALUE_BITS-1:0]            parameter_value,
+  output logic [CHI2_BITS-1:0]                  chi2
+);
+
+  // ==========================================================================
+  // Fill order of the output rows
+  // ==========================================================================
+
+  localparam int C = LANE_CYCLES;
+
+  function automatic int row_length(input int fill);
+    return (fill < 4) ? 8 : 12 - fill;
+  endfunction
+
+  function automatic int row_start(input int fill);
+    int start;
+    start = 0;
+    for (int f = 0; f < fill; f++) start += row_length(f);
+    return start;
+  endfunction
+
+  function automatic bit segment_starts(input int term);
+    for (int fill = 0; fill < OUTPUT_ROWS; fill++) begin
+      if (row_start(fill) == term) return 1'b1;
+    end
+    return (term % C) == 0;
+  endfunction
+
+  function automatic int segments_before(input int term);
+    int count;
+    count = 0;
+    for (int n = 0; n < term; n++) begin
+      if (segment_starts(n)) count++;
+    end
+    return count;
+  endfunction
+
+  // Row G0 to G3 keep their number, W7 down to W0 follow in fill order
+  function automatic int output_row(input int fill);
+    return (fill < 4) ? fill : 4 + (OUTPUT_ROWS - 1 - fill);
+  endfunction
+
+  // ==========================================================================
+  // Segment join and rounding
+  // ==========================================================================
+
+  localparam int SHIFTED_BITS = ACC_BITS - 15;
+
+  function automatic logic [VALUE_BITS-1:0] saturate(input logic [ACC_BITS-1:0] sum);
+    logic [SHIFTED_BITS-1:0] shifted;
+    shifted = sum[ACC_BITS-1:15];
+    if (shifted[SHIFTED_BITS-1:VALUE_BITS-1] == {(SHIFTED_BITS-VALUE_BITS+1){shifted[VALUE_BITS-1]}}) begin
+      return shifted[VALUE_BITS-1:0];
+    end
+    return shifted[SHIFTED_BITS-1] ? {1'b1, {(VALUE_BITS-1){1'b0}}} : {1'b0, {(VALUE_BITS-1){1'b1}}};
+  endfunction
+
+  logic [OUTPUT_ROWS-1:0][VALUE_BITS-1:0] row_value;
+
+  for (genvar fill = 0; fill < OUTPUT_ROWS; fill++) begin : g_join
+    localparam int FIRST = segments_before(row_start(fill));
+    localparam int COUNT = segments_before(row_start(fill) + row_length(fill)) - FIRST;
+
+    logic [ACC_BITS-1:0] sum;
+
+    if (COUNT == 1) begin : g_one
+      assign sum = segment_sum[FIRST];
+    end else if (COUNT == 2) begin : g_two
+      assign sum = segment_sum[FIRST] + segment_sum[FIRST+1];
+    end else begin : g_three
+      logic [ACC_BITS-1:0] partial_sum;
+      logic [ACC_BITS-1:0] partial_carry;
+      assign partial_sum   = segment_sum[FIRST] ^ segment_sum[FIRST+1] ^ segment_sum[FIRST+2];
+      assign partial_carry = ((segment_sum[FIRST] & segment_sum[FIRST+1]) |
+                              (segment_sum[FIRST] & segment_sum[FIRST+2]) |
+                              (segment_sum[FIRST+1] & segment_sum[FIRST+2])) << 1;
+      assign sum = partial_sum + partial_carry;
+    end
+
+    assign row_value[output_row(fill)] = saturate(sum);
+  end
+
+  // Refined parameters are held for the select stage, three cycles later
+  logic [3:0][VALUE_BITS-1:0] parameter_q;
+  logic [7:0][VALUE_BITS-1:0] weighted_q;
+
+  always_ff @(posedge clk) begin
+    if (join_load) parameter_q <= row_value[3:0];
+    weighted_q <= row_value[OUTPUT_ROWS-1:4];
+  end
+
+  assign parameter_value = parameter_q;
+
+  // ==========================================================================
+  // Squares in carry-save form
+  // ==========================================================================
+
+  // Any |w| of 2048 or more saturates the chi-square on its own, so the
+  // squares are formed from the low 12 bits and the sum needs 26 bits.
+  localparam int SMALL_BITS  = 12;
+  localparam int SQUARE_BITS = 26;
+  localparam int DIGITS      = SMALL_BITS / 2;
+  localparam int PP_BITS     = SMALL_BITS + 1;
+
+  function automatic logic [SQUARE_BITS-1:0] booth_constant();
+    logic [SQUARE_BITS-1:0] constant;
+    constant = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      constant = constant - (SQUARE_BITS'(1) << (PP_BITS - 1 + 2 * i));
+    end
+    return constant;
+  endfunction
+
+  function automatic logic [1:0][SQUARE_BITS-1:0] compress_rows(
+    input logic [15:0][SQUARE_BITS-1:0] rows,
+    input int                           row_count
+  );
+    logic [SQUARE_BITS-1:0] work [16];
+    logic [SQUARE_BITS-1:0] next [16];
+    int count;
+    int next_count;
+    for (int i = 0; i < 16; i++) work[i] = rows[i];
+    count = row_count;
+    while (count > 2) begin
+      next_count = 0;
+      for (int i = 0; i + 2 < count; i += 3) begin
+        next[next_count]     = work[i] ^ work[i+1] ^ work[i+2];
+        next[next_count + 1] = ((work[i] & work[i+1]) | (work[i] & work[i+2]) |
+                                (work[i+1] & work[i+2])) << 1;
+        next_count += 2;
+      end
+      for (int i = count - count % 3; i < count; i++) begin
+        next[next_count] = work[i];
+        next_count += 1;
+      end
+      for (int i = 0; i < next_count; i++) work[i] = next[i];
+      count = next_count;
+    end
+    return {work[1], work[0]};
+  endfunction
+
+  function automatic logic [1:0][SQUARE_BITS-1:0] square_rows(input logic [SMALL_BITS-1:0] value);
+    logic [15:0][SQUARE_BITS-1:0] rows;
+    logic                         bit_high;
+    logic                         bit_middle;
+    logic                         bit_low;
+    logic                         select_one;
+    logic                         select_two;
+    logic [PP_BITS-1:0]           magnitude;
+    logic [PP_BITS-1:0]           partial;
+    logic [SQUARE_BITS-1:0]       negate_bits;
+
+    rows        = '0;
+    negate_bits = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      bit_high   = value[2 * i + 1];
+      bit_middle = value[2 * i];
+      bit_low    = (i == 0) ? 1'b0 : value[2 * i - 1];
+      select_one = bit_middle ^ bit_low;
+      select_two = (bit_high & ~bit_middle & ~bit_low) | (~bit_high & bit_middle & bit_low);
+      magnitude  = select_one ? {value[SMALL_BITS-1], value} :
+                   select_two ? {value, 1'b0} : '0;
+      partial    = magnitude ^ {PP_BITS{bit_high}};
+      partial[PP_BITS-1] = ~partial[PP_BITS-1];
+      rows[i] = SQUARE_BITS'(partial) << (2 * i);
+      negate_bits[2 * i] = bit_high;
+    end
+    rows[DIGITS] = booth_constant() | negate_bits;
+    return compress_rows(rows, DIGITS + 1);
+  endfunction
+
+  logic [15:0][SQUARE_BITS-1:0] square_q;
+  logic                         oversize;
+  logic                         oversize_q;
+
+  always_comb begin
+    oversize = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      if (weighted_q[i][VALUE_BITS-1:SMALL_BITS-1] != {(VALUE_BITS-SMALL_BITS+1){weighted_q[i][VALUE_BITS-1]}}) begin
+        oversize = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      square_q[2*i +: 2] <= square_rows(weighted_q[i][SMALL_BITS-1:0]);
+    end
+    oversize_q <= oversize;
+  end
+
+  // ==========================================================================
+  // Sum of squares
+  // ==========================================================================
+
+  logic [1:0][SQUARE_BITS-1:0] total_q;
+  logic                        total_oversize_q;
+
+  always_ff @(posedge clk) begin
+    total_q       <= compress_rows(square_q, 16);
+    total_oversize_q <= oversize_q;
+  end
+
+  // ==========================================================================
+  // Shift and saturate
+  // ==========================================================================
+
+  logic [SQUARE_BITS-1:0] total;
+  logic [CHI2_BITS-1:0]   chi2_q;
+
+  assign total = total_q[0] + total_q[1];
+
+  always_ff @(posedge clk) begin
+    if (total_oversize_q || total[SQUARE_BITS-1:CHI2_BITS+CHI2_SHIFT] != '0) begin
+      chi2_q <= '1;
+    end else begin
+      chi2_q <= total[CHI2_BITS+CHI2_SHIFT-1:CHI2_SHIFT];
+    end
+  end
+
+  assign chi2 = chi2_q;
+
+endmodule
