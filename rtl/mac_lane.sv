@@ -9,10 +9,11 @@ module mac_lane
   parameter int SEGMENT_PORTS = 3
 ) (
   input  logic                                 clk,
+  input  logic                                 rst,
   input  logic [VALUE_BITS-1:0]                operand,
   input  logic [COEF_BITS-1:0]                 coefficient,
-  input  logic                                 mac_valid,
-  input  logic [2:0]                           mac_cycle,
+  input  logic                                 mul_valid,
+  input  logic [2:0]                           mul_cycle,
   output logic [SEGMENT_PORTS-1:0][ACC_BITS-1:0] segment_sum
 );
 
@@ -167,72 +168,81 @@ module mac_lane
   // Accumulate
   // ==========================================================================
 
-  // The rounding constant of interface section 7.1 enters at the first term
-  // of each row, so the reduction only has to add segments.
-  function automatic logic [C-1:0][ACC_BITS-1:0] start_values();
-    logic [C-1:0][ACC_BITS-1:0] values;
+  // The rounding constant enters at the first term of each row, so the
+  // reduction only has to add segments.
+  function automatic logic [C-1:0] cycle_mask(input int kind);
+    logic [C-1:0] mask;
     for (int k = 0; k < C; k++) begin
-      values[k] = (term_used(k) && is_row_start(LANE * C + k)) ? ACC_BITS'(ROUND_HALF) : '0;
+      case (kind)
+        0:       mask[k] = term_used(k);
+        1:       mask[k] = segment_first(k);
+        default: mask[k] = term_used(k) && is_row_start(LANE * C + k);
+      endcase
     end
-    return values;
-  endfunction
-
-  function automatic logic [C-1:0] first_mask();
-    logic [C-1:0] mask;
-    for (int k = 0; k < C; k++) mask[k] = segment_first(k);
     return mask;
   endfunction
 
-  function automatic logic [C-1:0] used_mask();
+  function automatic logic [C-1:0] close_mask(input int segment);
     logic [C-1:0] mask;
-    for (int k = 0; k < C; k++) mask[k] = term_used(k);
+    for (int k = 0; k < C; k++) mask[k] = segment_closes(k) && segment_of(k) == segment;
     return mask;
   endfunction
 
-  localparam logic [C-1:0][ACC_BITS-1:0] START_VALUE = start_values();
-  localparam logic [C-1:0]               FIRST       = first_mask();
-  localparam logic [C-1:0]               USED        = used_mask();
+  localparam logic [C-1:0] USED      = cycle_mask(0);
+  localparam logic [C-1:0] FIRST     = cycle_mask(1);
+  localparam logic [C-1:0] ROW_START = cycle_mask(2);
 
   generate
     if (SEGMENTS == 0) begin : g_idle
       assign segment_sum = '0;
     end else begin : g_accumulate
+      // Accumulator control is registered here from the multiply stage, so the
+      // wide enables fan out from a flop inside the lane.
+      logic                write_q;
+      logic                restart_q;
+      logic                round_q;
       logic [ACC_BITS-1:0] running;
       logic [ACC_BITS-1:0] addend;
       logic [ACC_BITS-1:0] total;
-      logic                write;
 
-      always_comb begin
-        addend = running;
-        write  = 1'b0;
-        for (int k = 0; k < C; k++) begin
-          if (mac_cycle == 3'(k)) begin
-            write = mac_valid & USED[k];
-            if (FIRST[k]) addend = START_VALUE[k];
-          end
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          write_q <= 1'b0;
+        end else begin
+          write_q <= mul_valid && mul_cycle < 3'(C) && USED[mul_cycle];
         end
       end
 
-      assign total = addend + carry_save[0] + carry_save[1];
+      always_ff @(posedge clk) begin
+        restart_q <= mul_cycle < 3'(C) && FIRST[mul_cycle];
+        round_q   <= mul_cycle < 3'(C) && ROW_START[mul_cycle];
+      end
+
+      assign addend = !restart_q ? running :
+                      round_q    ? ACC_BITS'(ROUND_HALF) : '0;
+      assign total  = addend + carry_save[0] + carry_save[1];
 
       always_ff @(posedge clk) begin
-        if (write) running <= total;
+        if (write_q) running <= total;
       end
 
       // Closed segments followed by another in the same pair
       for (genvar j = 0; j < SEGMENTS - 1; j++) begin : g_hold
-        logic [ACC_BITS-1:0] held;
-        logic                capture;
+        localparam logic [C-1:0] CLOSE = close_mask(j);
 
-        always_comb begin
-          capture = 1'b0;
-          for (int k = 0; k < C; k++) begin
-            if (segment_closes(k) && segment_of(k) == j && mac_cycle == 3'(k)) capture = mac_valid;
+        logic                capture_q;
+        logic [ACC_BITS-1:0] held;
+
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            capture_q <= 1'b0;
+          end else begin
+            capture_q <= mul_valid && mul_cycle < 3'(C) && CLOSE[mul_cycle];
           end
         end
 
         always_ff @(posedge clk) begin
-          if (capture) held <= total;
+          if (capture_q) held <= total;
         end
 
         assign segment_sum[j] = held;
@@ -243,6 +253,6 @@ module mac_lane
         assign segment_sum[j] = '0;
       end
     end
-  endgenerate
+endgenerate
 
 endmodule

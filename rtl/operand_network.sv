@@ -39,17 +39,17 @@ module operand_network
     return 3'd0;
   endfunction
 
-  function automatic logic [C-1:0][3*LANES-1:0] reference_schedule();
-    logic [C-1:0][3*LANES-1:0] table_value;
+  function automatic logic [3*LANES*C-1:0] reference_schedule();
+    logic [3*LANES*C-1:0] table_value;
     for (int k = 0; k < C; k++) begin
       for (int l = 0; l < LANES; l++) begin
-        table_value[k][3*l +: 3] = residual_index(l * C + k);
+        table_value[3*(LANES*k+l) +: 3] = residual_index(l * C + k);
       end
     end
     return table_value;
   endfunction
 
-  localparam logic [C-1:0][3*LANES-1:0] REFERENCE = reference_schedule();
+  localparam logic [3*LANES*C-1:0] REFERENCE = reference_schedule();
 
   // ==========================================================================
   // Residual staging on the free clock
@@ -89,14 +89,14 @@ module operand_network
   // Schedule table
   // ==========================================================================
 
-  logic [C-1:0][3*LANES-1:0] schedule_q;
+  logic [3*LANES-1:0] schedule_q [C];
 
   always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      schedule_q <= REFERENCE;
-    end else if (schedule_write) begin
-      for (int k = 0; k < C; k++) begin
-        if (schedule_address == 8'(k)) schedule_q[k] <= schedule_data;
+    for (int k = 0; k < C; k++) begin
+      if (rst) begin
+        schedule_q[k] <= REFERENCE[3*LANES*k +: 3*LANES];
+      end else if (schedule_write && schedule_address == 8'(k)) begin
+        schedule_q[k] <= schedule_data;
       end
     end
   end
@@ -105,18 +105,18 @@ module operand_network
   // Crossbar
   // ==========================================================================
 
-  logic [LANES-1:0][3:0] select_q;
+  logic [3*LANES-1:0] schedule_row;
 
-  always_ff @(posedge gated_clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      select_q[l] <= {access_set, schedule_q[access_cycle][3*l +: 3]};
-    end
-  end
+  assign schedule_row = schedule_q[access_cycle];
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      lane_operand[l] = operand_q[select_q[l]];
+  for (genvar l = 0; l < LANES; l++) begin : g_crossbar
+    logic [3:0] select_q;
+
+    always_ff @(posedge gated_clk) begin
+      select_q <= {access_set, schedule_row[3*l +: 3]};
     end
+
+    assign lane_operand[l] = operand_q[select_q];
   end
 
 endmodule

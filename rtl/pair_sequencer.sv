@@ -39,8 +39,6 @@ module pair_sequencer
   output logic                      access_set,
   output logic                      mul_valid,
   output logic [2:0]                mul_cycle,
-  output logic                      mac_valid,
-  output logic [2:0]                mac_cycle,
   output logic                      join_load,
   output logic                      result_valid,
   output pair_info_t                result_info,
@@ -79,6 +77,33 @@ module pair_sequencer
   assign write_set  = write_pointer;
 
   // ==========================================================================
+  // Head check
+  // ==========================================================================
+
+  logic       open_muon;
+  logic [7:0] open_first_row;
+  logic [7:0] open_last_row;
+  logic       head_checked;
+  logic       head_blocked;
+  logic       schedule_busy;
+
+  // The bin interlock is evaluated one cycle ahead. A row write to the open
+  // muon's bin waits. Slope rows lie above every coefficient row, so the range
+  // test never holds them back.
+  always_ff @(posedge clk) begin
+    if (rst || command_pop) begin
+      head_checked <= 1'b0;
+    end else begin
+      head_checked <= command_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_blocked <= open_muon && command_address >= open_first_row &&
+                    command_address <= open_last_row;
+  end
+
+  // ==========================================================================
   // Slot decision for the next cycle
   // ==========================================================================
 
@@ -88,6 +113,8 @@ module pair_sequencer
   pair_info_t access_info;
 
   logic       slot_boundary;
+  logic       sram_reserved;
+  logic       free_claimed;
   logic       slot_start;
   pair_info_t start_info;
   logic [7:0] start_address;
@@ -98,8 +125,13 @@ module pair_sequencer
   logic       next_lane_cycle;
   logic [7:0] next_row_address;
 
+  // A pair already waiting in a set owns the next SRAM cycle. A pair written
+  // in this cycle yields it to a slope read or a coefficient write.
   assign slot_boundary = !access_active || access_cycle == 3'(C);
-  assign slot_start    = slot_boundary && (set_full[read_pointer] || pair_write);
+  assign sram_reserved = (slot_boundary && set_full[read_pointer] && !set_info[read_pointer].empty) ||
+                         (access_active && access_cycle != 3'(C) && !access_empty &&
+                          access_cycle + 3'd1 < 3'(R));
+  assign slot_start    = slot_boundary && (set_full[read_pointer] || (pair_write && !free_claimed));
   assign start_info    = set_full[read_pointer] ? set_info[read_pointer] : pair_info;
   assign start_address = 8'(R) * 8'(start_info.bin);
 
@@ -114,31 +146,23 @@ module pair_sequencer
   // Free-cycle arbitration
   // ==========================================================================
 
-  logic       open_muon;
-  logic [7:0] open_first_row;
-  logic [7:0] open_last_row;
-  logic       yielded;
-  logic       schedule_busy;
-  logic       grant_q;
-  logic       head_live;
-  logic       slope_pending;
-  logic       coef_allowed;
-  logic       coef_go;
-  logic       slope_go;
-  logic       discard;
-  logic       schedule_go;
+  logic yielded;
+  logic grant_q;
+  logic head_live;
+  logic slope_pending;
+  logic coef_allowed;
+  logic coef_go;
+  logic slope_go;
+  logic discard;
+  logic schedule_go;
 
-  assign head_live     = command_valid && !schedule_busy && !rst;
+  assign head_live     = command_valid && head_checked && !schedule_busy && !rst;
   assign slope_pending = slope_request && !grant_q && !rst;
+  assign coef_allowed  = head_live && command_target == TARGET_COEF && !head_blocked;
 
-  // A row write of the open muon's bin waits; slope rows lie above every
-  // coefficient row, so the range test never holds them back.
-  assign coef_allowed = head_live && command_target == TARGET_COEF &&
-                        !(open_muon && command_address >= open_first_row &&
-                          command_address <= open_last_row);
-
-  assign coef_go  = !next_row_read && coef_allowed && (yielded || !slope_pending);
-  assign slope_go = !next_row_read && slope_pending && !coef_go;
+  assign coef_go      = !sram_reserved && coef_allowed && (yielded || !slope_pending);
+  assign slope_go     = !sram_reserved && slope_pending && !coef_go;
+  assign free_claimed = coef_go || slope_go;
 
   assign config_write = head_live && command_target == TARGET_CONFIG && !scan_busy;
   assign discard      = head_live && command_target == 2'd3;
@@ -263,27 +287,24 @@ module pair_sequencer
       lane_cycle_q   <= 1'b0;
       crossbar_valid <= 1'b0;
       mul_valid      <= 1'b0;
-      mac_valid      <= 1'b0;
     end else begin
       lane_cycle_q   <= next_lane_cycle;
       crossbar_valid <= lane_cycle_q;
       mul_valid      <= crossbar_valid;
-      mac_valid      <= mul_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     crossbar_cycle <= access_cycle;
     mul_cycle      <= crossbar_cycle;
-    mac_cycle      <= mul_cycle;
   end
 
   // ==========================================================================
   // Slot completion and record order
   // ==========================================================================
 
-  // Stage n of these shift registers is n cycles after a slot's last lane
-  // cycle; the join is at 4, the chi-square register at 8.
+  // Stage n of these shift registers lies n cycles after the last lane cycle
+  // of a slot. The join is at stage 4 and the chi-square register at stage 8.
   logic [8:1] done_any;
   logic [8:1] done_full;
   logic       slot_done;

@@ -56,11 +56,15 @@ module reduction
   // Segment join and rounding
   // ==========================================================================
 
-  localparam int SHIFTED_BITS = ACC_BITS - 15;
+  // A product is at most 2^32 in magnitude and a row has at most eight, so a
+  // row sum fits in 37 bits. The join drops the accumulator bits above that,
+  // which only repeat the sign.
+  localparam int SUM_BITS     = 37;
+  localparam int SHIFTED_BITS = SUM_BITS - 15;
 
-  function automatic logic [VALUE_BITS-1:0] saturate(input logic [ACC_BITS-1:0] sum);
+  function automatic logic [VALUE_BITS-1:0] saturate(input logic [SUM_BITS-1:0] sum);
     logic [SHIFTED_BITS-1:0] shifted;
-    shifted = sum[ACC_BITS-1:15];
+    shifted = sum[SUM_BITS-1:15];
     if (shifted[SHIFTED_BITS-1:VALUE_BITS-1] == {(SHIFTED_BITS-VALUE_BITS+1){shifted[VALUE_BITS-1]}}) begin
       return shifted[VALUE_BITS-1:0];
     end
@@ -73,19 +77,26 @@ module reduction
     localparam int FIRST = segments_before(row_start(fill));
     localparam int COUNT = segments_before(row_start(fill) + row_length(fill)) - FIRST;
 
-    logic [ACC_BITS-1:0] sum;
+    logic [SUM_BITS-1:0] part [3];
+    logic [SUM_BITS-1:0] sum;
+
+    for (genvar i = 0; i < 3; i++) begin : g_part
+      if (i < COUNT) begin : g_used
+        assign part[i] = segment_sum[FIRST + i][SUM_BITS-1:0];
+      end else begin : g_zero
+        assign part[i] = '0;
+      end
+    end
 
     if (COUNT == 1) begin : g_one
-      assign sum = segment_sum[FIRST];
+      assign sum = part[0];
     end else if (COUNT == 2) begin : g_two
-      assign sum = segment_sum[FIRST] + segment_sum[FIRST+1];
+      assign sum = part[0] + part[1];
     end else begin : g_three
-      logic [ACC_BITS-1:0] partial_sum;
-      logic [ACC_BITS-1:0] partial_carry;
-      assign partial_sum   = segment_sum[FIRST] ^ segment_sum[FIRST+1] ^ segment_sum[FIRST+2];
-      assign partial_carry = ((segment_sum[FIRST] & segment_sum[FIRST+1]) |
-                              (segment_sum[FIRST] & segment_sum[FIRST+2]) |
-                              (segment_sum[FIRST+1] & segment_sum[FIRST+2])) << 1;
+      logic [SUM_BITS-1:0] partial_sum;
+      logic [SUM_BITS-1:0] partial_carry;
+      assign partial_sum   = part[0] ^ part[1] ^ part[2];
+      assign partial_carry = ((part[0] & part[1]) | (part[0] & part[2]) | (part[1] & part[2])) << 1;
       assign sum = partial_sum + partial_carry;
     end
 
@@ -182,23 +193,22 @@ module reduction
   endfunction
 
   logic [15:0][SQUARE_BITS-1:0] square_q;
-  logic                         oversize;
+  logic [7:0]                   oversize;
   logic                         oversize_q;
 
-  always_comb begin
-    oversize = 1'b0;
-    for (int i = 0; i < 8; i++) begin
-      if (weighted_q[i][VALUE_BITS-1:SMALL_BITS-1] != {(VALUE_BITS-SMALL_BITS+1){weighted_q[i][VALUE_BITS-1]}}) begin
-        oversize = 1'b1;
-      end
+  for (genvar i = 0; i < 8; i++) begin : g_square
+    logic [VALUE_BITS-1:0] weight;
+
+    assign weight      = weighted_q[i];
+    assign oversize[i] = weight[VALUE_BITS-1:SMALL_BITS-1] != {(VALUE_BITS-SMALL_BITS+1){weight[VALUE_BITS-1]}};
+
+    always_ff @(posedge clk) begin
+      square_q[2*i+1:2*i] <= square_rows(weight[SMALL_BITS-1:0]);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      square_q[2*i +: 2] <= square_rows(weighted_q[i][SMALL_BITS-1:0]);
-    end
-    oversize_q <= oversize;
+    oversize_q <= |oversize;
   end
 
   // ==========================================================================

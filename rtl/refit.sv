@@ -87,8 +87,6 @@ module refit
   logic                       access_set;
   logic                       mul_valid;
   logic [2:0]                 mul_cycle;
-  logic                       mac_valid;
-  logic [2:0]                 mac_cycle;
   logic                       join_load;
   logic                       result_valid;
   pair_info_t                 result_info;
@@ -121,8 +119,6 @@ module refit
     .access_set       (access_set),
     .mul_valid        (mul_valid),
     .mul_cycle        (mul_cycle),
-    .mac_valid        (mac_valid),
-    .mac_cycle        (mac_cycle),
     .join_load        (join_load),
     .result_valid     (result_valid),
     .result_info      (result_info),
@@ -229,10 +225,11 @@ module refit
       .SEGMENT_PORTS (SEGMENT_PORTS)
     ) u_mac_lane (
       .clk         (lane_clk[QUADRANT]),
+      .rst         (rst),
       .operand     (lane_operand[l]),
       .coefficient (lane_coefficient[l]),
-      .mac_valid   (mac_valid),
-      .mac_cycle   (mac_cycle),
+      .mul_valid   (mul_valid),
+      .mul_cycle   (mul_cycle),
       .segment_sum (lane_sum)
     );
 
