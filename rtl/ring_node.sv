@@ -90,8 +90,13 @@ module ring_node
     if (ring_in_valid && ring_in_start) begin
       header <= ring_in_data[15:4];
     end
-    if (ring_in_valid && !ring_in_start && in_frame && word_count != 2'd3) begin
-      payload_low[16*word_count +: 16] <= ring_in_data;
+    if (ring_in_valid && !ring_in_start && in_frame) begin
+      case (word_count)
+        2'd0:    payload_low[15:0]  <= ring_in_data;
+        2'd1:    payload_low[31:16] <= ring_in_data;
+        2'd2:    payload_low[47:32] <= ring_in_data;
+        default: ;
+      endcase
     end
   end
 
