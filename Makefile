@@ -82,3 +82,21 @@ picture:
 
 clean:
 	rm -rf $(WORK)
+
+# ----------------------------------------------------------------------------
+# Verification
+# ----------------------------------------------------------------------------
+
+.PHONY: ci cases reset-xcheck signoff-function
+
+cases:
+	python3 model/gen_cases.py
+
+reset-xcheck:
+	bash tests/reset_xcheck/run.sh build/reset_xcheck
+
+signoff-function:
+	signoff run signoff/matcher.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
+
+ci:
+	THREADS=$(THREADS) bash tests/ci.sh

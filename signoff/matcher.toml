@@ -83,3 +83,19 @@ reason = "scan chains are stitched after placement; scan_en is low in functional
 [power]
 workload = "test=workload"
 mode = "func"
+
+# ----------------------------------------------------------------------------
+# Faults for the project's own checks
+# ----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/xcheck_reset.patch"
+command = "bash tests/reset_xcheck/run.sh build/reset_xcheck"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "rotated_sram"
+build = "SOURCE_DB=build/matcher/placed.odb FAULT_DB=build/matcher/placed.odb openroad -no_init -exit tests/flow/rotate_macro.tcl"
+command = "make check-floorplan"
+says = "orientation"
+needs = ["build/matcher/placed.odb", "build/matcher/results/asap7/matcher/base/2_floorplan.odb"]

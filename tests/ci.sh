@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh  Checks run on every landing
+# ============================================================================
+set -uo pipefail
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "==== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "---- $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "---- $name: FAIL"
+  fi
+}
+
+# Tools
+tools_present() {
+  local missing=0
+  for tool in signoff yosys openroad verilator iverilog vvp python3 klayout; do
+    command -v "$tool" >/dev/null || { echo "missing tool: $tool"; missing=1; }
+  done
+  return $missing
+}
+
+# Generated cases equal their generator's output
+cases_current() {
+  python3 model/gen_cases.py >/dev/null && git diff --quiet --exit-code -- tests/cases
+}
+
+# Sign-off function checks
+signoff_function() {
+  signoff run signoff/matcher.toml -j "$threads" --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci-function
+}
+
+step "tools"            tools_present
+step "cases"            cases_current
+step "signoff function" signoff_function
+step "reset xcheck"     make --no-print-directory reset-xcheck
+step "flow to global placement" make --no-print-directory ci-flow THREADS="$threads"
+step "signoff early"    make --no-print-directory early EARLY_DB=build/matcher/global_placed.odb
+step "floorplan check fault" make --no-print-directory check-floorplan-fault CHECK_DB=build/matcher/global_placed.odb
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
