@@ -114,3 +114,23 @@ No clock tree exists yet, so the slack above has ideal clocks. The hold
 corner was loaded but not repaired, and shift mode is not timed in the flow
 (the early sign-off run reads it). The SLVT share is above the 25% target.
 Routing, congestion and IR drop were not run.
+
+6. Rerun After the Ring Stage Change
+====================================
+
+Commit 87b8712 changed only how ``ring_node`` writes its payload words. The
+flow was run again from a clean build folder with ``make place THREADS=8``
+(17 min 47 s of wall time, beside other jobs). The figures are given below.
+
+=======================================  ==================
+Figure                                   Value
+=======================================  ==================
+WNS after global placement (ps)          +31.45
+WNS after detailed placement (ps)        +29.04
+TNS (ps)                                 0
+Placed standard cells, taps aside        70,931
+Tap cells                                4,225
+SLVT share of the placed cells           26.6%
+=======================================  ==================
+
+The floorplan and scan check passed on the placed database.

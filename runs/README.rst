@@ -1,0 +1,26 @@
+.. ===========================================================================
+.. README.rst  Table of implementation runs of the sector matcher
+.. ===========================================================================
+
+======================
+Implementation Runs
+======================
+
+Each run that decided something has a record in this folder. The table
+gives the stage each run reached and its main figures at SS. Slack is in
+ps with ideal clocks until a clock tree exists. Hold, overflow and DRC are
+blank where the stage was not reached.
+
+==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================
+Run                         Commit    Stage reached        WNS      TNS      Hold     Overflow    DRC    Cells        Record
+==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================
+First synthesis             (1)       synthesis            n/a      n/a                                  69,922       first_synthesis.rst
+First placement             ac11193   detailed placement   +24.76   0                                    71,098       placement.rst
+Placement after ring fix    87b8712   detailed placement   +29.04   0                                    70,931       placement.rst
+==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================
+
+Cells count the synthesized netlist at synthesis and the placed standard
+cells without taps after placement. Area figures are in the records.
+
+(1) RTL between commits 1bf9ee0 and ac11193, while the refit units were
+still changing, so no commit holds exactly that netlist.

@@ -1,0 +1,90 @@
+# Cooper-MTM sector matcher
+
+`matcher` is the muon-to-track matcher of one 30-degree phi sector of a
+level-1 muon trigger ASIC. It stores the tracks of the last 16 bunch
+crossings, selects up to two tracks for each muon of the same crossing,
+refits each muon-track pair with a stored gain matrix and a triangular
+square-root weight matrix in a lane array of twelve 18x16 multiply-accumulate
+lanes, and reports the pair with the lower chi-square. Coefficients, windows
+and the lane schedule are loaded over a daisy-chained register ring on its
+own clock. The block is hardened flat on ASAP7 at 891 ps (core_clk, 1.122 GHz)
+at SS with eight SRAMs, and the trigger ASIC places it twelve times.
+
+<img src="runs/placed.png" width="320" alt="Placed matcher, SRAMs in black">
+
+The design is **not signed off**. It is placed, not yet routed, and no whole
+sign-off run has been made.
+
+## Targets
+
+The targets of the specification are listed against the measured figures.
+Bench figures come from `signoff run --only lock,design,bench,coverage,mutants`
+at commit 87b8712, placement figures from `make place` at commit 87b8712
+(run record `runs/placement.rst`).
+
+| Target | Limit | Measured | Status |
+|---|---|---|---|
+| Cycles per pair at full load (`bench_pair_cycles`) | at most 7 | 6.92 | met |
+| Muon latency, uncontended (`bench_muon_latency_cycles`) | at most 36 | 34 | met |
+| Setup at 891 ps, SS, 5% OCV | WNS >= 0 | +29.0 ps after placement, ideal clocks | open: no clock tree or routing yet |
+| Hold at SS and FF | WNS >= 0 | not measured | open |
+| core_clk skew | at most 80 ps | not measured | open |
+| Idle to full-load standard-cell power | at most 15% | not measured | open |
+| SLVT share of cells | at most 25% | 26.6% of placed cells | missed |
+| Static IR drop per rail | at most 3% | not measured | open |
+| Utilization at the floorplan | 46% | 45.5% | met |
+| Cells as placed | about 48,000 (estimate) | 70,931 without taps | above the estimate, see `runs/lane_count.rst` |
+| Testbench runs on RTL | all pass | 11 of 11 | met |
+| Line and branch coverage | at least 90% | passed | met |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | missed |
+
+## Closed and open
+
+Closed: the interface specification and the block specification, the review
+table, the bit-exact reference model and its generated cases, the full RTL
+with `LANES = 12`, the self-checking testbench with eleven runs, the
+four-state reset check, the constraints of both modes, and the flow through
+detailed placement with the floorplan, power grid, pin placement, scan swap
+and chain stitching.
+
+Open: the clock tree, routing, GDS and hand-off views, a whole `signoff run`,
+the scan shift simulation, the clock skew, idle power ratio and IR figures,
+the SLVT share, one more caught mutant, and RTL freeze. Every miss of a
+sign-off check stands in `signoff/pending`.
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off; only
+SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform
+(`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus
+Verilog, KLayout and Python 3 (standard library only).
+
+## Use
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the function checks of `signoff` (lock, design, bench, coverage,
+mutants), the four-state reset simulation, the flow through global
+placement, `signoff run --early` on the placed database and the fault run
+of the floorplan check, and ends with a count of passed and failed steps.
+
+Other targets: `make place` (synthesis to detailed placement, then the
+floorplan and scan check), `make cases` (regenerates `tests/cases` from the
+model), `make reset-xcheck`, `make early`, `make check-floorplan`. The build
+folder is `build/`.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, and SRAM models in `rtl/models/` |
+| `tb/` | Self-checking top-level testbench |
+| `model/` | Reference model and case generator |
+| `tests/` | Generated cases, reset check, flow checks, faults, CI steps |
+| `constraints/` | SDC for the modes `func` and `shift` |
+| `flow/` | Flow settings by stage and the block's hook scripts |
+| `signoff/` | Sign-off configuration and limits |
+| `doc/` | Specification, interface, design review, integration notes |
+| `runs/` | Run table, run records, layout pictures |
