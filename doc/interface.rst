@@ -441,7 +441,8 @@ with no word to forward and while the ring reset is asserted.
 A frame whose header arrives with hop 0 is taken when its four data words
 follow on the next four cycles. A frame that is cut short, by an idle cycle
 or by another start flag before its fourth data word, is forwarded and
-taken by nobody. A word without start outside a frame is forwarded and
+taken by nobody. A start flag that cuts a frame is itself the header of a
+new frame. A word without start outside a frame is forwarded and
 ignored. After the ring reset ends, the sector forwards nothing until the
 next word with the start flag, which it treats as a header. Frames of
 target 3 are taken and discarded. The chain of sectors must be open (the
@@ -482,8 +483,8 @@ reads its slopes once. A write to any other row waits for nothing.
 
 A command of target 1 writes the register at ``address`` from the low bits
 of the payload. It waits while a seeding scan is running, so each muon is
-scanned with one set of windows. Eta thresholds apply to muons captured
-after the write. Writes to other addresses are ignored.
+scanned with one set of windows. Eta thresholds written at or before a
+muon's capture edge apply to that muon. Writes to other addresses are ignored.
 
 =======  ===============  =====  ======  ========================
 Address  Register         Bits   Type    Reset value
