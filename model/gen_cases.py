@@ -731,6 +731,78 @@ def case_ties():
     return case
 
 
+CROWDED_BINS = [9, 30]
+
+
+def crowded_keys(rng, order):
+    """Phi differences of sixteen window tracks in slot order."""
+    if order == "descending":
+        return [1950 - 120 * slot for slot in range(16)]
+    if order == "ascending":
+        return [100 + 120 * slot for slot in range(16)]
+    if order == "steps":
+        # Three of each row below the running second, one above it
+        keys = []
+        for row in range(4):
+            low = 1500 - 400 * row
+            keys += [low + 500, low + 20, low + 10, low]
+        return keys
+    if order == "ties":
+        return [rng.choice([300, 600, 900, 1200]) for _ in range(16)]
+    keys = [rng.uniform(0, 2048) for _ in range(16)]
+    rng.shuffle(keys)
+    return keys
+
+
+def second_beaten(keys):
+    """Items that beat the running second in each four-slot update."""
+    counts = []
+    best = []
+    for row in range(4):
+        items = best + [(keys[slot], slot) for slot in range(4 * row,
+                                                             4 * row + 4)]
+        if len(best) == 2:
+            counts.append(1 + sum(1 for key, _ in items[2:]
+                                  if key < best[1][0]))
+        best = sorted(items)[:2]
+    return counts
+
+
+def case_crowded():
+    case = Case("crowded", 19, 1019)
+    rng = case.rng
+    for bin_number in CROWDED_BINS:
+        case.load_bin(bin_number)
+    cycle = 10
+    crossing = 0x68
+    seen = set()
+    orders = ["descending", "ascending", "steps", "ties", "random", "random",
+              "random", "descending", "steps", "ties"]
+    for number, order in enumerate(orders):
+        bin_number = CROWDED_BINS[number % 2]
+        pv = rng.uniform(-100000, 100000)
+        cot = rng.uniform(*eta_range(bin_number // 5))
+        keys = crowded_keys(rng, order)
+        seen |= set(second_beaten(keys))
+        tracks = []
+        for slot, key in enumerate(keys):
+            tracks.append(put_track(case, cycle + slot, crossing,
+                                    rng.magnitude(1000, 40000),
+                                    pv + key * rng.choice([1, -1]),
+                                    clamp18(cot + rng.uniform(-4096, 4096))))
+
+        # Station phi follows the best track or the second in turn
+        ranked = sorted(range(16), key=lambda slot: (keys[slot], slot))
+        reference = tracks[ranked[number % 2]]
+        case.add_muon(cycle + 17, make_muon(case, crossing, bin_number, pv,
+                                            cot, reference=reference))
+        cycle += 40
+        crossing = next_crossing(crossing)
+    if not {4, 5} <= seen:
+        raise AssertionError("crowded: second beaten %s" % sorted(seen))
+    return case
+
+
 def case_stations():
     case = Case("stations", 7, 1007)
     rng = case.rng
@@ -1030,6 +1102,29 @@ def case_dr7_age():
     return case
 
 
+def case_entry_age():
+    case = Case("entry_age", 20, 1020)
+    case.exempt = ("track-lead",)
+    bins = [13, 21]
+    for bin_number in bins:
+        case.load_bin(bin_number)
+
+    # Every count entry read 26 to 30 steps after its last write, then
+    # restarted by the crossing 16 later and read after 32 steps or more
+    for rest, base, crossing in [(730, 10, 0x37), (900, 910, 0x47)]:
+        for entry in range(16):
+            taken = []
+            word, own = plan_muon(case, MuonPlan(bins[entry % 2], 2),
+                                  crossing, taken)
+            tracks = own + filler_tracks(case, crossing, entry % 3, taken)
+            start = base + CROSSING * entry
+            for i, track in enumerate(tracks):
+                case.add_track(start + i, encode_track(track))
+            case.add_muon(start + len(tracks) - 1 + rest + 7 * entry, word)
+            crossing = next_crossing(crossing)
+    return case
+
+
 def changed_word(rng, value):
     fields = [signed(value >> (16 * i), 16) for i in range(4)]
     fields = [max(-32768, min(32767, f + rng.magnitude(1500, 6000)))
@@ -1190,6 +1285,38 @@ def case_config():
 
     random_traffic(case, cycle + 20, crossing, 24, bins)
     return case
+
+
+THRESHOLD_BINS = [5 * eta for eta in range(8)]
+
+
+def case_thresholds(name, number, seed, values, crossing):
+    case = Case(name, number, seed)
+    for k, value in enumerate(values):
+        case.write_config(3 + k, value)
+    for bin_number in THRESHOLD_BINS:
+        case.load_bin(bin_number)
+
+    # A muon on every threshold and one below it
+    cycle = 10
+    for threshold in values:
+        for cot in [threshold, threshold - 1]:
+            eta = sum(1 for t in values if cot >= t)
+            add_crossing(case, cycle, crossing,
+                         [MuonPlan(THRESHOLD_BINS[eta], 2, cot=cot)],
+                         total_tracks=4)
+            cycle += CROSSING
+            crossing = next_crossing(crossing)
+    return case
+
+
+def threshold_cases():
+    """Thresholds, then their complements, so every bit is written both ways."""
+    rng = Random(1021)
+    values = [(k - 3) * 30000 + rng.magnitude(0, 6000) for k in range(7)]
+    return (case_thresholds("thresholds_a", 21, 1021, values, 0xD0),
+            case_thresholds("thresholds_b", 22, 1022,
+                            [-v - 1 for v in values], 0xE0))
 
 
 def case_ring_frames():
@@ -1391,6 +1518,12 @@ def check_dr7(details):
         raise AssertionError("dr7_age: matched %s" % matched)
 
 
+def check_entry_age(details):
+    reasons = [d["reason"] for d in details]
+    if reasons != [None] * 16 + ["expired"] * 16:
+        raise AssertionError("entry_age: %s" % reasons)
+
+
 def check_restore_b(details):
     first, stale = details[0]["record"], details[1]["record"]
     if first.muon_index or stale.matched:
@@ -1400,6 +1533,7 @@ def check_restore_b(details):
 def build_cases():
     """Cases in the order in which they are needed."""
     restore_a = case_reset_restore_a()
+    thresholds = threshold_cases()
     return [
         (case_workload(), None),
         (case_random("random_1", 2, 1002, RANDOM_BINS[0::2]), None),
@@ -1407,15 +1541,19 @@ def build_cases():
         (case_random("random_2", 3, 1003, RANDOM_BINS[1::2]), None),
         (case_tracks_count(), None),
         (case_ties(), check_ties),
+        (case_crowded(), None),
         (case_saturation(), check_saturation),
         (case_stations(), None),
         (case_wrap(), None),
         (case_dr2_offsets(), None),
         (case_dr3_idle(), None),
         (case_dr7_age(), check_dr7),
+        (case_entry_age(), check_entry_age),
         (case_dr8_inflight(), None),
         (case_starve(), None),
         (case_config(), None),
+        (thresholds[0], None),
+        (thresholds[1], None),
         (case_ring_frames(), None),
         (restore_a, None),
         (case_reset_restore_b(restore_a), check_restore_b),

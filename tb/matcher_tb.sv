@@ -1575,6 +1575,7 @@ module matcher_tb;
       "boundaries": begin
         run_case("tracks_count", 1'b1);
         run_case("ties", 1'b1);
+        run_case("crowded", 1'b1);
         run_case("saturation", 1'b1);
         run_case("stations", 1'b1);
         run_case("wrap", 1'b1);
@@ -1583,11 +1584,14 @@ module matcher_tb;
         run_case("dr2_offsets", 1'b1);
         run_case("dr3_idle", 1'b1);
         run_case("dr7_age", 1'b1);
+        run_case("entry_age", 1'b1);
       end
       "coefficients": begin
         run_case("dr8_inflight", 1'b1);
         run_case("starve", 1'b1);
         run_case("config", 1'b1);
+        run_case("thresholds_a", 1'b1);
+        run_case("thresholds_b", 1'b1);
       end
       "ring":         test_ring();
       "reset_core":   test_reset_core();
