@@ -18,9 +18,10 @@ sign-off run has been made.
 ## Targets
 
 The targets of the specification are listed against the measured figures.
-Bench figures come from `signoff run --only lock,design,bench,coverage,mutants`
-at commit 87b8712, placement figures from `make place` at commit 87b8712
-(run record `runs/placement.rst`).
+Bench, coverage and mutant figures come from `make ci` on a clean clone of
+commit b7508d9 (7 steps passed, 17 minutes on 8 threads), placement figures
+from `make place` at commit 87b8712, whose RTL is the same (run record
+`runs/placement.rst`).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -36,7 +37,7 @@ at commit 87b8712, placement figures from `make place` at commit 87b8712
 | Cells as placed | about 48,000 (estimate) | 70,931 without taps | above the estimate, see `runs/lane_count.rst` |
 | Testbench runs on RTL | all pass | 11 of 11 | met |
 | Line and branch coverage | at least 90% | passed | met |
-| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | missed |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | met |
 
 ## Closed and open
 
@@ -49,7 +50,7 @@ and chain stitching.
 
 Open: the clock tree, routing, GDS and hand-off views, a whole `signoff run`,
 the scan shift simulation, the clock skew, idle power ratio and IR figures,
-the SLVT share, one more caught mutant, and RTL freeze. Every miss of a
+the SLVT share, and RTL freeze. Every miss of a
 sign-off check stands in `signoff/pending`.
 
 ## Tools
