@@ -22,7 +22,9 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DONT_USE_CELLS='$(DONT_USE)' \
               PLATFORM_TCL=$(CURDIR)/flow/matcher/session.tcl
 
-.PHONY: synth floorplan place ci-flow early check-floorplan check-floorplan-fault picture clean
+.PHONY: synth floorplan place cts grt route final gds signoff-flow ci-flow early \
+        check-floorplan check-floorplan-fault check-skew check-skew-fault check-slvt \
+        picture routed-picture clean
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -39,6 +41,35 @@ place: floorplan
 	$(ORFS) place
 	cp $(RESULTS)/3_place.odb $(WORK)/placed.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(WORK)/placed.odb
+
+# Each later stage restarts from the database that the stage before saved.
+cts:
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $(WORK)/cts.odb
+
+grt:
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $(WORK)/global_routed.odb
+
+route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(WORK)/routed.odb
+
+final:
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.odb $(WORK)/final.odb
+	cp $(RESULTS)/6_final.gds $(WORK)/final.gds
+
+gds: final
+
+signoff-flow: place
+	$(MAKE) --no-print-directory cts
+	$(MAKE) --no-print-directory grt
+	$(MAKE) --no-print-directory route
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory check-skew
+	$(MAKE) --no-print-directory check-slvt
 
 # CI stops after global placement. The placement hooks stitch the scan
 # chains and run the constraint, macro and supply checks.
@@ -71,14 +102,42 @@ check-floorplan-fault:
 	grep -q "orientation" $(WORK)/fault/check.log
 	@echo "check-floorplan rejected the rotated macro"
 
+# Skew is taken on the final layout with extracted parasitics. After the
+# clock tree alone, pass SKEW_DB=$(WORK)/cts.odb SKEW_PARASITICS=placement.
+SKEW_DB ?= $(WORK)/final.odb
+SLVT_DB ?= $(WORK)/final.odb
+
+check-skew:
+	for mode in func shift; do for corner in slow fast; do \
+	  SKEW_DB=$(SKEW_DB) SKEW_MODE=$$mode SKEW_CORNER=$$corner \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) tests/flow/clock_skew.tcl || exit 1; \
+	done; done
+
+# The check must reject a database with one sink's clock delayed.
+check-skew-fault:
+	mkdir -p $(WORK)/fault
+	SOURCE_DB=$(SKEW_DB) FAULT_DB=$(WORK)/fault/delayed_sink.odb \
+	  $(OPENROAD) -no_init -exit tests/flow/delay_clock_sink.tcl
+	! $(MAKE) --no-print-directory check-skew SKEW_DB=$(WORK)/fault/delayed_sink.odb \
+	  > $(WORK)/fault/skew.log 2>&1
+	grep -q "clock_skew: FAIL core_clk skew exceeds 80" $(WORK)/fault/skew.log
+	@echo "check-skew rejected the delayed sink"
+
+check-slvt:
+	SLVT_DB=$(SLVT_DB) $(OPENROAD) -no_init -exit tests/flow/slvt_share.tcl
+
 # ----------------------------------------------------------------------------
-# Layout picture
+# Layout pictures
 # ----------------------------------------------------------------------------
 
 picture:
 	PICTURE_DB=$(WORK)/placed.odb PICTURE_BOXES=$(WORK)/placed_boxes.txt \
 	  $(OPENROAD) -no_init -exit flow/matcher/picture.tcl
 	$(PYTHON_EXE) flow/matcher/picture.py $(WORK)/placed_boxes.txt runs/placed.png
+
+routed-picture:
+	$(PYTHON_EXE) flow/matcher/routed_picture.py $(WORK)/final.gds runs/routed.png
 
 clean:
 	rm -rf $(WORK)
@@ -100,3 +159,21 @@ signoff-function:
 
 ci:
 	THREADS=$(THREADS) bash tests/ci.sh
+
+# ----------------------------------------------------------------------------
+# Scan shift and idle power
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-sim scan-sim-fault power-ratio
+
+SIM_THREADS ?= 2
+
+scan-sim:
+	THREADS=$(SIM_THREADS) bash tests/scan/run.sh build/scan_sim
+
+# Needs the netlist and chains of a scan-sim run
+scan-sim-fault:
+	THREADS=$(SIM_THREADS) bash tests/scan/fault.sh build/scan_sim
+
+power-ratio:
+	THREADS=$(SIM_THREADS) bash tests/power/run.sh build/power_ratio
