@@ -86,16 +86,31 @@ lappend chains [strip_order [dict get $flops ring_clk]]
 
 # A chain must not end on a synchronizer's first stage, whose D comes from the
 # other clock domain. Such a flop is moved to the start of its chain.
+# A sync_2ff first stage is known by its name. Otherwise the D input is
+# followed back through buffers and inverters to the launching flop.
 proc from_other_domain {inst domain_of} {
+  if {[string match "*_sync*meta*" [$inst getName]]} {
+    return 1
+  }
   set net [[$inst findITerm D] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver_name [[$iterm getInst] getName]
-      if {[dict exists $domain_of $driver_name]
-          && [dict get $domain_of $driver_name] ne [dict get $domain_of [$inst getName]]} {
-        return 1
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
+    if {$driver eq ""} {
+      return 0
+    }
+    set driver_name [$driver getName]
+    if {[dict exists $domain_of $driver_name]} {
+      return [expr {[dict get $domain_of $driver_name] ne [dict get $domain_of [$inst getName]]}]
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
   }
   return 0
 }

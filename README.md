@@ -30,7 +30,7 @@ from `make place` at commit 87b8712, whose RTL is the same (run record
 | Setup at 891 ps, SS, 5% OCV | WNS >= 0 | +29.0 ps after placement, ideal clocks | open: no clock tree or routing yet |
 | Hold at SS and FF | WNS >= 0 | not measured | open |
 | core_clk skew | at most 80 ps | not measured | open |
-| Idle to full-load standard-cell power | at most 15% | not measured | open |
+| Idle to full-load standard-cell power | at most 15% | 15.7% on the placed netlist, TT, ideal clocks (`runs/power_ratio.rst`) | missed |
 | SLVT share of cells | at most 25% | 26.6% of placed cells | missed |
 | Static IR drop per rail | at most 3% | not measured | open |
 | Utilization at the floorplan | 46% | 45.5% | met |
@@ -49,9 +49,10 @@ detailed placement with the floorplan, power grid, pin placement, scan swap
 and chain stitching.
 
 Open: the clock tree, routing, GDS and hand-off views, a whole `signoff run`,
-the scan shift simulation, the clock skew, idle power ratio and IR figures,
-the SLVT share, and RTL freeze. Every miss of a
-sign-off check stands in `signoff/pending`.
+the clock skew and IR figures, the idle power ratio, the SLVT share, and RTL
+freeze. The scan shift simulation passes on all eight chains of the placed
+netlist (`runs/scan_shift.rst`). Every known miss stands in
+`signoff/pending`.
 
 ## Tools
 
