@@ -73,3 +73,28 @@ export POST_DETAIL_PLACE_TCL         = $(BLOCK_DIR)/detail_place.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The hooks build the trunk and tap, list the tree roots, pad the branches
+# and repair timing once the port delays follow the built tree.
+export PRE_CTS_TCL            = $(BLOCK_DIR)/clock_tree.tcl
+export POST_CTS_TCL           = $(BLOCK_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Margins in ps. Hold repair runs at both corners, the fast one binding.
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The kit has no antenna rules and no diode cell, so repair finds nothing.
+export SKIP_ANTENNA_REPAIR           = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT  = 1
+
+export PRE_GLOBAL_ROUTE_TCL   = $(BLOCK_DIR)/clock_trim.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(BLOCK_DIR)/global_route.tcl
