@@ -17,6 +17,9 @@ Run                         Commit    Stage reached        WNS      TNS      Hol
 First synthesis             (1)       synthesis            n/a      n/a                                  69,922       first_synthesis.rst
 First placement             ac11193   detailed placement   +24.76   0                                    71,098       placement.rst
 Placement after ring fix    87b8712   detailed placement   +29.04   0                                    70,931       placement.rst
+Clock tree (kept run)       (2)       clock tree           +9.97    0        +3.59                           74,658       clock_tree.rst
+Global route                (2)       global route         +9.74    0        +9.59    0                      75,129       routing.rst
+Detailed route and GDS      (2)       GDS, extracted RC    -17.32   -80.6    -4.58    0           0 (3)      75,129       routing.rst
 ==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================
 
 Cells count the synthesized netlist at synthesis and the placed standard
@@ -24,3 +27,9 @@ cells without taps after placement. Area figures are in the records.
 
 (1) RTL between commits 1bf9ee0 and ac11193, while the refit units were
 still changing, so no commit holds exactly that netlist.
+
+(2) Placement of commit 87b8712 with the clock tree and routing scripts of
+commit 87abe55.
+
+(3) Violations of the detailed router. The kit's DRC deck had not been run
+when the run was recorded.

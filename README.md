@@ -10,34 +10,52 @@ and the lane schedule are loaded over a daisy-chained register ring on its
 own clock. The block is hardened flat on ASAP7 at 891 ps (core_clk, 1.122 GHz)
 at SS with eight SRAMs, and the trigger ASIC places it twelve times.
 
-<img src="runs/placed.png" width="320" alt="Placed matcher, SRAMs in black">
+<img src="runs/routed.png" width="320" alt="Routed matcher">
 
-The design is **not signed off**. It is placed, not yet routed, and no whole
-sign-off run has been made.
+The design is **not signed off**. It is routed to GDS once, with no repair
+round on the routed database, and the sign-off checks have been run in
+groups on that database but not as one whole run.
 
 ## Targets
 
 The targets of the specification are listed against the measured figures.
 Bench, coverage and mutant figures come from `make ci` on a clean clone of
-commit b7508d9 (7 steps passed, 17 minutes on 8 threads), placement figures
-from `make place` at commit 87b8712, whose RTL is the same (run record
-`runs/placement.rst`).
+commit b7508d9 (7 steps passed, 17 minutes on 8 threads). Layout figures
+come from the first routed database: the placement of commit 87b8712 (same
+RTL) with the clock tree and routing scripts of commit 87abe55, checked by
+`signoff run --only` in groups (timing, layout, decks, logic) at commit
+87abe55 (run records `runs/routing.rst` and `runs/skew_check.rst`).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Cycles per pair at full load (`bench_pair_cycles`) | at most 7 | 6.92 | met |
 | Muon latency, uncontended (`bench_muon_latency_cycles`) | at most 36 | 34 | met |
-| Setup at 891 ps, SS, 5% OCV | WNS >= 0 | +29.0 ps after placement, ideal clocks | open: no clock tree or routing yet |
-| Hold at SS and FF | WNS >= 0 | not measured | open |
-| core_clk skew | at most 80 ps | not measured | open |
+| Setup at 891 ps, SS, 5% OCV | WNS >= 0 | -17.3 ps, 10 endpoints (sign-off `slack`) | missed |
+| Hold at SS and FF | WNS >= 0 | -2.8 ps at FF, 5 endpoints (sign-off `slack`) | missed |
+| core_clk skew | at most 80 ps | 59.0 ps at SS, 32.0 ps at FF (`make check-skew`) | met |
 | Idle to full-load standard-cell power | at most 15% | 15.7% on the placed netlist, TT, ideal clocks (`runs/power_ratio.rst`) | missed |
-| SLVT share of cells | at most 25% | 26.6% of placed cells | missed |
-| Static IR drop per rail | at most 3% | not measured | open |
+| SLVT share of cells | at most 25% | 22.9% of cells (`make check-slvt`) | met |
+| Static IR drop per rail | at most 3% | not measured by sign-off | open |
 | Utilization at the floorplan | 46% | 45.5% | met |
 | Cells as placed | about 48,000 (estimate) | 70,931 without taps | above the estimate, see `runs/lane_count.rst` |
 | Testbench runs on RTL | all pass | 11 of 11 | met |
 | Line and branch coverage | at least 90% | passed | met |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | met |
+
+The sign-off checks run so far on that database gave the results below.
+Gate simulation, equivalence, power, IR drop and DRC have not completed on
+it.
+
+| Check | Result | Cause where it failed |
+|---|---|---|
+| size, structure | pass | |
+| crossings | 7 of 8 | chain 4 ended on a synchronizer first stage; fixed in the stitch script after this placement |
+| placement, macros, grid, routing, lvs | pass | |
+| antenna | N/A | the kit has no antenna rules |
+| corners, parasitics, sdc, constrained, exceptions | pass | |
+| slack | 39 of 42 | setup and hold above |
+| clocks | 13 of 16 | 3 track port registers 45.5 ps from the mean clock arrival, limit 44.6 ps |
+| electrical | 7 of 13 | scan_en drives 7,396 scan enable pins with no buffer tree |
 
 ## Closed and open
 
@@ -48,10 +66,14 @@ four-state reset check, the constraints of both modes, and the flow through
 detailed placement with the floorplan, power grid, pin placement, scan swap
 and chain stitching.
 
-Open: the clock tree, routing, GDS and hand-off views, a whole `signoff run`,
-the clock skew and IR figures, the idle power ratio, the SLVT share, and RTL
-freeze. The scan shift simulation passes on all eight chains of the placed
-netlist (`runs/scan_shift.rst`). Every known miss stands in
+Also closed: the clock tree (skew 59 ps), routing with no overflow and no
+router violations, the GDS, the scan shift simulation on all eight chains of
+the placed netlist (`runs/scan_shift.rst`), and the SLVT share.
+
+Open: timing closure on the routed database (setup, hold, port register
+skew, the scan_en buffer tree), the idle power ratio, a whole `signoff
+run` with gate simulation, equivalence, power, IR drop and DRC, the
+hand-off views, and RTL freeze. Every known miss stands in
 `signoff/pending`.
 
 ## Tools
