@@ -177,3 +177,14 @@ scan-sim-fault:
 
 power-ratio:
 	THREADS=$(SIM_THREADS) bash tests/power/run.sh build/power_ratio
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+
+# Rebuilds every stage to GDS, runs the sign-off command and the project's
+# own checks, and fails where any of them fails.
+signoff:
+	THREADS=$(THREADS) bash tests/signoff.sh

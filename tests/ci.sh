@@ -5,23 +5,7 @@
 set -uo pipefail
 
 threads=${THREADS:-8}
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "==== $name"
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "---- $name: pass"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "---- $name: FAIL"
-  fi
-}
+source tests/steps.sh
 
 # Tools
 tools_present() {
@@ -51,9 +35,4 @@ step "flow to global placement" make --no-print-directory ci-flow THREADS="$thre
 step "signoff early"    make --no-print-directory early EARLY_DB=build/matcher/global_placed.odb
 step "floorplan check fault" make --no-print-directory check-floorplan-fault CHECK_DB=build/matcher/global_placed.odb
 
-echo
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci

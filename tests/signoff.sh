@@ -1,0 +1,19 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh  Full rebuild, sign-off run and the project's own checks
+# ============================================================================
+set -uo pipefail
+
+threads=${THREADS:-8}
+source tests/steps.sh
+
+step "flow to GDS"        make --no-print-directory signoff-flow THREADS="$threads"
+step "signoff run"        signoff run signoff/matcher.toml -j "$threads"
+step "floorplan check"    make --no-print-directory check-floorplan CHECK_DB=build/matcher/final.odb
+step "clock skew"         make --no-print-directory check-skew
+step "SLVT share"         make --no-print-directory check-slvt
+step "reset xcheck"       make --no-print-directory reset-xcheck
+step "scan shift"         make --no-print-directory scan-sim
+step "power ratio"        make --no-print-directory power-ratio
+
+summary signoff
