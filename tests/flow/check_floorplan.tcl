@@ -253,7 +253,8 @@ if {![dict size $scan_flops]} {
 }
 
 # Each chain runs from scan_in[n] through SI and QN to scan_out[n]. Placement
-# may have put buffers on any net of it, and a QN net also feeds logic.
+# and hold repair may have put buffers, up to long hold chains, on any net
+# of it, and a QN net also feeds logic.
 proc next_stage {net scan_out depth} {
   if {[$scan_out getNet] eq $net} {
     return $scan_out
@@ -289,7 +290,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set length 0
   set reached 0
   while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
-    set next [next_stage $net $scan_out 4]
+    set next [next_stage $net $scan_out 32]
     if {$next eq "NULL"} {
       break
     }
