@@ -110,3 +110,11 @@ two logic states, so it shows the connectivity and polarity of the chains
 and not the timing of the shift paths, which sign-off times in the shift
 mode. Capture with ``scan_en`` low was not simulated. A swap of two chain
 links was not tried, only the cut above.
+
+Final Netlist
+=============
+
+``make scan-sim`` was run again on the netlist of the first routed database
+(``build/matcher/final.odb``). The trace and the shift passed on all eight
+chains with the same lengths and polarities as on the placed netlist, and
+no bit was wrong.
