@@ -102,17 +102,15 @@ Shift, other chains  0 errors            0 errors
 4. Not Checked
 ==============
 
-The netlist is the placed one, without the clock tree, hold buffers or
-timing repair of the later stages, and the final database has not been
-simulated yet. Once ``build/matcher/final.odb`` exists, ``make scan-sim``
-reads it in place of the placed database. The simulation has no delays and
+The runs above used the placed netlist, and section 5 the final one. The
+simulation has no delays and
 two logic states, so it shows the connectivity and polarity of the chains
 and not the timing of the shift paths, which sign-off times in the shift
 mode. Capture with ``scan_en`` low was not simulated. A swap of two chain
 links was not tried, only the cut above.
 
-Final Netlist
-=============
+5. Final Netlist
+================
 
 ``make scan-sim`` was run again on the netlist of the first routed database
 (``build/matcher/final.odb``). The trace and the shift passed on all eight
