@@ -73,8 +73,8 @@ the floorplan and scan check on the final database, and the SLVT share.
 
 Open: timing closure on the routed database (setup, hold, port register
 skew, the scan_en buffer tree), the idle power ratio, a whole `signoff
-run` with gate simulation, equivalence, power, IR drop and DRC, the
-hand-off views, and RTL freeze. Every known miss stands in
+run` with gate simulation, equivalence, power and IR drop, the hand-off
+views, and RTL freeze. Every known miss stands in
 `signoff/pending`.
 
 ## Tools
@@ -96,7 +96,9 @@ placement, `signoff run --early` on the placed database and the fault run
 of the floorplan check, and ends with a count of passed and failed steps.
 
 Other targets: `make place` (synthesis to detailed placement, then the
-floorplan and scan check), `make cases` (regenerates `tests/cases` from the
+floorplan and scan check), `make signoff-flow` (through GDS), `make signoff`
+(the rebuild to GDS, the whole sign-off run and the project's own checks),
+`make check-skew`, `make check-slvt`, `make scan-sim`, `make power-ratio`, `make cases` (regenerates `tests/cases` from the
 model), `make reset-xcheck`, `make early`, `make check-floorplan`. The build
 folder is `build/`.
 
