@@ -129,3 +129,23 @@ which the script reads with extracted parasitics once
 ``build/matcher/final.odb`` exists. Only TT was run. The SRAM figures rest
 on the typical-only views and are estimates, and they are not part of the
 ratio.
+
+Routed Netlist
+==============
+
+``make power-ratio`` was run again on the first routed database
+(``build/matcher/final.odb``), with parasitics extracted from its wires and
+the clock tree in place. The workload passed on that netlist as before. The
+powers at TT are given below (standard cells, mW).
+
+===========  ============  ==========  =========  ========
+Window       Sequential    Combin.     Clock      Total
+===========  ============  ==========  =========  ========
+Full load    10.33         14.82       9.20       34.36
+Idle         2.39          0.64        2.81       5.84
+===========  ============  ==========  =========  ========
+
+The ratio is 17.0%, above the 15% limit and above the 15.7% of the placed
+netlist, because the clock tree of the free branch and the gate drivers
+now draw power in the idle window too. The ratio must be met by gating
+more of the free branch in the RTL.

@@ -33,7 +33,7 @@ RTL) with the clock tree and routing scripts of commit 87abe55, checked by
 | Setup at 891 ps, SS, 5% OCV | WNS >= 0 | -17.3 ps, 10 endpoints (sign-off `slack`) | missed |
 | Hold at SS and FF | WNS >= 0 | -2.8 ps at FF, 5 endpoints (sign-off `slack`) | missed |
 | core_clk skew | at most 80 ps | 59.0 ps at SS, 32.0 ps at FF (`make check-skew`) | met |
-| Idle to full-load standard-cell power | at most 15% | 15.7% on the placed netlist, TT, ideal clocks (`runs/power_ratio.rst`) | missed |
+| Idle to full-load standard-cell power | at most 15% | 17.0% on the routed netlist, TT, extracted parasitics (`runs/power_ratio.rst`) | missed |
 | SLVT share of cells | at most 25% | 22.9% of cells (`make check-slvt`) | met |
 | Static IR drop per rail | at most 3% | not measured by sign-off | open |
 | Utilization at the floorplan | 46% | 45.5% | met |
