@@ -119,19 +119,17 @@ branch is gated. No design change was made here.
 5. Not Checked
 ==============
 
-No clock tree, hold buffer or routing exists yet, so the figure rests on
-estimated parasitics and ideal clocks, and the gated clock nets have no
-wire capacitance. In one trial session the clock nets were given their wire
+For the placed netlist no clock tree, hold buffer or routing existed, so
+its figure rests on estimated parasitics and ideal clocks, and the gated
+clock nets have no wire capacitance. In one trial session the clock nets were given their wire
 estimate before the same VCDs were read, and the ratio came out at 13.21%
 without and 16.21% with the port-driven nets, so the verdict does not
-depend on that choice. The run has not been repeated on a routed database,
-which the script reads with extracted parasitics once
-``build/matcher/final.odb`` exists. Only TT was run. The SRAM figures rest
+depend on that choice. Section 6 gives the routed netlist. Only TT was run. The SRAM figures rest
 on the typical-only views and are estimates, and they are not part of the
 ratio.
 
-Routed Netlist
-==============
+6. Routed Netlist
+=================
 
 ``make power-ratio`` was run again on the first routed database
 (``build/matcher/final.odb``), with parasitics extracted from its wires and
