@@ -49,7 +49,7 @@ testbench at every count from 10 to 14, so the choice can be changed in
 
 The cell count stays about 1.5 times the estimate of the requirements. The
 largest excess is in the lanes and the operand network, whose sizes follow
-from the multiply width and the 16-to-1 crossbar of the plan, and in
+from the multiply width and the 16-to-1 crossbar of the specification, and in
 linearize, which holds four slope multipliers. Sharing one slope multiplier
 over the four stations would save cells at the cost of latency, which has
 two cycles of margin (34 of 36). This was not tried.
