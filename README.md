@@ -20,7 +20,7 @@ groups on that database but not as one whole run.
 
 The targets of the specification are listed against the measured figures.
 Bench, coverage and mutant figures come from `make ci` on a clean clone of
-commit b7508d9 (7 steps passed, 17 minutes on 8 threads). Layout figures
+commit b1307c4 (7 steps passed, 18 minutes on 8 threads). Layout figures
 come from the first routed database: the placement of commit 87b8712 (same
 RTL) with the clock tree and routing scripts of commit 87abe55, checked by
 `signoff run --only` in groups (timing, layout, decks, logic) at commit
