@@ -53,8 +53,9 @@ name.
        a single-cycle ``mu_valid`` after idle reaches a closed gate and
        the word is not captured.
      - high
-     - The muon port register is on the free branch, and the queue gate
-       opens from its registered valid.
+     - The muon port register is on the free branch. The queue gate's
+       enable flop takes ``mu_valid`` from the pin and the registered valid,
+       so the gate passes the stage edge and the entry edge after a capture.
      - ``hazards/dr3_idle``: one muon after at least 200 idle cycles, and
        muons on consecutive cycles after idle
    * - DR4

@@ -176,6 +176,13 @@ when the next muon has the same bin. Slope writes do not wait. A schedule
 table write waits while any muon is in such a span, and a configuration
 write waits while a seeding scan runs.
 
+A configuration write reaches its register one cycle after it leaves the
+FIFO, because it passes a free-running stage in front of the gated
+configuration registers. A scan makes its first window comparison in its
+second cycle, so a write that leaves the FIFO in the cycle before a scan
+starts applies to the whole scan, and the windows never change during a
+scan.
+
 At full load a command at the head of the FIFO therefore waits at most 14
 cycles for an allowed free cycle, loses at most one to a slope read, and
 is applied within 28 core_clk cycles of reaching the head. The ring
@@ -323,30 +330,57 @@ of their clock ("Cooper-MTM Sector Matcher: Interface", section 12).
 
 core_clk is gated one level below the root. The trunk runs from the north
 pin to a tap at the block center, and the gates are placed at that tap.
-The gated branches are given below. Everything else is on the free
-branch, including the port registers of all streams, the track path, the
-SRAM clock pins, pair_sequencer, ring_fifo and config_registers.
+The ten gates and the registers behind them are given below. Everything
+else is on the free branch, including the port registers of all streams,
+the track path, the SRAM clock pins, pair_sequencer, ring_fifo and the
+write stage of config_registers.
 
-=======  ==========================  ==============================================
-Count    Branch                      Open while
-=======  ==========================  ==============================================
-1        muon_queue                  ``mu_valid`` is high at the pin, or the queue
-                                     is not empty
-1        seed_match, linearize       The queue is not empty, or a scan or operand
-                                     set write is in progress
-1        operand_network             A pair slot runs or starts next
-4        Lane quadrants of three     A pair slot runs or starts next, until its
-                                     last product is accumulated
-1        reduction                   A pair is in the reduction or enters next
-=======  ==========================  ==============================================
+=======  ==============================  ==========================================
+Count    Branch                          Open while
+=======  ==============================  ==========================================
+1        muon_queue stage register,      ``mu_valid`` is high at the pin, or a word
+         muon index and queue entries    is in the port register
+1        seed_match, linearize and the   The queue is not empty, or a scan or
+         operand network's residual      operand set write is in progress
+         stage
+1        Operand sets, schedule table    A pair slot runs or starts next
+         and crossbar selects
+4        Lane quadrants of three         A pair slot runs or starts next, until its
+                                         last product is accumulated
+1        reduction                       A pair is in the reduction or enters next
+1        Coefficient read registers      An SRAM access was issued
+1        Configuration registers         A configuration write leaves the FIFO
+=======  ==============================  ==========================================
 
 Each enable is computed a cycle ahead and registered in a flop beside its
 gate, so the enable path is one short hop from a register at the tap. An
 enable that is high before edge ``t`` passes gated edge ``t + 1``.
-pair_sequencer knows its slots a cycle ahead. The muon gate's enable flop
-takes ``mu_valid`` from the pin at the edge that captures the word in the
-free-running port register, so the gate passes the next edge, at which the
-queue takes the word. The first muon after idle is therefore not lost.
+pair_sequencer knows its slots a cycle ahead. The gated registers take an
+edge at every load whose value is read later, as follows.
+
+* The muon gate's enable flop takes ``mu_valid`` from the pin at the edge
+  that captures the word in the free-running port register, so the gate
+  passes the next edge, at which the stage register takes the word. The
+  port register's valid keeps it open for the edge after that, at which
+  the queue entry is written. The first muon after idle is therefore not
+  lost.
+* The residual stage takes the pair at the edge after ``pair_write``.
+  linearize is busy in the cycle before every ``pair_write``, so the
+  seeding gate passes that edge.
+* The coefficient read registers take the SRAM output at the edge after
+  the SRAM access edge. The registered SRAM enable opens their gate, so a
+  write cycle opens it too, and the word loaded then is not used.
+* A configuration write is staged for one cycle in free-running registers
+  and reaches the configuration register at the next edge, which the
+  unstaged write opens (section 2.4).
+
+Assertions in the RTL check each of these loads against the enable flop
+of its gate in every simulation.
+
+The result select registers stay on the free branch. They load one edge
+after the chi-square register, and the reduction gate passes that edge
+only when another pair follows. An unmatched record also loads them with
+no reduction activity at all.
 
 While the synchronized core reset is asserted, all enable flops are forced
 high, so synchronous resets reach the gated flops. In shift mode
@@ -533,8 +567,8 @@ All SRAM timing figures are estimates.
 Idle power is taken with tracks streaming and no muons, and full load
 with four pairs per crossing, both from the testbench's workload run and
 for standard cells only. The idle figure rests on the gates of section 5,
-which stop everything but the track path, the port registers and the
-control.
+which stop everything but the track path, the port registers, the
+configuration write stage and the control.
 
 9. Sign-off targets
 ===================

@@ -6,6 +6,7 @@ module coefficient_store
   import matcher_pkg::*;
 (
   input  logic                             clk,
+  input  logic                             read_clk,
   input  logic                             rst,
   input  logic [3:0]                       sram_enable,
   input  logic                             sram_write,
@@ -13,6 +14,7 @@ module coefficient_store
   input  logic [63:0]                      sram_write_data,
   input  logic [1:0]                       slope_sram,
   output logic [63:0]                      slope_data,
+  output logic                             read_active,
   input  logic                             mul_valid,
   input  logic [2:0]                       mul_cycle,
   output logic [LANES-1:0][COEF_BITS-1:0]  lane_coefficient
@@ -87,7 +89,11 @@ module coefficient_store
     .read_data  (read_data[3])
   );
 
-  always_ff @(posedge clk) begin
+  // The output registers take an edge only after an SRAM access, so
+  // slope_data and the lane fields hold the last word read between accesses.
+  assign read_active = |enable_q;
+
+  always_ff @(posedge read_clk) begin
     read_q <= read_data;
   end
 

@@ -4,6 +4,7 @@
 
 module config_registers (
   input  logic             clk,
+  input  logic             config_clk,
   input  logic             rst,
   input  logic             config_write,
   input  logic [7:0]       config_address,
@@ -24,31 +25,52 @@ module config_registers (
   localparam logic [17:0] RESET_PHI_WINDOW = 18'd2048;
   localparam logic [17:0] RESET_COT_WINDOW = 18'd4096;
 
+  // Write stage on the free clock
+  logic        write_q;
+  logic [7:0]  address_q;
+  logic [17:0] data_q;
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      write_q <= 1'b0;
+    end else begin
+      write_q <= config_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_write) begin
+      address_q <= config_address;
+      data_q    <= config_data;
+    end
+  end
+
+  // Registers on the gated clock, which config_write opens for the next edge
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       phi_window  <= RESET_PHI_WINDOW;
       cot_window  <= RESET_COT_WINDOW;
       quality_min <= 8'd0;
-    end else if (config_write) begin
-      if (config_address == ADDRESS_PHI_WINDOW) begin
-        phi_window <= config_data;
+    end else if (write_q) begin
+      if (address_q == ADDRESS_PHI_WINDOW) begin
+        phi_window <= data_q;
       end
-      if (config_address == ADDRESS_COT_WINDOW) begin
-        cot_window <= config_data;
+      if (address_q == ADDRESS_COT_WINDOW) begin
+        cot_window <= data_q;
       end
-      if (config_address == ADDRESS_QUALITY_MIN) begin
-        quality_min <= config_data[7:0];
+      if (address_q == ADDRESS_QUALITY_MIN) begin
+        quality_min <= data_q[7:0];
       end
     end
   end
 
   // Thresholds reset to (k - 3) * 16384
   for (genvar k = 0; k < 7; k++) begin : g_eta
-    always_ff @(posedge clk) begin
+    always_ff @(posedge config_clk) begin
       if (rst) begin
         eta_threshold[k] <= 18'((k - 3) * 16384);
-      end else if (config_write && config_address == ADDRESS_ETA_FIRST + 8'(k)) begin
-        eta_threshold[k] <= config_data;
+      end else if (write_q && address_q == ADDRESS_ETA_FIRST + 8'(k)) begin
+        eta_threshold[k] <= data_q;
       end
     end
   end

@@ -70,8 +70,9 @@ module matcher
   logic seed_busy;
   logic linearize_busy;
 
-  // The queue entries take an edge two cycles after a muon capture
-  assign queue_enable = port_busy;
+  // mu_valid at the pin opens the queue branch for the stage register edge
+  // after a capture, and the port register's valid for the entry edge after it
+  assign queue_enable = mu_valid || port_busy;
 
   // A captured muon needs the seeding branch from the second edge after it
   assign seed_enable = port_busy || queue_busy || seed_busy || linearize_busy;
@@ -92,6 +93,15 @@ module matcher
     .gated_clk   (seed_clk)
   );
 
+  // Loads behind the queue gate. Unknown values pass, so the four-state
+  // reset simulation reports nothing before reset.
+  always @(posedge core_clk) begin
+    assert (scan_en !== 1'b0 || u_muon_queue.port_valid !== 1'b1 || u_queue_gate.enable_q !== 1'b0)
+      else $error("muon stage register loads behind a closed gate");
+    assert (scan_en !== 1'b0 || u_muon_queue.queue_write !== 1'b1 || u_queue_gate.enable_q !== 1'b0)
+      else $error("muon queue entry loads behind a closed gate");
+  end
+
   // ==========================================================================
   // Configuration registers
   // ==========================================================================
@@ -103,9 +113,25 @@ module matcher
   logic [17:0]      cot_window;
   logic [7:0]       quality_min;
   logic [6:0][17:0] eta_threshold;
+  logic             config_clk;
+
+  // A write is staged for one cycle, so the gate opens in time for it
+  clock_gate u_config_gate (
+    .clk         (core_clk),
+    .force_open  (rst),
+    .enable      (config_write),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always @(posedge core_clk) begin
+    assert (scan_en !== 1'b0 || u_config_registers.write_q !== 1'b1 || u_config_gate.enable_q !== 1'b0)
+      else $error("configuration registers load behind a closed gate");
+  end
 
   config_registers u_config_registers (
     .clk            (core_clk),
+    .config_clk     (config_clk),
     .rst            (rst),
     .config_write   (config_write),
     .config_address (config_address),
@@ -306,6 +332,12 @@ module matcher
     .busy               (linearize_busy)
   );
 
+  // The residual stage in the operand network is on the seeding clock
+  always @(posedge core_clk) begin
+    assert (scan_en !== 1'b0 || pair_write !== 1'b1 || u_seed_gate.enable_q !== 1'b0)
+      else $error("residual stage loads behind a closed gate");
+  end
+
   // ==========================================================================
   // Register ring
   // ==========================================================================
@@ -349,6 +381,7 @@ module matcher
 
   refit u_refit (
     .clk            (core_clk),
+    .seed_clk       (seed_clk),
     .rst            (rst),
     .scan_en        (scan_en),
     .slope_request  (slope_request),

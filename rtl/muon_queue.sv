@@ -78,7 +78,7 @@ module muon_queue (
   assign port_index = last_open && (port_crossing == last_crossing);
 
   // A dropped word also counts as captured
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (rst) begin
       last_open     <= 1'b0;
       last_crossing <= 8'd0;
@@ -157,7 +157,9 @@ module muon_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage data is on the gated clock, which mu_valid at the pin opens for
+  // the edge after the capture
+  always_ff @(posedge queue_clk) begin
     if (port_valid) begin
       stage_phi           <= port_phi;
       stage_station_valid <= port_station_valid;
@@ -205,7 +207,8 @@ module muon_queue (
   assign queue_pop   = head_pop && (count != 3'd0);
   assign queue_write = stage_valid && !(head_pop && count == 3'd0);
 
-  // Entries are on the gated clock, which opens one cycle after a capture
+  // Entries are on the gated clock, which port_valid keeps open for the
+  // second edge after a capture
   always_ff @(posedge queue_clk) begin
     if (queue_write) begin
       entry[write_pointer] <= stage_entry;

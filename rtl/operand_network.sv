@@ -6,6 +6,7 @@ module operand_network
   import matcher_pkg::*;
 (
   input  logic                               clk,
+  input  logic                               seed_clk,
   input  logic                               gated_clk,
   input  logic                               rst,
   input  logic                               pair_write,
@@ -52,11 +53,13 @@ module operand_network
   localparam logic [3*LANES*C-1:0] REFERENCE = reference_schedule();
 
   // ==========================================================================
-  // Residual staging on the free clock
+  // Residual staging
   // ==========================================================================
 
   // The gate enable is registered one cycle ahead, so a write cannot reach the
   // gated sets in the cycle after pair_write. It waits here for one cycle.
+  // The data stage is on the seeding clock. Its gate passes the edge after
+  // every pair_write, because linearize is busy in the cycle before one.
   logic [8*VALUE_BITS-1:0] staged_residual;
   logic                    staged_valid;
   logic                    staged_set;
@@ -69,7 +72,7 @@ module operand_network
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge seed_clk) begin
     staged_set      <= write_set;
     staged_residual <= pair_residual;
   end

@@ -6,6 +6,7 @@ module refit
   import matcher_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      seed_clk,
   input  logic                      rst,
   input  logic                      scan_en,
 
@@ -166,6 +167,27 @@ module refit
     .gated_clk   (reduction_clk)
   );
 
+  // Coefficient read registers
+  logic coefficient_clk;
+  logic coefficient_read;
+
+  clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .force_open  (rst),
+    .enable      (coefficient_read),
+    .test_enable (scan_en),
+    .gated_clk   (coefficient_clk)
+  );
+
+  // Read register loads that a lane or a slope product uses. Unknown values
+  // pass, so the four-state reset simulation reports nothing before reset.
+  always @(posedge clk) begin
+    assert (scan_en !== 1'b0 ||
+            (u_pair_sequencer.crossbar_valid || u_pair_sequencer.slope_read_q) !== 1'b1 ||
+            u_coefficient_gate.enable_q !== 1'b0)
+      else $error("coefficient read registers load behind a closed gate");
+  end
+
   // ==========================================================================
   // Coefficient store
   // ==========================================================================
@@ -174,6 +196,7 @@ module refit
 
   coefficient_store u_coefficient_store (
     .clk              (clk),
+    .read_clk         (coefficient_clk),
     .rst              (rst),
     .sram_enable      (sram_enable),
     .sram_write       (sram_write),
@@ -181,6 +204,7 @@ module refit
     .sram_write_data  (command_data[63:0]),
     .slope_sram       (slope_sram),
     .slope_data       (slope_data),
+    .read_active      (coefficient_read),
     .mul_valid        (mul_valid),
     .mul_cycle        (mul_cycle),
     .lane_coefficient (lane_coefficient)
@@ -194,6 +218,7 @@ module refit
 
   operand_network u_operand_network (
     .clk              (clk),
+    .seed_clk         (seed_clk),
     .gated_clk        (operand_clk),
     .rst              (rst),
     .pair_write       (pair_write),
