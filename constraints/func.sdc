@@ -41,9 +41,13 @@ set_timing_derate -late  -cell_delay 1.35 $sram_cells
 # Mode
 # ----------------------------------------------------------------------------
 
-# scan_en is low in functional operation. Held here because it also drives the
-# clock gates' test enable, and a free scan_en would time every gate as open.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is low in functional operation. The implementation flow sets
+# FLOW_SCAN_EN_FREE and leaves it free, because repair skips a net under case
+# analysis. Its 7,400 scan enable pins then get a buffer tree, and the shift
+# paths get hold repair.
+if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Port drive and load

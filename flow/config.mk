@@ -38,6 +38,9 @@ export VERILOG_FILES          ?= $(PROJECT_DIR)/rtl/matcher_pkg.sv \
                                  $(filter-out %/matcher_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND      = slang
 export SDC_FILE                = $(PROJECT_DIR)/constraints/func.sdc
+
+# The flow leaves scan_en free of case analysis so that it is repaired
+export FLOW_SCAN_EN_FREE       = 1
 export BLOCK_SDC               = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS  = 891
 
@@ -81,6 +84,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # The hooks build the trunk and tap, list the tree roots, pad the branches
 # and repair timing once the port delays follow the built tree.
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock_tree.tcl
+export CLOCK_GATES            = 10
 export POST_CTS_TCL           = $(BLOCK_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 

@@ -43,8 +43,8 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
-if {[llength $gates] != 8} {
-  utl::error FLW 970 "clock_tree: expected 8 clock gates, found [llength $gates]"
+if {[llength $gates] != $::env(CLOCK_GATES)} {
+  utl::error FLW 970 "clock_tree: expected $::env(CLOCK_GATES) clock gates, found [llength $gates]"
 }
 
 set gate_flops {}

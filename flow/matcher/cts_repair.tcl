@@ -156,7 +156,7 @@ proc insert_after {root master name} {
   [$inst findITerm Y] connect $net
 }
 
-# The roots are the free branch buffer at the tap and the eight gates.
+# The roots are the free branch buffer at the tap and the clock gates.
 set roots [list [[$block findInst clock_free_root] findITerm Y]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
