@@ -168,7 +168,9 @@ name.
        writes do not wait. A command that lost a free cycle to a slope
        read goes first at its next allowed free cycle. The drop flag is
        carried in every record (``ring_drop``).
-     - ``coefficients/starve``, and the FIFO-full part of ``overflow``
+     - ``coefficients/starve``, ``coefficients/slope_first`` (a slope
+       read and a command meet in one free cycle), and the FIFO-full part
+       of ``overflow``
    * - DR15
      - Records of unmatched muons had no place in the pair pipeline and
        could leave out of order or collide with the record of a matched

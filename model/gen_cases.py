@@ -43,7 +43,9 @@ RING_RATIO = 28
 # Ring commands during traffic only write coefficient words. Each bin has
 # one changed word at most, so a record is either the one with every late
 # write applied (expect) or the one with none (expect_alt). The command FIFO
-# never fills, so ring_drop stays low.
+# never fills, so ring_drop stays low. A case may play its late commands on
+# a faster ring clock, so that two of them wait in the FIFO together, and may
+# name muons whose slope read must go ahead of the late writes.
 
 
 # ----------------------------------------------------------------------------
@@ -151,6 +153,8 @@ class Case:
         self.exact_tail = None
         self.exempt = ()
         self.sram = {}
+        self.late_ring_ps = 0
+        self.read_before_late = ()
 
     # Ring
     def frame(self, target, select, address, payload, hop=0, late=False):
@@ -418,6 +422,16 @@ def evaluate(case, model=None):
     return records, None, details, details, model
 
 
+def read_before_late(case, records, old):
+    """Exact records, the named muons taking theirs from before the writes."""
+    for index in case.read_before_late:
+        if records[index].value() == old[index].value():
+            raise AssertionError("%s: the late writes leave muon %d unchanged"
+                                 % (case.name, index))
+    return [old[i] if i in case.read_before_late else record
+            for i, record in enumerate(records)]
+
+
 def write_case(case, records, alternatives):
     folder = os.path.join(CASES, case.name)
     os.makedirs(folder, exist_ok=True)
@@ -428,7 +442,7 @@ def write_case(case, records, alternatives):
     exact = len(records) if case.exact_tail is None else case.exact_tail
     sizes = [len(case.ring), cycles, len(records), len(case.late),
              case.late_start, flags, exact, case.full_load_pairs]
-    sizes += case.windows + [case.number, 0]
+    sizes += case.windows + [case.number, case.late_ring_ps]
 
     write_lines(folder, "sizes.hex", hex_lines(sizes, 8))
     write_lines(folder, "ring.hex",
@@ -1207,6 +1221,45 @@ def case_starve():
     return case
 
 
+def case_slope_first():
+    case = Case("slope_first", 23, 1023)
+    rng = case.rng
+    held_bin, slope_bin = 17, 33
+    for bin_number in (held_bin, slope_bin):
+        case.load_bin(bin_number)
+
+    # Full load in the held bin, with muon 5 in the slope bin
+    bins = [held_bin] * 10
+    bins[5] = slope_bin
+    cycle, crossing = 10, 0x60
+    for number in range(5):
+        add_crossing(case, cycle, crossing,
+                     [MuonPlan(bins[2 * number], 2),
+                      MuonPlan(bins[2 * number + 1], 2)],
+                     total_tracks=6, muon_cycles=[cycle + 10, cycle + 24])
+        cycle += CROSSING
+        crossing = next_crossing(crossing)
+    slope_muon = sorted(case.muons)[5]
+
+    # An unchanged rewrite of a held-bin row reaches the head while muon 3
+    # is between its row reads, so the interlock keeps it there until the
+    # free cycle after that muon. The slope write behind it then meets the
+    # slope read of muon 5 in the next free cycle, which the read must win.
+    case.late_ring_ps = 500
+    case.late_start = slope_muon - 15
+    sram, address, _ = case.layout.coef_location(held_bin, 2, 0)
+    case.write_word(sram, address, case.sram[(sram, address)], late=True)
+    sram, address = case.layout.slope_location(slope_bin)
+    case.write_word(sram, address,
+                    changed_word(rng, case.sram[(sram, address)]), late=True)
+    case.read_before_late = (5,)
+
+    # Later muons of the slope bin see the new slopes
+    cycle, crossing = full_load(case, cycle + 120, crossing, 2,
+                                lambda _: slope_bin)
+    return case
+
+
 def permuted_table(layout, rng):
     table = [list(row) for row in layout.reference]
     for row in range(OUTPUT_ROWS):
@@ -1551,6 +1604,7 @@ def build_cases():
         (case_entry_age(), check_entry_age),
         (case_dr8_inflight(), None),
         (case_starve(), None),
+        (case_slope_first(), None),
         (case_config(), None),
         (thresholds[0], None),
         (thresholds[1], None),
@@ -1571,6 +1625,9 @@ def main():
             model = None
         records, alternatives, details, old_details, model = \
             evaluate(case, model)
+        if case.read_before_late:
+            records = read_before_late(case, records, alternatives)
+            alternatives = None
         if case.name != "reset_restore_b":
             check_matrix_form(case, old_details)
         if check:

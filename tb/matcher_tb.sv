@@ -429,6 +429,7 @@ module matcher_tb;
   int           record_count;
   int           late_count;
   int           late_start;
+  real          late_ring_ns;
   bit           alternatives;
   int           exact_tail;
 
@@ -472,6 +473,7 @@ module matcher_tb;
     late_start     = int'(sizes[4][31:0]);
     alternatives   = sizes[5][0];
     exact_tail     = int'(sizes[6][31:0]);
+    late_ring_ns   = (sizes[15][31:0] == 32'd0) ? RING_PERIOD : real'(sizes[15][31:0]) / 1000.0;
     if (ring_count > MAX_RING || late_count > MAX_RING || traffic_cycles > MAX_TRAFFIC ||
         record_count > MAX_RECORDS || exact_tail > record_count) begin
       fail($sformatf("case %s: sizes out of range (ring %0d, late %0d, traffic %0d, records %0d, exact %0d)",
@@ -616,6 +618,10 @@ module matcher_tb;
       if (i == 0) begin
         traffic_edge0 = core_edge + 1;
         traffic_time0 = core_rise_time + core_period_ns;
+        // A case can ask for a fast ring clock, which takes effect at the
+        // next ring cycle, so it is set here well before its late frames.
+        if (late_count > 0)
+          ring_period_ns = late_ring_ns;
       end
       core_idle();
       if (track_words[i][128])
@@ -633,6 +639,7 @@ module matcher_tb;
         fork
           begin
             play_ring(1'b1);
+            ring_period_ns = RING_PERIOD;
             late_active = 1'b0;
           end
         join_none
@@ -1589,6 +1596,7 @@ module matcher_tb;
       "coefficients": begin
         run_case("dr8_inflight", 1'b1);
         run_case("starve", 1'b1);
+        run_case("slope_first", 1'b1);
         run_case("config", 1'b1);
         run_case("thresholds_a", 1'b1);
         run_case("thresholds_b", 1'b1);
