@@ -22,7 +22,7 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DONT_USE_CELLS='$(DONT_USE)' \
               PLATFORM_TCL=$(CURDIR)/flow/matcher/session.tcl
 
-.PHONY: synth floorplan place cts grt route final gds signoff-flow ci-flow early \
+.PHONY: synth floorplan place cts grt route final gds eco-parasitics eco handoff signoff-flow ci-flow early \
         check-floorplan check-floorplan-fault check-skew check-skew-fault check-slvt \
         picture routed-picture clean
 
@@ -63,13 +63,66 @@ final:
 
 gds: final
 
+# ----------------------------------------------------------------------------
+# Timing repair on the routed database
+# ----------------------------------------------------------------------------
+
+# The repair reads sign-off's own extraction of the routed database, one
+# SPEF a corner, and the result goes through the flow's final report and GDS
+# as the variant eco.
+ECO_RESULTS      = $(WORK)/results/asap7/matcher/eco
+ECO_SPEF_DIR    ?= build/signoff/pre_eco/parasitics
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN  ?= 10
+ECO_PORT_SKEW    ?= 30
+
+eco-parasitics:
+	signoff run signoff/matcher.toml -j $(THREADS) --only parasitics --out build/signoff/pre_eco
+
+eco:
+	mkdir -p $(ECO_RESULTS) $(WORK)/reports/eco
+	cp $(RESULTS)/6_final.odb $(WORK)/pre_eco.odb
+	set -o pipefail; PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) FLOW_SCAN_EN_FREE=1 \
+	  ECO_DB_IN=$(WORK)/pre_eco.odb ECO_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_REPORTS=$(WORK)/reports/eco \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_SKEW=$(ECO_PORT_SKEW) \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/matcher/eco.tcl \
+	  2>&1 | tee $(WORK)/reports/eco/eco.log
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	cp $(ECO_RESULTS)/6_final.odb $(WORK)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(WORK)/final.gds
+
 signoff-flow: place
 	$(MAKE) --no-print-directory cts
 	$(MAKE) --no-print-directory grt
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory check-skew
-	$(MAKE) --no-print-directory check-slvt
+	$(MAKE) --no-print-directory eco-parasitics
+	$(MAKE) --no-print-directory eco
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's timing model is written in a session of its own, from sign-off's
+# extraction of the final database.
+VIEWS = build/handoff
+
+handoff:
+	signoff run signoff/matcher.toml -j $(THREADS) --only parasitics --out build/signoff/handoff
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	for view in slow:func fast:func slow:shift; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) \
+	    VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:} VIEW_DB=$(WORK)/final.odb VIEW_OUT=$(VIEWS) \
+	    VIEW_SPEF_DIR=build/signoff/handoff/parasitics \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) flow/matcher/views.tcl || exit 1; \
+	done
+	cp build/signoff/handoff/parasitics/SS.spef $(VIEWS)/matcher_ss.spef
+	cp build/signoff/handoff/parasitics/FF.spef $(VIEWS)/matcher_ff.spef
+	cp $(WORK)/final.gds $(VIEWS)/matcher.gds
 
 # CI stops after global placement. The placement hooks stitch the scan
 # chains and run the constraint, macro and supply checks.
@@ -171,9 +224,11 @@ SIM_THREADS ?= 2
 scan-sim:
 	THREADS=$(SIM_THREADS) bash tests/scan/run.sh build/scan_sim
 
-# Needs the netlist and chains of a scan-sim run
+# Needs the netlist and chains of a scan-sim run. The second fault ties one
+# clock gate's test enable low.
 scan-sim-fault:
 	THREADS=$(SIM_THREADS) bash tests/scan/fault.sh build/scan_sim
+	THREADS=$(SIM_THREADS) bash tests/scan/fault_gate.sh build/scan_sim
 
 power-ratio:
 	THREADS=$(SIM_THREADS) bash tests/power/run.sh build/power_ratio

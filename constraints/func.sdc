@@ -53,7 +53,11 @@ if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
 # Port drive and load
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing views are written with no driving cell, because
+# write_timing_model would count the driver into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------
@@ -85,6 +89,15 @@ set_input_delay  {*}$core_outside -max $scan_budget $core_scan_in
 set_input_delay  {*}$core_outside -min 0            $core_scan_in
 set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0            $core_scan_out
+
+# scan_en takes the same budget where the implementation flow leaves it free.
+# It also reaches the scan flops of chain 7 on ring_clk.
+if {[info exists ::env(FLOW_SCAN_EN_FREE)]} {
+  set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0            [get_ports scan_en]
+  set_input_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # ring_clk interfaces

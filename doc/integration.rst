@@ -121,9 +121,9 @@ path with wiring between adjacent macros, which is short against the
 6. Hand-off views
 =================
 
-The views are built from a clean checkout by ``make handoff``, which runs
-the flow to the routed layout first where needed and writes the files
-below to ``build/handoff/``.
+The views are written by ``make handoff`` from the final database of
+``make signoff-flow`` to ``build/handoff/``. The parasitics are the sign-off
+command's own extraction of that database.
 
 =================  ============================  ==============================
 View               File                          Content
@@ -134,7 +134,8 @@ LEF                matcher.lef                   Abstract with pins and
 Liberty, SS        matcher_ss.lib                Timing at SS, 0.63 V, 100 C
 Liberty, FF        matcher_ff.lib                Timing at FF
 Netlist            matcher.v                     Final netlist with scan
-SPEF               matcher.spef                  Extracted parasitics
+SPEF               matcher_ss.spef,              Extracted parasitics, maximum
+                   matcher_ff.spef               and minimum RC
 SDC                matcher_func.sdc,             Constraints of both modes
                    matcher_shift.sdc
 =================  ============================  ==============================

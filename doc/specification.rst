@@ -626,3 +626,13 @@ pin edge for hold buffers.
 The cell count is an estimate. The same notes report cell area growing by
 8 to 24% from the scan netlist to routing on ASAP7, which the outline at
 46% has to absorb after RTL freeze.
+
+11. RTL Freeze
+==============
+
+The RTL is frozen at commit 6aa18a6. The last change before the freeze
+moved the coefficient read registers, the configuration registers, the
+muon stage registers and the residual stage onto gated clocks, because the
+first routed netlist drew 17.0% of its full-load power when idle. Any later
+change to ``rtl/`` needs a reason from a sign-off report, a review item or
+a failing test, and is listed in this section with that reason.

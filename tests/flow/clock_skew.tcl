@@ -73,6 +73,12 @@ if {$parasitics eq "placement"} {
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+  # The timer sees the extraction only once it is read back as SPEF
+  set spef [file join /tmp clock_skew_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   fail "unknown SKEW_PARASITICS '$parasitics'"
 }

@@ -45,6 +45,10 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+  # The timer sees the extraction only once it is read back as SPEF
+  write_spef $report_dir/extracted.spef
+  read_spef $report_dir/extracted.spef
   set parasitics "extracted from the routed database"
 } else {
   estimate_parasitics -placement

@@ -1,0 +1,270 @@
+# ============================================================================
+# eco.tcl  Timing repair on the routed database
+# ============================================================================
+
+set platform_dir $::env(PLATFORM_DIR)
+set project_dir  $::env(PROJECT_DIR)
+set report_dir   $::env(ECO_REPORTS)
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Corners and libraries
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach {corner suffix} {slow SS fast FF} {
+  foreach flavor {LVT RVT SLVT} {
+    foreach group {AO OA SIMPLE INVBUF SEQ} {
+      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${suffix}_nldm_*.lib*] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x64.lib
+  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+}
+
+read_db $::env(ECO_DB_IN)
+set block [ord::get_db_block]
+
+# The flow's own constraints, scan_en free, with the tree built
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/func.sdc
+source $project_dir/flow/matcher/rc.tcl
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Sign-off's own extraction of this database, one file a corner, when it is
+# given. Otherwise the flow's extraction rules serve both corners.
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
+  read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+  set parasitics "sign-off SPEF"
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $report_dir/before.spef
+  read_spef $report_dir/before.spef
+  set parasitics "extracted here"
+}
+
+proc timing_summary {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  set tns   [sta::total_negative_slack_cmd max]
+  utl::info FLW 991 [format "eco: %-8s setup %8.2f ps, TNS %9.2f ps, hold %8.2f ps" \
+    $label [expr {$setup * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}]]
+}
+
+timing_summary before
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded > $report_dir/before_setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded > $report_dir/before_hold.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Cells as they stand, so that only new and resized cells move later
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+remove_fillers
+
+# Layers as the flow's global route had them
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -clock M4-M7
+set_routing_layers -signal M2-M7
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Port register clocks
+# ----------------------------------------------------------------------------
+
+# Sign-off holds each port register within 44.6 ps of the mean clock arrival
+# at the core_clk registers. The leaves at the block's edges arrive late, so
+# a port register more than ECO_PORT_SKEW from the mean moves to the leaf of
+# the free branch within 45 um whose registers arrive closest to the mean.
+proc clock_arrival {iterm} {
+  return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+    arrival_max_rise]
+}
+
+proc is_clock_buffer {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+set free_leaves [dict create]
+set free_nets [list [$block findNet core_clk_free]]
+while {[llength $free_nets]} {
+  set net [lindex $free_nets 0]
+  set free_nets [lrange $free_nets 1 end]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {[is_clock_buffer $inst] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend free_nets [$output getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks]} {
+    set sum 0.0
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      set sum [expr {$sum + [clock_arrival $iterm]}]
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set count [llength $sinks]
+    dict set free_leaves [$net getName] [list $net [expr {$sum / $count}] \
+      [expr {$x / $count}] [expr {$y / $count}]]
+  }
+}
+
+set register_pins [all_registers -clock core_clk -clock_pins]
+set sum 0.0
+foreach pin $register_pins {
+  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+}
+set core_mean [expr {$sum / [llength $register_pins]}]
+
+set port_cells [concat \
+  [get_fanout -from [get_ports {trk_* mu_*}] -endpoints_only -only_cells -flat] \
+  [get_fanin -to [get_ports res_*] -startpoints_only -only_cells -flat]]
+set radius [expr {45 * [$block getDbUnitsPerMicron]}]
+set moved_nets {}
+foreach cell $port_cells {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  if {![dict exists $free_leaves [$old_net getName]]} {
+    continue
+  }
+  set offset [expr {[clock_arrival $clock_pin] - $core_mean}]
+  if {abs($offset) <= $::env(ECO_PORT_SKEW)} {
+    continue
+  }
+  lassign [$inst getLocation] inst_x inst_y
+  set best_net ""
+  set best_gap [expr {abs($offset)}]
+  dict for {name leaf} $free_leaves {
+    lassign $leaf net mean leaf_x leaf_y
+    if {abs($leaf_x - $inst_x) + abs($leaf_y - $inst_y) > $radius} {
+      continue
+    }
+    set gap [expr {abs($mean - $core_mean)}]
+    if {$gap < $best_gap - 10.0} {
+      set best_net $net
+      set best_gap $gap
+    }
+  }
+  if {$best_net eq ""} {
+    utl::warn FLW 995 [format "eco: port register %s %.1f ps from the mean, no better leaf" \
+      [$inst getName] $offset]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best_net
+  lappend moved_nets $old_net $best_net
+  utl::info FLW 996 [format "eco: port register %s %.1f ps from the mean, from %s to %s (leaf mean %.1f ps off)" \
+    [$inst getName] $offset [$old_net getName] [$best_net getName] $best_gap]
+}
+utl::info FLW 997 [format "eco: mean core_clk arrival %.1f ps, %d port registers moved" \
+  $core_mean [expr {[llength $moved_nets] / 2}]]
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+timing_summary repaired
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+utl::info FLW 992 "eco: [llength $changed] new or resized cells"
+
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 1]
+  }
+}
+check_placement
+
+# Every net on a changed cell is routed again
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net $moved_nets {
+  dict set nets [$net getName] $net
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 993 "eco: [dict size $nets] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill and results
+# ----------------------------------------------------------------------------
+
+set fill_cells {}
+foreach flavor {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# The timer sees the extraction only once it is read back as SPEF
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $report_dir/after.spef
+read_spef $report_dir/after.spef
+timing_summary after
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded > $report_dir/after_setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded > $report_dir/after_hold.rpt
+utl::info FLW 994 "eco: parasitics before repair $parasitics, after repair extracted here"
+
+write_db $::env(ECO_DB_OUT)
