@@ -90,13 +90,14 @@ set_input_delay  {*}$core_outside -min 0            $core_scan_in
 set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0            $core_scan_out
 
-# scan_en takes the same budget where the implementation flow leaves it free.
-# It also reaches the scan flops of chain 7 on ring_clk.
+# Where the implementation flow leaves scan_en free, it is bounded only so
+# that its buffer tree is repaired with the scan enable pins constrained.
+# It is static in functional operation and has 10 ns in shift, so it gets
+# no outside delay. Its paths to the ring_clk flops of chain 7 are cut,
+# because a core_clk input delay against ring_clk has no common period.
 if {[info exists ::env(FLOW_SCAN_EN_FREE)]} {
-  set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_en]
-  set_input_delay {*}$core_outside -min 0            [get_ports scan_en]
-  set_input_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] -add_delay [get_ports scan_en]
-  set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$core_outside 0 [get_ports scan_en]
+  set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # ----------------------------------------------------------------------------

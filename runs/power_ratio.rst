@@ -147,3 +147,15 @@ The ratio is 17.0%, above the 15% limit and above the 15.7% of the placed
 netlist, because the clock tree of the free branch and the gate drivers
 now draw power in the idle window too. The ratio must be met by gating
 more of the free branch in the RTL.
+
+7. Parasitics Not Read
+======================
+
+The script of section 6 called ``extract_parasitics`` and then read power
+without reading the extraction back as SPEF. OpenSTA sees OpenRCX's result
+only through ``read_spef``, so the figures of section 6 carry pin
+capacitance but no wire capacitance. This was found when the same call in
+the skew script gave a clock net 0 fF of wire, and 5.5 fF once the SPEF was
+written and read back. Both scripts now write and read the SPEF. The 17.0%
+of section 6 is therefore not a measurement on extracted parasitics, and
+the routed netlist of that run was not measured again.
