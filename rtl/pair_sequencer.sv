@@ -247,6 +247,14 @@ module pair_sequencer
     end
   end
 
+  // Synthesis keeps bit 0 of open_last_row as the inverse of bit 0 of
+  // open_first_row. That holds while a muon is open, because open_muon is
+  // set only at the edge that loads both.
+  always @(posedge clk) begin
+    assert (open_muon !== 1'b1 || open_last_row === open_first_row + 8'(R - 1))
+      else $error("row range registers out of step");
+  end
+
   // ==========================================================================
   // Slope read pipeline
   // ==========================================================================

@@ -83,3 +83,29 @@ extracted parasitics.
 The skew is the spread of the latest rising arrivals with the 5% OCV
 derates applied to every sink alike. Early against late arrivals and the
 falling edge are not compared.
+
+5. Correction
+=============
+
+The runs of section 2 extracted the parasitics with ``extract_parasitics``
+and did not read them back. OpenSTA sees OpenRCX's result only through
+``read_spef``, so those figures carry no wire delay. The script now writes
+the extraction as SPEF and reads it back, and the same final database was
+checked again (``make check-skew SKEW_DB=<first routed database>``). The
+corrected figures are given below. The check still passes on that
+database, with 2.5 ps to spare at SS.
+
+======  ======  =========  ==========================================  ================
+Mode    Corner  Skew (ps)  Latest sink                                 Earliest sink
+======  ======  =========  ==========================================  ================
+func    SS      77.5       u_track_input/port_data[55]                 u_track3 rclk
+func    FF      71.1       u_track_input/port_data[55]                 u_linearize
+                                                                       product_sum[98]
+shift   SS      77.5       u_track_input/port_data[55]                 u_track3 rclk
+shift   FF      71.1       u_track_input/port_data[55]                 u_linearize
+                                                                       product_sum[98]
+======  ======  =========  ==========================================  ================
+
+The fault runs of section 3 still stand, because a sink behind eight extra
+buffers exceeds the limit with or without wire delay, but their figures
+also lack wire delay.

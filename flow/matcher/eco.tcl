@@ -256,7 +256,10 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# The timer sees the extraction only once it is read back as SPEF
+write_db $::env(ECO_DB_OUT)
+
+# The extraction drops the router's patches, so the database is written
+# first. The timer sees the extraction only once it is read back as SPEF.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $report_dir/after.spef
 read_spef $report_dir/after.spef
@@ -266,5 +269,3 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded > $report_dir/after_hold.rpt
 utl::info FLW 994 "eco: parasitics before repair $parasitics, after repair extracted here"
-
-write_db $::env(ECO_DB_OUT)
