@@ -636,3 +636,14 @@ muon stage registers and the residual stage onto gated clocks, because the
 first routed netlist drew 17.0% of its full-load power when idle. Any later
 change to ``rtl/`` needs a reason from a sign-off report, a review item or
 a failing test, and is listed in this section with that reason.
+
+The changes after the freeze are given below.
+
+=========  ===================================================================
+Commit     Change and reason
+=========  ===================================================================
+09d52bf    An assertion in pair_sequencer that the row range registers stay
+           in step while a muon is open. The sign-off rtl check leaves
+           head_blocked unmatched because synthesis keeps one range bit as
+           the inverse of another. The netlist is unchanged.
+=========  ===================================================================
