@@ -123,7 +123,8 @@ path with wiring between adjacent macros, which is short against the
 
 The views are written by ``make handoff`` from the final database of
 ``make signoff-flow`` to ``build/handoff/``. The parasitics are the sign-off
-command's own extraction of that database.
+command's own extraction of that database. It extracts both corners with
+the kit's one set of RC rules, so the two SPEF files are identical.
 
 =================  ============================  ==============================
 View               File                          Content
@@ -134,8 +135,8 @@ LEF                matcher.lef                   Abstract with pins and
 Liberty, SS        matcher_ss.lib                Timing at SS, 0.63 V, 100 C
 Liberty, FF        matcher_ff.lib                Timing at FF
 Netlist            matcher.v                     Final netlist with scan
-SPEF               matcher_ss.spef,              Extracted parasitics, maximum
-                   matcher_ff.spef               and minimum RC
+SPEF               matcher_ss.spef,              Extracted parasitics of the
+                   matcher_ff.spef               SS and FF timing
 SDC                matcher_func.sdc,             Constraints of both modes
                    matcher_shift.sdc
 =================  ============================  ==============================

@@ -20,6 +20,11 @@ Placement after ring fix    87b8712   detailed placement   +29.04   0           
 Clock tree (kept run)       (2)       clock tree           +9.97    0        +3.59                           74,658       clock_tree.rst
 Global route                (2)       global route         +9.74    0        +9.59    0                      75,129       routing.rst
 Detailed route and GDS      (2)       GDS, extracted RC    -17.32   -80.6    -4.58    0           0 (3)      75,129       routing.rst
+ECO trial (5)               32b4e23   repaired, routed     +15.85   0        +10.00               0 (3)                   second_pass.rst
+Second pass, placement      8c082b2   detailed placement   +32.23   0                                        71,261       second_pass.rst
+Second pass, clock tree     8c082b2   clock tree           +13.48   0        +6.78                           74,841       second_pass.rst
+Second pass, global route   8c082b2   global route         +10.76   0        +9.97    0                      75,215       second_pass.rst
+Second pass, after ECO      09d52bf   GDS, sign-off        +14.79   0        +3.57    0           0 (4)      75,453       second_pass.rst
 ==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================
 
 Cells count the synthesized netlist at synthesis and the placed standard
@@ -33,3 +38,11 @@ commit 87abe55.
 
 (3) Violations of the detailed router. The kit's DRC deck had not been run
 when the run was recorded.
+
+(4) The kit's DRC deck through the sign-off command, which also found no
+router violation. The figures of this row are sign-off's (setup at SS,
+hold at FF).
+
+(5) The repair stage tried on the first routed database. Its slack is the
+repair's own figure on sign-off's parasitics before the touched nets were
+routed again, and that database was not carried on.

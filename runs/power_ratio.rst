@@ -159,3 +159,30 @@ the skew script gave a clock net 0 fF of wire, and 5.5 fF once the SPEF was
 written and read back. Both scripts now write and read the SPEF. The 17.0%
 of section 6 is therefore not a measurement on extracted parasitics, and
 the routed netlist of that run was not measured again.
+
+8. Second Pass
+==============
+
+After the gating change of commit 6aa18a6, ``make power-ratio`` was run on
+the final database of the second pass (``runs/second_pass.rst``, commit
+09d52bf), with the extraction read back as SPEF and the clock tree in
+place. The workload passed on that netlist with the RTL's figures
+(pair_cycles 6.92, muon_latency_cycles 34). The powers at TT are given
+below (standard cells, mW).
+
+===========  ============  ==========  =========  ========
+Window       Sequential    Combin.     Clock      Total
+===========  ============  ==========  =========  ========
+Full load    10.38         17.78       10.26      38.42
+Idle         1.47          0.78        2.12       4.37
+===========  ============  ==========  =========  ========
+
+.. code-block:: text
+
+   idle / full                11.36 % (limit 15 %)
+   POWER RATIO PASS
+
+The check passes with 3.6 points to spare. Against section 6, the idle
+sequential power fell from 2.39 to 1.47 mW and the idle clock power from
+2.81 to 2.12 mW, although section 6 lacked wire capacitance and this run
+has it. Only TT was run, and the SRAMs are left out as before.

@@ -116,3 +116,41 @@ links was not tried, only the cut above.
 (``build/matcher/final.odb``). The trace and the shift passed on all eight
 chains with the same lengths and polarities as on the placed netlist, and
 no bit was wrong.
+
+6. Second Pass and the Gate Fault
+=================================
+
+``make scan-sim`` was run on the final database of the second pass (commit
+09d52bf). All eight chains passed with no wrong bit. The chains are given
+below.
+
+=====  =====  =========  ==============
+Chain  Flops  Polarity   Bits compared
+=====  =====  =========  ==============
+0      991    inverted   257
+1      992    true       256
+2      991    inverted   257
+3      992    true       256
+4      991    inverted   257
+5      992    true       256
+6      992    true       256
+7      475    inverted   773
+=====  =====  =========  ==============
+
+``make scan-sim-fault`` now also runs ``tests/scan/fault_gate.sh``, which
+ties the SE pin of ``u_queue_gate/u_icg`` low in a copy of the netlist. The
+gate then follows its enable flop, which holds whatever bit the chain
+shifts through it, and the shift fails on the four chains that pass the
+queue branch.
+
+.. code-block:: text
+
+   ERROR chain 1: the pattern never arrives at scan_out[1]
+   ERROR chain 2: the pattern never arrives at scan_out[2]
+   ERROR chain 3: the pattern never arrives at scan_out[3]
+   ERROR chain 4: the pattern never arrives at scan_out[4]
+   scan_fault: the shift rejected the netlist with the test enable of u_queue_gate/u_icg low
+
+This is the netlist-level counterpart of the one mutant that the testbench
+does not catch (a gate's test enable inverted), which changes no port value
+in functional operation.

@@ -82,3 +82,60 @@ The same stage was tried first on the database of the first pass (sign-off
 SPEF of that database). It took setup from -17.32 to +15.85 ps and hold
 from -7.29 to +10.00 ps with 227 new or resized cells, and the router ended
 with no violation after 11.7 minutes. That database was not carried on.
+
+4. Sign-Off
+===========
+
+``signoff run signoff/matcher.toml -j 8 --record`` was run on the final
+database after the repair. It ended as below and wrote
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF OPEN matcher (not signed off): 27 passed; open: rtl, ir; not applicable: frozen, antenna, rebuilt, levels, record
+
+The main figures of that run are given below.
+
+==============================  =================================
+Figure                          Value
+==============================  =================================
+Setup slack, func, SS           +14.8 ps
+Hold slack, FF (both modes)     +3.6 ps
+core_clk skew                   58.4 ps
+Port register offset            30.5 ps (limit 44.6 ps)
+Clock pin slew, TT              23.4 ps
+DRC and router violations       0
+Power on the workload, TT       63.4 mW (53.3 mW of it SRAMs)
+Static IR drop                  3.51% (limit 3%)
+Cells as placed                 75,453 (synthesis 76,251)
+Utilization                     46.4%
+==============================  =================================
+
+The two open checks are listed in ``signoff/pending``. The rtl check
+leaves one register (head_blocked) unmatched, because synthesis keeps bit
+0 of open_last_row as the inverse of bit 0 of open_first_row and the
+check takes the removed register as a free input. An RTL assertion of the
+invariant passes in all runs and fails on a copy with the range one row
+short. The IR drop peaks at the west regfile u_track2. The command adds
+the 2 mW of ``power.macro_mw`` to the 12.3 mW that the regfile's own
+Liberty gives it, where the specification counts each SRAM at 2 mW.
+
+The first run on the same database before the patch fix of the repair
+script failed drc, routing and lvs on the lost router patches, and
+passed slack, clocks, electrical and crossings, whose pending rows were
+then removed.
+
+5. Own Checks
+=============
+
+The project's own scripts were run on the same final database: skew
+64.1 ps at SS and 59.4 ps at FF in both modes (``make check-skew``), SLVT
+22.85% (``make check-slvt``), the floorplan and scan check, the four-state
+reset check, the scan shift on all eight chains and its two fault runs, and
+the idle power ratio of 11.36% (``runs/power_ratio.rst``). The hand-off
+views were written by ``make handoff`` and equal the committed copies in
+``views/`` (sign-off ``rebuilt``, 3 of 3).
+
+The stages of ``make signoff`` were run target by target on this checkout
+(``signoff-flow``, ``handoff``, the sign-off run and each own check), not
+as one ``make signoff`` from a clean checkout.

@@ -174,3 +174,19 @@ build = "SOURCE_DB=build/matcher/placed.odb FAULT_DB=build/matcher/placed.odb op
 command = "make check-floorplan"
 says = "orientation"
 needs = ["build/matcher/placed.odb", "build/matcher/results/asap7/matcher/base/2_floorplan.odb"]
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/matcher.lef"
+built = "build/handoff/matcher.lef"
+
+[[rebuilt]]
+committed = "views/matcher_ss.lib"
+built = "build/handoff/matcher_ss.lib"
+
+[[rebuilt]]
+committed = "views/matcher_ff.lib"
+built = "build/handoff/matcher_ff.lib"

@@ -12,70 +12,84 @@ at SS with eight SRAMs, and the trigger ASIC places it twelve times.
 
 <img src="runs/routed.png" width="320" alt="Routed matcher">
 
-The design is **not signed off**. It is routed to GDS once, with no repair
-round on the routed database, and the sign-off checks have been run in
-groups on that database but not as one whole run.
+The design is **not signed off**. The whole sign-off run on the final
+database ends SIGNOFF OPEN: 27 checks pass, and two (rtl and ir) are open
+and listed in `signoff/pending`.
 
 ## Targets
 
 The targets of the specification are listed against the measured figures.
-Bench, coverage and mutant figures come from `make ci` on a clean clone of
-commit b1307c4 (7 steps passed, 18 minutes on 8 threads). Layout figures
-come from the first routed database: the placement of commit 87b8712 (same
-RTL) with the clock tree and routing scripts of commit 87abe55, checked by
-`signoff run --only` in groups (timing, layout, decks, logic) at commit
-87abe55 (run records `runs/routing.rst` and `runs/skew_check.rst`).
+Layout, timing and power figures come from the second pass to GDS
+(`runs/second_pass.rst`): the flow of commit 8c082b2 with the repair stage
+of commit 09d52bf, then `signoff run signoff/matcher.toml --record` and the
+project's own scripts on that final database. Bench, coverage and mutant
+figures come from the same sign-off run. Sign-off times setup at SS and
+hold at FF with its own extraction.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Cycles per pair at full load (`bench_pair_cycles`) | at most 7 | 6.92 | met |
 | Muon latency, uncontended (`bench_muon_latency_cycles`) | at most 36 | 34 | met |
-| Setup at 891 ps, SS, 5% OCV | WNS >= 0 | -17.3 ps, 10 endpoints (sign-off `slack`) | missed |
-| Hold at SS and FF | WNS >= 0 | -2.8 ps at FF, 5 endpoints (sign-off `slack`) | missed |
-| core_clk skew | at most 80 ps | 59.0 ps at SS, 32.0 ps at FF (`make check-skew`) | met |
-| Idle to full-load standard-cell power | at most 15% | 17.0% on the routed netlist, TT, extracted parasitics (`runs/power_ratio.rst`) | missed |
-| SLVT share of cells | at most 25% | 22.9% of cells (`make check-slvt`) | met |
-| Static IR drop per rail | at most 3% | not measured by sign-off | open |
-| Utilization at the floorplan | 46% | 45.5% | met |
-| Cells as placed | about 48,000 (estimate) | 70,931 without taps | above the estimate, see `runs/lane_count.rst` |
+| Setup at 891 ps, SS, 5% OCV | WNS >= 0 | +14.8 ps (sign-off `slack`) | met |
+| Hold at SS and FF | WNS >= 0 | +3.6 ps at FF (sign-off `slack`) | met |
+| Setup and hold in shift mode, 10 ns | WNS >= 0 | +281 ps setup at SS, +3.6 ps hold at FF | met |
+| core_clk skew | at most 80 ps | 64.1 ps at SS, 59.4 ps at FF (`make check-skew`) | met |
+| Port register offset from the mean clock arrival | at most 44.6 ps | 30.5 ps (sign-off `clocks`) | met |
+| Idle to full-load standard-cell power | at most 15% | 11.36%, TT, extracted parasitics (`make power-ratio`) | met |
+| SLVT share of cells | at most 25% | 22.85% (`make check-slvt`) | met |
+| Static IR drop per rail | at most 3% | 3.51% VSS, 3.41% VDD (sign-off `ir`) | missed, see below |
+| Utilization at the floorplan | 46% | 45.6% | met |
+| Cells as placed | about 48,000 (estimate) | 75,453 without taps and fill | above the estimate, see `runs/lane_count.rst` |
 | Testbench runs on RTL | all pass | 11 of 11 | met |
-| Line and branch coverage | at least 90% | passed | met |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | met |
+| Line and branch coverage | at least 90% | 99.8% lines, 99.5% branches | met |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | met |
 
-The sign-off checks run so far on that database gave the results below.
-Gate simulation, equivalence, power and IR drop have not been run on it.
+The sign-off checks of that run are summarized below.
 
-| Check | Result | Cause where it failed |
-|---|---|---|
-| size, structure | pass | |
-| crossings | 7 of 8 | chain 4 ended on a synchronizer first stage; fixed in the stitch script after this placement |
-| placement, macros, grid, routing, lvs | pass | |
-| drc | pass | on 65 of the die's 324 windows, as the command draws them |
-| antenna | N/A | the kit has no antenna rules |
-| corners, parasitics, sdc, constrained, exceptions | pass | |
-| slack | 39 of 42 | setup and hold above |
-| clocks | 13 of 16 | 3 track port registers 45.5 ps from the mean clock arrival, limit 44.6 ps |
-| electrical | 7 of 13 | scan_en drives 7,396 scan enable pins with no buffer tree |
+| Check | Result |
+|---|---|
+| lock, design, bench, coverage, mutants, gatesim | pass |
+| size, equiv, structure, crossings | pass |
+| rtl | open: one register unmatched (tool row in `signoff/pending`) |
+| placement, macros, grid, routing, power | pass |
+| ir | open: 3.51% against 3% |
+| drc, lvs | pass |
+| corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions | pass |
+| goals, faults | pass |
+| rebuilt | pass in a run of its own after the views were committed |
+| antenna, frozen, levels, record | N/A (no antenna rules in the kit, nothing frozen, no hardened sub-block, figures written to `runs/signoff.csv`) |
 
 ## Closed and open
 
-Closed: the interface specification and the block specification, the review
-table, the bit-exact reference model and its generated cases, the full RTL
-with `LANES = 12`, the self-checking testbench with eleven runs, the
-four-state reset check, the constraints of both modes, and the flow through
-detailed placement with the floorplan, power grid, pin placement, scan swap
-and chain stitching.
+Closed: the interface and block specifications, the review table, the
+bit-exact reference model and its generated cases, the full RTL with
+`LANES = 12` (RTL freeze at commit 6aa18a6, one assertion added since),
+the self-checking testbench, the constraints of both modes, the flow to
+GDS with scan, the clock tree and the repair stage on the routed database,
+the hand-off views (`make handoff`, committed LEF and Liberty in `views/`),
+timing in both modes at every corner, DRC and LVS, the idle power ratio,
+the skew, SLVT, floorplan, reset and scan shift checks.
 
-Also closed: the clock tree (skew 59 ps), routing with no overflow and no
-router violations, the GDS with DRC and LVS passing, the scan shift
-simulation on all eight chains of the final netlist (`runs/scan_shift.rst`),
-the floorplan and scan check on the final database, and the SLVT share.
+Open:
 
-Open: timing closure on the routed database (setup, hold, port register
-skew, the scan_en buffer tree), the idle power ratio, a whole `signoff
-run` with gate simulation, equivalence, power and IR drop, the hand-off
-views, and RTL freeze. Every known miss stands in
-`signoff/pending`.
+- rtl. The sign-off register check leaves
+  `u_refit.u_pair_sequencer.head_blocked` unmatched, because synthesis
+  keeps bit 0 of `open_last_row` as the inverse of bit 0 of
+  `open_first_row` and the check takes the removed register as a free
+  input. This is a `tool:` row. An RTL assertion that the two registers
+  stay in step while a muon is open stands in for it: it passes in all 11
+  runs, fails on a copy with the range loaded one row short, and the
+  gate-level simulation of the final netlist passes.
+- ir. The drop peaks at the west regfile `u_track_buffer/u_track2`. The
+  sign-off command adds the 2 mW of each SRAM to the 12.3 mW that the
+  regfile's own Liberty gives it, while the specification counts each SRAM
+  at 2 mW. The power grid over the regfiles was not strengthened.
+- One mutant survives the testbench: a clock gate's test enable inverted,
+  which changes no port value in functional operation. The scan shift
+  simulation rejects a netlist with one gate's test enable tied low
+  (`make scan-sim-fault`).
+- The steps of `make signoff` were run target by target on this checkout,
+  not as one run from a clean checkout.
 
 ## Tools
 
@@ -96,9 +110,13 @@ placement, `signoff run --early` on the placed database and the fault run
 of the floorplan check, and ends with a count of passed and failed steps.
 
 Other targets: `make place` (synthesis to detailed placement, then the
-floorplan and scan check), `make signoff-flow` (through GDS), `make signoff`
-(the rebuild to GDS, the whole sign-off run and the project's own checks),
-`make check-skew`, `make check-slvt`, `make scan-sim`, `make power-ratio`, `make cases` (regenerates `tests/cases` from the
+floorplan and scan check), `make signoff-flow` (through GDS, with the
+sign-off extraction and the repair on the routed database, `make eco`),
+`make handoff` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in
+`build/handoff/`), `make signoff` (the rebuild to GDS, the views, the whole
+sign-off run and the project's own checks), `make check-skew`,
+`make check-slvt`, `make scan-sim`, `make scan-sim-fault`,
+`make power-ratio`, `make cases` (regenerates `tests/cases` from the
 model), `make reset-xcheck`, `make early`, `make check-floorplan`. The build
 folder is `build/`.
 
@@ -114,4 +132,5 @@ folder is `build/`.
 | `flow/` | Flow settings by stage and the block's hook scripts |
 | `signoff/` | Sign-off configuration and limits |
 | `doc/` | Specification, interface, design review, integration notes |
-| `runs/` | Run table, run records, layout pictures |
+| `runs/` | Run table, run records, sign-off figures, layout pictures |
+| `views/` | Generated LEF and Liberty views for hand-off |
