@@ -104,11 +104,12 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-On a clean clone of commit ef727a6 with an empty HOME it passed 7 of 7
-steps in 15.6 minutes on 8 threads. It runs the function checks of `signoff` (lock, design, bench, coverage,
+It runs the function checks of `signoff` (lock, design, bench, coverage,
 mutants), the four-state reset simulation, the flow through global
 placement, `signoff run --early` on the placed database and the fault run
 of the floorplan check, and ends with a count of passed and failed steps.
+On a clean clone of commit ef727a6 with an empty HOME it passed 7 of 7
+steps in 15.6 minutes on 8 threads.
 
 Other targets: `make place` (synthesis to detailed placement, then the
 floorplan and scan check), `make signoff-flow` (through GDS, with the
