@@ -73,3 +73,7 @@ max = 7.0
 [[goal]]
 figure = "bench_muon_latency_cycles"
 max = 36
+
+[[goal]]
+figure = "die_area_um2"
+max = 31910
