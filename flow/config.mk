@@ -58,7 +58,6 @@ export PRE_FLOORPLAN_TCL     = $(BLOCK_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL   = $(BLOCK_DIR)/macros.tcl
 export PDN_TCL               = $(BLOCK_DIR)/pdn.tcl
 export POST_PDN_TCL          = $(BLOCK_DIR)/supply_check.tcl
-export FLOORPLAN_UTILIZATION = 46
 
 export MACRO_ROWS_HALO_X     = 2.16
 export MACRO_ROWS_HALO_Y     = 2.16

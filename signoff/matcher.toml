@@ -175,6 +175,13 @@ command = "make check-floorplan"
 says = "orientation"
 needs = ["build/matcher/placed.odb", "build/matcher/results/asap7/matcher/base/2_floorplan.odb"]
 
+[[fault]]
+name = "grown_die"
+build = "SOURCE_DB=build/matcher/placed.odb FAULT_DB=build/matcher/placed.odb openroad -no_init -exit tests/flow/grow_die.tcl"
+command = "make check-floorplan"
+says = "outline"
+needs = ["build/matcher/placed.odb", "build/matcher/results/asap7/matcher/base/2_floorplan.odb"]
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------

@@ -4,6 +4,8 @@
 
 set target_utilization 46.0
 set utilization_tolerance 1.0
+set die_size  {177.984 179.280}
+set core_box  {2.160 2.160 175.824 177.120}
 set top_signal_layer M7
 set scan_chains 8
 set failures {}
@@ -31,7 +33,7 @@ while {[gets $config line] >= 0} {
 }
 close $config
 
-foreach name {MAX_ROUTING_LAYER FLOORPLAN_UTILIZATION MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+foreach name {MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
   if {![dict exists $settings $name]} {
     fail "flow/config.mk does not set $name"
   }
@@ -39,9 +41,6 @@ foreach name {MAX_ROUTING_LAYER FLOORPLAN_UTILIZATION MACRO_ROWS_HALO_X MACRO_RO
 set max_layer [dict get $settings MAX_ROUTING_LAYER]
 if {![regexp {^M([1-9])$} $max_layer -> level] || $level > 7} {
   fail "MAX_ROUTING_LAYER is $max_layer, signals must stay on M1 to $top_signal_layer"
-}
-if {[dict get $settings FLOORPLAN_UTILIZATION] != $target_utilization} {
-  fail "FLOORPLAN_UTILIZATION is [dict get $settings FLOORPLAN_UTILIZATION], the target is $target_utilization"
 }
 set halo_x [dict get $settings MACRO_ROWS_HALO_X]
 set halo_y [dict get $settings MACRO_ROWS_HALO_Y]
@@ -88,6 +87,17 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
+
+# Outline fixed at RTL freeze
+set die_found  [format "%.3f %.3f" [microns [$die dx]] [microns [$die dy]]]
+set core_found [format "%.3f %.3f %.3f %.3f" [microns [$core xMin]] [microns [$core yMin]] \
+  [microns [$core xMax]] [microns [$core yMax]]]
+if {[$die xMin] != 0 || [$die yMin] != 0 || $die_found ne [format "%.3f %.3f" {*}$die_size]} {
+  fail "outline: die is $die_found at [microns [$die xMin]] [microns [$die yMin]], fixed at $die_size"
+}
+if {$core_found ne [format "%.3f %.3f %.3f %.3f" {*}$core_box]} {
+  fail "outline: core is $core_found, fixed at $core_box"
+}
 set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
 puts [format "database %s, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
   $::env(CHECK_DB) [microns [$die dx]] [microns [$die dy]] \
