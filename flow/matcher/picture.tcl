@@ -1,10 +1,19 @@
 # ============================================================================
-# picture.tcl  Cell boxes of the placed block by unit
+# picture.tcl  Cell, macro, pin and strap boxes by unit
 # ============================================================================
 
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc box_line {group box} {
+  return [format "%s %.3f %.3f %.3f %.3f" $group [microns [$box xMin]] [microns [$box yMin]] \
+    [microns [$box xMax]] [microns [$box yMax]]]
+}
 
 # Units are grouped as in the floorplan regions of the specification.
 set groups {
@@ -23,10 +32,16 @@ set groups {
 
 set out [open $::env(PICTURE_BOXES) w]
 set die [$block getDieArea]
-puts $out [format "die %.3f %.3f %.3f %.3f" 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+puts $out [box_line die $die]
+
+# Cells and macros
 foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
   set group other
-  if {[[$inst getMaster] isBlock]} {
+  if {[$master isBlock]} {
     set group sram
   } else {
     dict for {pattern name} $groups {
@@ -36,8 +51,42 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  set box [$inst getBBox]
-  puts $out [format "%s %.3f %.3f %.3f %.3f" $group [expr {[$box xMin] / double($dbu)}] \
-    [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  puts $out [box_line $group [$inst getBBox]]
+  if {[$master isBlock]} {
+    set box [$inst getBBox]
+    regsub {^u_(track|coef)(\d)$} [lindex [split [$inst getName] /] end-1] {\1\2} label
+    set label [string map {track T coef C} $label]
+    puts $out [format "label %s %.3f %.3f" $label \
+      [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+}
+
+# Supply pins on M9
+foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach shape [$wire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M9"} {
+        puts $out [box_line [string tolower $name] $shape]
+      }
+    }
+  }
+}
+
+# Signal pins by port group
+foreach port [$block getBTerms] {
+  if {[[$port getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set group pin_other
+  foreach prefix {trk mu res ring} {
+    if {[string match ${prefix}_* [$port getName]]} {
+      set group pin_$prefix
+    }
+  }
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      puts $out [box_line $group $box]
+    }
+  }
 }
 close $out
