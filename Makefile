@@ -73,7 +73,7 @@ gds: final
 ECO_RESULTS      = $(WORK)/results/asap7/matcher/eco
 ECO_SPEF_DIR    ?= build/signoff/pre_eco/parasitics
 ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN  ?= 10
+ECO_HOLD_MARGIN  ?= 18
 ECO_PORT_SKEW    ?= 30
 
 eco-parasitics:
