@@ -24,6 +24,7 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place cts grt route final gds eco-parasitics eco handoff signoff-flow ci-flow early \
         check-floorplan check-floorplan-fault check-skew check-skew-fault check-slvt \
+        check-views check-views-compare check-views-fault \
         picture routed-picture clean
 
 # ----------------------------------------------------------------------------
@@ -179,6 +180,39 @@ check-skew-fault:
 
 check-slvt:
 	SLVT_DB=$(SLVT_DB) $(OPENROAD) -no_init -exit tests/flow/slvt_share.tcl
+
+# The hand-off views are timed in a one-instance wrapper against the flat
+# block, each corner in two sessions of its own. The flat session also gives
+# the view session its reference clock arrivals.
+VIEW_DIR       ?= $(VIEWS)
+VIEW_DB        ?= $(WORK)/final.odb
+VIEW_SPEF_DIR  ?= build/signoff/handoff/parasitics
+VIEW_WORK      ?= build/view_timing
+VIEW_SESSION    = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) \
+                  VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(VIEW_DB) VIEW_SPEF_DIR=$(VIEW_SPEF_DIR) \
+                  VIEW_WORK=$(VIEW_WORK)
+
+check-views:
+	for corner in slow fast; do \
+	  $(VIEW_SESSION) VIEW_SIDE=flat VIEW_CORNER=$$corner \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) tests/flow/view_timing.tcl || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-views-compare
+
+check-views-compare:
+	status=0; for corner in slow fast; do \
+	  $(VIEW_SESSION) VIEW_SIDE=view VIEW_CORNER=$$corner \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) tests/flow/view_timing.tcl || status=1; \
+	done; exit $$status
+
+# Needs the flat results of a check-views run. The SS view's res_valid
+# clock-to-output tables are slowed by 50 ps.
+check-views-fault:
+	$(PYTHON_EXE) tests/flow/damage_view.py $(VIEW_DIR) $(VIEW_WORK)/damaged
+	! $(MAKE) --no-print-directory check-views-compare VIEW_DIR=$(VIEW_WORK)/damaged \
+	  > $(VIEW_WORK)/fault.log 2>&1
+	grep -q "view_timing: FAIL SS res has a port whose setup slack differs" $(VIEW_WORK)/fault.log
+	@echo "check-views rejected the slowed res_valid arc"
 
 # ----------------------------------------------------------------------------
 # Layout pictures
