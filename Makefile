@@ -24,7 +24,7 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place cts grt route final gds eco-parasitics eco handoff signoff-flow ci-flow early \
         check-floorplan check-floorplan-fault check-skew check-skew-fault check-slvt \
-        check-views check-views-compare check-views-fault \
+        check-views check-views-compare check-views-fault check-latency \
         picture routed-picture clean
 
 # ----------------------------------------------------------------------------
@@ -213,6 +213,18 @@ check-views-fault:
 	  > $(VIEW_WORK)/fault.log 2>&1
 	grep -q "view_timing: FAIL SS res has a port whose setup slack differs" $(VIEW_WORK)/fault.log
 	@echo "check-views rejected the slowed res_valid arc"
+
+# Insertion delay on the final layout with sign-off's extraction
+LATENCY_DB       ?= $(WORK)/final.odb
+LATENCY_SPEF_DIR ?= build/signoff/handoff/parasitics
+
+check-latency:
+	for corner in slow fast; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) \
+	    LATENCY_CORNER=$$corner LATENCY_DB=$(LATENCY_DB) LATENCY_SPEF_DIR=$(LATENCY_SPEF_DIR) \
+	    LATENCY_REPORT=build/clock_latency/$$corner.rpt \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) tests/flow/clock_latency.tcl || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Layout pictures

@@ -11,6 +11,7 @@ step "flow to GDS"        make --no-print-directory signoff-flow THREADS="$threa
 step "hand-off views"     make --no-print-directory handoff THREADS="$threads"
 step "view timing"        make --no-print-directory check-views
 step "view timing fault"  make --no-print-directory check-views-fault
+step "clock latency"      make --no-print-directory check-latency
 step "signoff run"        signoff run signoff/matcher.toml -j "$threads"
 step "floorplan check"    make --no-print-directory check-floorplan CHECK_DB=build/matcher/final.odb
 step "clock skew"         make --no-print-directory check-skew
