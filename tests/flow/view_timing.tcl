@@ -168,7 +168,9 @@ close $channel
 read_verilog $wrapper
 link_design matcher_top
 
-# Ideal clocks at the top
+# Clocks at the wrapper ports, with no tree above the block. They are
+# propagated all the same, because with ideal clocks the same views gave
+# port slacks 200 to 340 ps away from the flat block.
 create_clock -name core_clk -period 891 [get_ports core_clk]
 create_clock -name ring_clk -period 24950 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -176,8 +178,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_propagated_clock [all_clocks]
 set_load 5 [all_outputs]
 
-# The model is written without derates, so the chip's 5% is applied to its
-# arcs here, as it is to the block's cells in the flat run
+# The views carry no derates, so the chip's 5% is applied to their arcs as
+# it is to the block's cells in the flat run
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05
 
