@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. integration.rst  Notes for placing the matcher macro at top level
+.. integration.rst  Notes for placing the matcher macro at chip level
 .. ===========================================================================
 
 ==============================================
@@ -9,14 +9,46 @@ Cooper-MTM Sector Matcher: Integration Notes
 1. Block
 ========
 
-``matcher`` is a hard macro on ASAP7 that serves one 30-degree phi sector.
-The trigger ASIC places twelve copies, and all of them are identical. The
-outline is near square and is fixed at RTL freeze from the trial
-placement. Until then its size is an estimate of 134 to 154 um on a side
-("Cooper-MTM Sector Matcher: Specification", section 7.3). Ports and
-record formats are specified in "Cooper-MTM Sector Matcher: Interface".
+``matcher`` is a hard macro on ASAP7 that serves one 30-degree phi sector
+of the level-1 muon trigger. The trigger ASIC places twelve identical
+copies. The outline is 177.984 um by 179.28 um, as given in the LEF.
+Ports and record formats are specified in "Cooper-MTM Sector Matcher:
+Interface".
 
-2. Pins and edges
+The figures in this document come from the second pass (final database of
+commit 09d52bf), its sign-off run and the project's own scripts run on
+that database. The block is not signed off, and every figure in the
+tables below will be replaced by that of the signing run. The scripts that
+give each figure are named with it.
+
+2. Hand-off Views
+=================
+
+The views are written by ``make handoff`` from the final database of
+``make signoff-flow`` to ``build/handoff/``, and are listed below.
+
+=================  ============================  ==============================
+View               File                          Content
+=================  ============================  ==============================
+GDS                matcher.gds                   Final layout with the SRAMs
+LEF                matcher.lef                   Abstract with pins, and
+                                                 obstructions on M1 to M9
+Liberty, SS        matcher_ss.lib                Timing at SS, 0.63 V, 100 C
+Liberty, FF        matcher_ff.lib                Timing at FF
+Netlist            matcher.v                     Final netlist with scan
+SPEF               matcher_ss.spef,              Sign-off extraction of the
+                   matcher_ff.spef               final database
+SDC                matcher_func.sdc,             Constraints of both modes,
+                   matcher_shift.sdc             every value resolved
+=================  ============================  ==============================
+
+Each Liberty view is written in a session with its corner alone and
+without a driving cell at the ports. The arcs carry the clock insertion
+delay of the block, and ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs give it on core_clk and ring_clk. The SRAM figures inside the views
+rest on the kit's typical-only SRAM models and are estimates.
+
+3. Pins and Edges
 =================
 
 Each port group leaves on one edge, as given below. Pin layers and
@@ -32,29 +64,137 @@ East    161    mu_valid, mu_data
 South   65     res_valid, res_data
 ======  =====  ====================================================
 
-The track finder should be placed to the west of the sectors' west edges
-and the muon inputs brought to the east edges, because the port budgets
-of section 5 leave the top little time on those paths. The result pins
-face the global-trigger serializer. The block uses all layers from M1 to
-M9, so the top routes nothing over it.
+Forty bits of ``trk_data`` (88 to 127) and forty of ``mu_data`` (18 to
+25, 45 to 52, 72 to 79, 99 to 106 and 152 to 159) reach no logic in the
+netlist, so they have no timing arcs in the Liberty views and need no
+timing at chip level.
 
-3. Power
+4. Power
 ========
 
-The power pins are the VDD and VSS straps of the block's M9 mesh. The top
-connects its grid to them on M9. The block holds its static IR drop to
-3% per rail from these pins, with each SRAM counted at 2 mW. The top's
-drop up to the pins adds to it, so the top's share of the chip's IR limit
-must leave that 3% to each block.
+4.1 Standard Cells
+------------------
 
-The idle and full-load power of the standard cells is handed off with the
-views. Idle is taken with tracks streaming and no muons, and full load
-with four pairs per crossing, both from the testbench's workload run.
+The standard-cell power at full load (four pairs per crossing) and idle
+(tracks streaming, no muons) is given below. Both come from the
+testbench's workload run on the routed netlist with extracted parasitics,
+at TT (0.7 V, 25 C), with ``make power-ratio``. Only TT has been run, and
+no figure exists for SS or FF.
 
-4. Clocks, resets and synchronizers
-===================================
+===========  ============  ==========  =========  ========  ====================
+Window       Sequential    Combin.     Clock      Total     Run
+===========  ============  ==========  =========  ========  ====================
+Full load    10.38 mW      17.78 mW    10.26 mW   38.42 mW  second pass, 09d52bf
+Idle         1.47 mW       0.78 mW     2.12 mW    4.37 mW   second pass, 09d52bf
+===========  ============  ==========  =========  ========  ====================
 
-The clocks and the reset inputs are given below.
+Idle power is 11.36% of full load, against the specification's limit of
+15%.
+
+4.2 SRAMs
+---------
+
+The SRAM power is counted in two ways, as given below. The sign-off
+command adds 2 mW to the power that each macro's own Liberty model gives
+on the workload run at TT. The specification counts each SRAM at 2 mW.
+Both rest on the typical-only SRAM models and are estimates.
+
+=======================  =====  ====================  ==================
+Macro                    Count  Sign-off count        Specification
+=======================  =====  ====================  ==================
+fakeram_256x64           4      3.15 + 2 = 5.15 mW    2 mW
+fakeregfile_128x64       4      6.17 + 2 = 8.17 mW    2 mW
+All eight                8      53.28 mW              16 mW
+=======================  =====  ====================  ==================
+
+The sign-off count is 3.3 times the specification's. The figures are
+those of the second pass (final database of commit 09d52bf), from the
+power and IR inputs of its sign-off run.
+
+5. Power Pins and Grid
+======================
+
+The block is fed only through its M9 straps, which the chip's grid must
+connect. The straps are listed below.
+
+=====  =====  =========  ===========  =======  ==============================
+Net    Count  Direction  Width        Pitch    Position (x, um)
+=====  =====  =========  ===========  =======  ==============================
+VDD    8      vertical   1.6 um       21.6 um  8.56, 30.16, ... 159.76
+VSS    8      vertical   1.6 um       21.6 um  5.36, 26.96, ... 156.56
+=====  =====  =========  ===========  =======  ==============================
+
+Each strap runs from y = 2.151 um to 177.129 um. Under M9 the block's own
+grid is a horizontal M8 mesh of the same width and pitch, straps on M7,
+M6 and M5, and rails on M1 and M2. The SRAM power pins on M4 are reached
+by the M5 straps.
+
+The static IR drop of the block, from ideal supplies at its sixteen M9
+strap shapes, is given below. The SRAMs are counted as the sign-off
+command counts them (section 4.2). No run has been made with each SRAM at
+the specification's 2 mW.
+
+=====  ========  =======  ==============================  ====================
+Rail   Drop      Share    Worst point                     Run
+=====  ========  =======  ==============================  ====================
+VDD    23.8 mV   3.41%    u_track_buffer/u_track2/u_ram   second pass, 09d52bf
+VSS    24.5 mV   3.51%    u_track_buffer/u_track2/u_ram   second pass, 09d52bf
+=====  ========  =======  ==============================  ====================
+
+The specification's limit for the block is 3% per rail, and the second
+pass is above it. The drop of the chip's grid up to the M9 straps adds to
+the block's own, so the chip's IR budget must leave the block its 3% on
+each rail.
+
+6. Clocks
+=========
+
+6.1 Insertion Delay
+-------------------
+
+The insertion delay from each clock pin to the clock pins of the
+registers, and of the SRAMs apart, is given below. It is the rising-edge
+arrival on sign-off's extraction in func mode, without derates, from
+``make check-latency`` on the second pass (final database of commit
+09d52bf).
+
+==========  ======  =========  =====  ========  ========  ========  ========
+Clock       Corner  Sinks      Count  Mean      Minimum   Maximum   Skew
+==========  ======  =========  =====  ========  ========  ========  ========
+core_clk    SS      registers  6953   286.8 ps  252.9 ps  314.0 ps  61.1 ps
+core_clk    SS      SRAMs      12     276.8 ps  262.6 ps  302.0 ps  39.4 ps
+ring_clk    SS      registers  479    98.6 ps   95.3 ps   102.8 ps  7.5 ps
+core_clk    FF      registers  6953   181.0 ps  156.4 ps  213.0 ps  56.6 ps
+core_clk    FF      SRAMs      12     183.9 ps  174.1 ps  198.9 ps  24.8 ps
+ring_clk    FF      registers  479    64.0 ps   60.8 ps   68.2 ps   7.4 ps
+==========  ======  =========  =====  ========  ========  ========  ========
+
+The core_clk skew over all sinks with the 5% derates is 64.1 ps at SS and
+59.4 ps at FF (``make check-skew``), and the sign-off run gives 58.4 ps,
+against the specification's limit of 80 ps.
+
+6.2 Clock Tree at Chip Level
+----------------------------
+
+The port budgets of section 7 count from the mean arrival at the block's
+registers. To leave the full outside budget, the chip's registers that
+exchange data with a sector are clocked one mean insertion delay after
+that sector's core_clk pin. That delay is 286.8 ps at SS and 181.0 ps at
+FF, so the chip's branch to those registers must follow the 105.8 ps
+between the corners, or the difference is lost at one of them. The
+twelve sectors are identical, and the chip's tree balances them by
+delivering core_clk to the twelve core_clk pins at one arrival. Any skew
+between those pins, and any departure of the chip registers on the
+track, muon and result paths from the arrival above, is taken from the
+outside part of each budget.
+ring_clk is treated in the same way with its own insertion delay. Both
+clocks are timed at chip level with the views' clock tree path arcs and
+propagated clocks.
+
+6.3 Resets and Crossings
+------------------------
+
+The clock and reset inputs are given below.
 
 ============  =========================  =====================================
 Port          Drive                      Use inside
@@ -68,104 +208,134 @@ ring_rst_n    Asynchronous, active low   reset_sync on ring_clk, passed into
                                          core_clk
 ============  =========================  =====================================
 
-In shift mode both clocks run at 100 MHz and ``scan_en`` is high. In
-functional operation ``scan_en`` must be held low.
+The only crossings between the clocks are inside the block. All data ports
+are synchronous to their clock, and the chip adds no synchronizer on them
+or on the resets. In shift mode both clocks run at 100 MHz and
+``scan_en`` is high. In functional operation ``scan_en`` must be held low.
+
+7. Timing at the Ports
+======================
+
+7.1 Budgets
+-----------
+
+The port budgets of "Cooper-MTM Sector Matcher: Specification", section
+8.3, are given below. They count from the mean clock arrival at the
+block's registers, and the chip must meet the outside part.
+
+==============  ==========  =============  =============  ==================
+Ports           Clock       Outside delay  Outside delay  Inside budget
+                            (max)          (min)          (setup)
+==============  ==========  =============  =============  ==================
+trk\_\*         core_clk    400 ps         0 ps           464 ps
+mu\_\*          core_clk    360 ps         0 ps           504 ps
+res\_\*         core_clk    445 ps         0 ps           419 ps
+ring_in\_\*     ring_clk    9,980 ps       0 ps           14,943 ps
+ring_out\_\*    ring_clk    9,980 ps       0 ps           14,943 ps
+==============  ==========  =============  =============  ==================
+
+Each port is driven by a BUFx4 and loaded with 5 fF in the block's own
+constraints. In the resolved SDC each delay counts from one reference
+register, whose clock arrival is given below. With the clock pin at 0 ps,
+a delay of the SDC is seen at the block's pins shifted by that arrival
+(late for setup, early for hold).
+
+==========  ======  ================  ================
+Clock       Corner  Early arrival     Late arrival
+==========  ======  ================  ================
+core_clk    SS      252.7 ps          301.7 ps
+ring_clk    SS      87.3 ps           103.6 ps
+core_clk    FF      161.3 ps          190.2 ps
+ring_clk    FF      57.3 ps           67.2 ps
+==========  ======  ================  ================
+
+7.2 Slack at the Ports
+----------------------
+
+``make check-views`` times each Liberty view in a one-instance wrapper
+and compares it with the flat block on sign-off's extraction. The
+wrapper has no clock tree above the block, the port delays of the
+resolved SDC shifted as in section 7.1, and 5% cell derates. The worst slack of each port group is given below, from the
+second pass (final database of commit 09d52bf).
+
+==============  ===========  ===========  =======  ========  ========  =======
+Ports           SS setup,    SS setup,    Gap      FF hold,  FF hold,  Gap
+                view         flat                  view      flat
+==============  ===========  ===========  =======  ========  ========  =======
+trk\_\*         109.2 ps     78.3 ps      30.9 ps  28.6 ps   15.5 ps   13.1 ps
+mu\_\*          164.8 ps     138.6 ps     26.2 ps  17.9 ps   6.3 ps    11.6 ps
+res\_\*         181.4 ps     181.1 ps     0.4 ps   63.3 ps   52.2 ps   11.1 ps
+ring_in\_\*     14,490.7 ps  14,465.1 ps  25.6 ps  14.8 ps   9.8 ps    5.0 ps
+ring_out\_\*    14,810.1 ps  14,809.8 ps  0.3 ps   48.0 ps   42.4 ps   5.6 ps
+==============  ===========  ===========  =======  ========  ========  =======
+
+The check fails, because its limit is 5 ps for each group and port. The
+views are optimistic by the gaps above, for two causes found in the
+paths. The setup and hold arcs of the inputs hold the nominal difference
+of the data path and the capture clock inside the block (at
+``trk_data[33]``, 124.67 ps of hold at FF, against 137.8 ps on the flat
+block with its derates). A cell derate at chip level does not reach a
+timing check arc, so the 5% on both is lost. The clock-to-output arcs
+take the chip's derate and agree within 2.9 ps at every port at SS. At
+FF, the table of ``res_data[17]`` gives 244.9 ps at its load, which the
+early derate takes to 232.7 ps, while the flat block's early path is
+221.5 ps. That table is 5% above the flat block's nominal early path, and
+why the SS and FF views differ there was not found.
+
+7.3 Hold Margin
+---------------
+
+The flat FF hold slacks of the table above are the margin that the block
+leaves to the chip with an outside minimum delay of 0 ps. The chip's
+data may reach the input pins that much before the mean clock arrival at
+the block's registers, and its capture on the result and ring outputs may
+be that much late, before hold fails. The smallest margin is 6.3 ps on
+``mu_*``. Because the views are optimistic at FF, hold at chip level must
+be judged on the flat block (netlist and SPEF) or with the gaps of
+section 7.2 taken off the slack of the views.
+
+8. Layers, Keep-outs and Fill
+=============================
+
+Signals are routed on M1 to M7. The supplies use the M1 and M2 rails,
+straps on M5, M6 and M7, and the M8 and M9 mesh, and M8 and M9 carry no
+signal. The LEF obstructs every layer from M1 to M9 over the whole
+outline, so the chip routes nothing over the block and reaches it only at
+the signal pins on its edges and at the M9 straps.
+
+The flow places filler cells but inserts no metal fill. The block passes
+DRC without fill (sign-off ``drc``, 258 rules, second pass, commit
+09d52bf), so metal fill is the chip's, and the chip's fill must stay off
+the block's outline on every layer that the LEF obstructs.
+
+9. Parasitics
+=============
+
+The sign-off command extracts both corners with the kit's one set of RC
+rules, so the SS and FF SPEF files are identical. The block's timing at
+both corners therefore rests on nominal wire RC. For flat timing, the chip
+must use its own extraction of the block at each corner, or treat the
+block's SPEF as nominal and cover the RC spread of its corners by margin.
+
+10. Bring-up
+============
+
+10.1 Reset Sequence
+-------------------
 
 Either reset must be held low for at least four ring_clk cycles (99.8 ns,
-"Cooper-MTM Sector Matcher: Specification", section 4.3),
-with both clocks running. The top needs no synchronizer on the
-resets. After a reset rises, the ports behind it ignore the first two
-edges of their clock and take a word at the third. Each sector can be
-reset alone.
+"Cooper-MTM Sector Matcher: Specification", section 4.3), with both
+clocks running. The resets can be released in either order. After a
+reset rises, the ports behind it ignore the first two edges of their
+clock and take a word at the third ("Cooper-MTM Sector Matcher:
+Interface", section 12). Each sector can be reset alone.
 
-The only crossings between the clocks are inside the block: the command
-FIFO with Gray pointers and two-flop synchronizers, the ``ring_drop`` flag
-with a two-flop synchronizer, and the reset passages. All data ports are
-synchronous to their clock, and the top adds no synchronizer on them. The
-ring controller and the ring wiring between sectors run on ring_clk.
+10.2 Ring Load
+--------------
 
-5. Port timing
-==============
-
-The port budgets of the block are given in "Cooper-MTM Sector Matcher:
-Specification", section 8.3. They count from the mean clock arrival at the
-block's port registers, whose insertion delay is in the Liberty views. The
-top must meet the outside part of each budget, as listed below.
-
-=============  ===========================================================
-Ports          Top-level requirement
-=============  ===========================================================
-trk\_\*        Data at the pins at most 400 ps after the mean core_clk
-               arrival at the block's registers, and not before it
-mu\_\*         The same, at most 360 ps after
-res\_\*        The path from the pins to the serializer's capture takes at
-               most 445 ps, and at least 0 ps
-ring_in\_\*    Data at the pins at most 9.98 ns after the mean ring_clk
-               arrival, and not before it
-ring_out\_\*   The path from the pins to the next capture takes at most
-               9.98 ns, and at least 0 ps
-=============  ===========================================================
-
-The clock skew between the track finder, the muon inputs, the serializer
-and each sector counts against these figures, so the top balances its
-core_clk tree to the block's mean arrival as the Liberty view gives it.
-
-Between two sectors the ring budgets do not add up to a split of one
-period, because each block keeps 60% of the period inside. The hop from
-one sector's ``ring_out_*`` to the next sector's ``ring_in_*`` is
-therefore timed at the top from the Liberty arcs of both copies. The port
-registers sit at the north edge, so the hop is a register-to-register
-path with wiring between adjacent macros, which is short against the
-24.95 ns period.
-
-6. Hand-off views
-=================
-
-The views are written by ``make handoff`` from the final database of
-``make signoff-flow`` to ``build/handoff/``. The parasitics are the sign-off
-command's own extraction of that database. It extracts both corners with
-the kit's one set of RC rules, so the two SPEF files are identical.
-
-=================  ============================  ==============================
-View               File                          Content
-=================  ============================  ==============================
-GDS                matcher.gds                   Final layout with the SRAMs
-LEF                matcher.lef                   Abstract with pins and
-                                                 obstructions on M1 to M9
-Liberty, SS        matcher_ss.lib                Timing at SS, 0.63 V, 100 C
-Liberty, FF        matcher_ff.lib                Timing at FF
-Netlist            matcher.v                     Final netlist with scan
-SPEF               matcher_ss.spef,              Extracted parasitics of the
-                   matcher_ff.spef               SS and FF timing
-SDC                matcher_func.sdc,             Constraints of both modes
-                   matcher_shift.sdc
-=================  ============================  ==============================
-
-Each Liberty view is written in a session with its corner alone and from
-an SDC without the clock port's driving cell, so that the arcs do not
-carry that cell's delay and each view has the clock-to-output figures of
-its corner. The SRAM arcs inside the SS view carry the 35% setup derate
-of the specification, and the SRAM figures in it are estimates.
-
-7. Register ring
-================
-
-The twelve sectors form one open chain on ring_clk. The ring controller
-drives ``ring_in_*`` of the sector at chain position 0, and each sector's
-``ring_out_*`` drives ``ring_in_*`` of the next. The ``ring_out_*`` of
-position 11 goes back to the controller, and it must not be fed into
-position 0 again. Hop counts wrap modulo 16, so a frame that entered the
-chain a second time would be taken by a second sector.
-
-A frame for the sector at position ``n`` carries hop ``n`` in its header.
-Each sector forwards a word one ring_clk cycle after it arrives, so the
-header reaches position ``n`` after ``n`` cycles and the controller gets
-it back after 12 cycles with hop ``(n - 12) mod 16``, which is ``n + 4``.
-The controller can check that figure on each returned header. Hops 12 to
-15 select no sector.
-
-Frames can be sent back to back, five ring_clk cycles each. The frames of
-a full load of one sector at 12 lanes are given below.
+SRAM contents are undefined at power-up and survive both resets. After
+power-up each sector needs a full load over the register ring before
+muons are sent. The frames of a full load of one sector are given below.
 
 ===========================================  ==========
 Content                                      Frames
@@ -177,58 +347,41 @@ Schedule table (6 lane cycles)               6
 Total                                        1,016
 ===========================================  ==========
 
-A full load takes 5,080 ring_clk cycles (127 us) for one sector and
-60,960 cycles (1.52 ms) for all twelve.
-
-8. Reload after a reset
-=======================
-
-SRAM contents are undefined at power-up and survive both resets. After
-power-up each sector needs a full load before muons are sent.
+Frames are five ring_clk cycles each and can be sent back to back, so a
+full load takes 5,080 ring_clk cycles (127 us) for one sector and 60,960
+cycles (1.52 ms) for all twelve.
 
 A core reset restores the configuration registers and the schedule table
-to their reset values ("Cooper-MTM Sector Matcher: Interface", section
-11), and the coefficient SRAMs keep their contents. If either was changed
-from its reset value, it must be written again (16 frames) before muons
-are sent. Frames for the sector whose last word arrived while core_rst_n
-was low, or that were still in its FIFO, are lost without a flag and must
-be sent again. A frame whose header reaches the sector after core_rst_n
-has risen is taken. Muons can follow two ring_clk cycles after the last
-word of the reload reaches the sector.
+to their reset values, and the coefficient SRAMs keep their contents.
+After each core reset, any of the 16 frames of configuration and schedule
+that was changed from its reset value must be sent again before muons are
+sent. Frames for the sector that were in flight while core_rst_n was low
+are lost without a flag and must be sent again. Muons can follow two
+ring_clk cycles after the last word of the reload reaches the sector.
 
 A ring reset of one sector clears its FIFO and ``ring_drop`` flag and
-leaves its core running with its configuration. While it is held, the
-sector forwards nothing, so frames for that sector and for all later
-position in the chain are lost in that time. After ``ring_rst_n`` rises,
-the sector forwards nothing until the next start flag, which must arrive
-at the third ring_clk edge or later. Frames lost in this way must be sent
-again, together with any frame for the sector that had not been applied
-when the reset fell.
+leaves its core running. While it is held, the sector forwards nothing,
+so frames for it and for every later position in the chain are lost, and
+must be sent again after the next start flag.
 
-9. Result record flags
-======================
+10.3 Ring Chain
+---------------
 
-The first beat of each record carries the flags below
-("Cooper-MTM Sector Matcher: Interface", section 9.1). Records leave in
-the order in which their muons were captured, two beats each.
+The twelve sectors form one open chain on ring_clk. The ring controller
+drives ``ring_in_*`` of position 0, each sector's ``ring_out_*`` drives
+``ring_in_*`` of the next, and ``ring_out_*`` of position 11 returns to
+the controller. It must not be fed into position 0 again, because hop
+counts wrap modulo 16 and a frame would be taken by a second sector. A
+header sent with hop ``n`` returns to the controller with hop ``n + 4``
+after 12 cycles.
 
-================  ========================================  =====================================
-Flag              Set when                                  Cleared
-================  ========================================  =====================================
-matched           The muon had at least one pair            Per record
-muon_index        Second muon of its crossing               Per record
-muon_overflow     A muon word arrived with four muons       By the record that carries it
-                  waiting and was dropped
-track_overflow    A seventeenth track of one crossing       By the record that carries it
-                  was dropped
-ring_drop         A ring command was dropped with the       Only by a ring reset of the sector
-                  FIFO full
-================  ========================================  =====================================
+10.4 Ring Drop Flag
+-------------------
 
-A record with ``matched`` low has chi-square 65535 and zero parameters.
-Both overflow flags mean that an upstream stream broke its contract (more
-than two muons per crossing in a burst, or more than 16 tracks), and each
-is reported once. At the specified ring period the command FIFO of a
-running sector does not fill, so ``ring_drop`` indicates a ring clock
-faster than specified or a fault. Which command was lost is not known, so
-the sector then needs a ring reset followed by a full load.
+The first beat of each result record carries the ``ring_drop`` flag
+("Cooper-MTM Sector Matcher: Interface", section 9.1). It is set when a
+ring command was dropped with the command FIFO full, and it stays set in
+every later record until a ring reset of the sector. At the specified ring
+period the FIFO of a running sector does not fill, so the flag indicates
+a ring clock faster than specified or a fault. Which command was lost is
+not known, so the sector then needs a ring reset and a full load.
