@@ -170,7 +170,7 @@ link_design matcher_top
 
 # Clocks at the wrapper ports, with no tree above the block. They are
 # propagated all the same, because with ideal clocks the same views gave
-# port slacks 200 to 340 ps away from the flat block.
+# port slacks 64 to 340 ps away from the flat block.
 create_clock -name core_clk -period 891 [get_ports core_clk]
 create_clock -name ring_clk -period 24950 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -215,6 +215,9 @@ puts [format "  %-9s %-7s %6s %9s %9s %7s %10s" group ports timed view flat gap 
 foreach {name direction pattern} $groups {
   set view_slacks [port_slacks $pattern $direction $path_delay]
   set flat_slacks [dict get $flat slack $name]
+  if {[dict size $view_slacks] != [dict size $flat_slacks]} {
+    lappend failures "$name has [dict size $view_slacks] ports in the wrapper and [dict size $flat_slacks] in the flat block"
+  }
   set view_worst inf
   set flat_worst inf
   set port_gap 0.0
