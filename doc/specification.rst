@@ -453,46 +453,63 @@ their edges and signal routing to M1 to M7.
 The grid is built by script on the layers given below. The block's power
 pins are the M9 straps.
 
-=====  ===========  ===========  =================================================
-Layer  Direction    Nets         Use
-=====  ===========  ===========  =================================================
-M1     horizontal   VDD, VSS     Cell rails
-M2     horizontal   VDD, VSS     Rails over M1
-M5     vertical     VDD, VSS     Straps, also crossing the SRAMs' M4 power pins
-M6     horizontal   VDD, VSS     Straps
-M8     horizontal   VDD, VSS     Mesh
-M9     vertical     VDD, VSS     Mesh and block power pins
-=====  ===========  ===========  =================================================
+=====  ===========  ===========  ========  =========================================
+Layer  Direction    Nets         Pitch     Use
+=====  ===========  ===========  ========  =========================================
+M1     horizontal   VDD, VSS     0.54 um   Cell rails
+M2     horizontal   VDD, VSS     0.54 um   Rails over M1
+M5     vertical     VDD, VSS     5.4 um    Straps over the rows
+M5     vertical     VDD, VSS     1.728 um  Macro straps over each SRAM and regfile
+M6     horizontal   VDD, VSS     5.4 um    Straps, also across the macros
+M7     vertical     VDD, VSS     10.8 um   Straps
+M8     horizontal   VDD, VSS     10.8 um   Mesh
+M9     vertical     VDD, VSS     10.8 um   Mesh and block power pins
+=====  ===========  ===========  ========  =========================================
 
-The SRAMs' M4 power pins run horizontally, so they are reached by the
-vertical M5 straps. The M5 pitch is chosen so that each 8.36 um regfile is
-crossed by at least one VDD and one VSS strap. The IR analysis counts each
-SRAM at 2 mW.
+The SRAMs' M4 power pins run horizontally across the whole macro, so they
+are reached by vertical M5 straps. Each regfile (8.36 um wide) carries four
+VDD and VSS pairs of its own and each SRAM (16.72 um) nine, kept at least
+1.2 um from the signal pin edge. The core M6 straps run on across the
+macros and join these straps to M7. M8 and M9 carry no signals, so their
+mesh is as dense as the M7 straps.
+
+The static drop limit is 3% a rail. The sign-off command counts each macro
+at its Liberty's own power plus 2 mW (8.2 mW a regfile and 5.2 mW an SRAM
+in the last run), which is above the 2 mW a macro that the requirements
+give. A drop met under the sign-off count is therefore met under the
+requirements' count. The grid aims at 2.7% or less under the sign-off
+count, to leave room for later changes.
 
 7.3 Outline
 -----------
 
-The outline is near square and follows from the synthesized area at a
-utilization of 46%, counting cells and macros over the core area:
+The outline is near square and was derived once, from the area of the
+netlist synthesized at RTL freeze, at a floorplan utilization of 46%:
 
 ``A_core = (A_cells + A_macros) / 0.46``, ``side = sqrt(A_core)``
 
-The macros take 3,933 um2 (four 702.2 um2 SRAMs and four 280.9 um2
-regfiles). The cell area is an estimate until the trial synthesis, and the
-figures below rest on it.
+The core width is rounded up to a multiple of 0.432 um (eight sites, nine
+M5 tracks) and its height to a multiple of 2.16 um (eight rows), so that
+the macros sit on both grids. The core margin is 2.16 um on each side. The
+figures are given below.
 
-======================  ==================  =================  ==============
-Cell area (estimate)    Core area           Core side          Macro share
-======================  ==================  =================  ==============
-4,300 um2               17,900 um2          134 um             22%
-7,000 um2               23,800 um2          154 um             17%
-======================  ==================  =================  ==============
+========================================  ======================
+Item                                      Value
+========================================  ======================
+Cell area with scan flops                 9,935.3 um2
+Macro area (four SRAMs, four regfiles)    3,932.5 um2
+Core area at 46%                          30,148 um2
+Core                                      173.664 x 174.960 um
+Die                                       177.984 x 179.280 um
+Die area                                  31,909 um2
+Utilization at the floorplan              45.6%
+========================================  ======================
 
-The two regfile stacks are 67.2 um tall, and the two coefficient SRAMs of
-one side are 84 um tall plus their channel, so both fit the smaller core.
-The outline is taken from the trial placement at 46% and is fixed at RTL
-freeze. Until then the floorplan check holds the utilization at the
-floorplan stage between 45% and 47%.
+The floorplan script carries the die and core as these figures, so a
+netlist change does not move the outline. The floorplan check holds the
+die and core to them and the utilization at the floorplan between 45% and
+47%. The regfile stacks are 67.2 um tall and each pair of coefficient
+SRAMs is 84 um tall plus its channel, so both fit the core.
 
 8. Budgets
 ==========
@@ -589,7 +606,8 @@ core_clk skew                     80 ps                   Skew script after the 
                                                           on the final layout, at SS and FF
 Idle power                        15% of full load        Power ratio script, workload run
 SLVT share                        25% of cells            SLVT share script, final netlist
-Static IR drop                    3% per rail             Sign-off IR, SRAMs at 2 mW
+Static IR drop                    3% per rail             Sign-off IR, macros at their
+                                                          Liberty power plus 2 mW
 Pair throughput                   7 cycles per pair       Testbench workload run,
                                                           ``bench_pair_cycles``
 Muon latency                      36 cycles               Testbench workload run,
