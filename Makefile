@@ -230,10 +230,13 @@ check-latency:
 # Layout pictures
 # ----------------------------------------------------------------------------
 
+PICTURE_DB  ?= $(WORK)/final.odb
+PICTURE_PNG ?= runs/layout.png
+
 picture:
-	PICTURE_DB=$(WORK)/placed.odb PICTURE_BOXES=$(WORK)/placed_boxes.txt \
+	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(WORK)/picture_boxes.txt \
 	  $(OPENROAD) -no_init -exit flow/matcher/picture.tcl
-	$(PYTHON_EXE) flow/matcher/picture.py $(WORK)/placed_boxes.txt runs/placed.png
+	$(PYTHON_EXE) flow/matcher/picture.py $(WORK)/picture_boxes.txt $(PICTURE_PNG)
 
 routed-picture:
 	$(PYTHON_EXE) flow/matcher/routed_picture.py $(WORK)/final.gds runs/routed.png

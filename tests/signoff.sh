@@ -12,12 +12,14 @@ step "hand-off views"     make --no-print-directory handoff THREADS="$threads"
 step "view timing"        make --no-print-directory check-views
 step "view timing fault"  make --no-print-directory check-views-fault
 step "clock latency"      make --no-print-directory check-latency
-step "signoff run"        signoff run signoff/matcher.toml -j "$threads"
+step "signoff run"        signoff run signoff/matcher.toml -j "$threads" --record
 step "floorplan check"    make --no-print-directory check-floorplan CHECK_DB=build/matcher/final.odb
 step "clock skew"         make --no-print-directory check-skew
 step "SLVT share"         make --no-print-directory check-slvt
 step "reset xcheck"       make --no-print-directory reset-xcheck
 step "scan shift"         make --no-print-directory scan-sim
+step "scan shift faults"  make --no-print-directory scan-sim-fault
 step "power ratio"        make --no-print-directory power-ratio
+step "layout picture"     make --no-print-directory picture
 
 summary signoff
