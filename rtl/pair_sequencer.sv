@@ -82,14 +82,15 @@ module pair_sequencer
 
   logic       open_muon;
   logic [7:0] open_first_row;
-  logic [7:0] open_last_row;
+  logic [7:0] row_offset;
   logic       head_checked;
   logic       head_blocked;
   logic       schedule_busy;
 
   // The bin interlock is evaluated one cycle ahead. A row write to the open
   // muon's bin waits. Slope rows lie above every coefficient row, so the range
-  // test never holds them back.
+  // test never holds them back. The offset wraps at 256, so rows below the
+  // bin give a large offset.
   always_ff @(posedge clk) begin
     if (rst || command_pop) begin
       head_checked <= 1'b0;
@@ -98,9 +99,10 @@ module pair_sequencer
     end
   end
 
+  assign row_offset = command_address - open_first_row;
+
   always_ff @(posedge clk) begin
-    head_blocked <= open_muon && command_address >= open_first_row &&
-                    command_address <= open_last_row;
+    head_blocked <= open_muon && row_offset < 8'(R);
   end
 
   // ==========================================================================
@@ -243,16 +245,7 @@ module pair_sequencer
       access_empty   <= start_info.empty;
       access_info    <= start_info;
       open_first_row <= start_address;
-      open_last_row  <= start_address + 8'(R - 1);
     end
-  end
-
-  // Synthesis keeps bit 0 of open_last_row as the inverse of bit 0 of
-  // open_first_row. That holds while a muon is open, because open_muon is
-  // set only at the edge that loads both.
-  always @(posedge clk) begin
-    assert (open_muon !== 1'b1 || open_last_row === open_first_row + 8'(R - 1))
-      else $error("row range registers out of step");
   end
 
   // ==========================================================================
