@@ -24,26 +24,12 @@ module mac_lane
   localparam int C = LANE_CYCLES;
   localparam int ROUND_HALF = 1 << 14;
 
-  function automatic int row_length(input int fill);
-    return (fill < 4) ? 8 : 12 - fill;
-  endfunction
-
-  function automatic bit is_row_start(input int term);
-    int start;
-    start = 0;
-    for (int fill = 0; fill < OUTPUT_ROWS; fill++) begin
-      if (start == term) return 1'b1;
-      start += row_length(fill);
-    end
-    return 1'b0;
-  endfunction
-
   function automatic bit term_used(input int cycle);
     return (LANE * C + cycle) < TERMS;
   endfunction
 
   function automatic bit segment_first(input int cycle);
-    return term_used(cycle) && (cycle == 0 || is_row_start(LANE * C + cycle));
+    return term_used(cycle) && segment_starts(LANE * C + cycle);
   endfunction
 
   function automatic bit segment_closes(input int cycle);
@@ -61,16 +47,7 @@ module mac_lane
     return count;
   endfunction
 
-  function automatic int lane_segments();
-    int count;
-    count = 0;
-    for (int k = 0; k < C; k++) begin
-      if (segment_first(k)) count++;
-    end
-    return count;
-  endfunction
-
-  localparam int SEGMENTS = lane_segments();
+  localparam int SEGMENTS = segments_before(LANE * C + C) - segments_before(LANE * C);
 
   // ==========================================================================
   // Input register

@@ -28,6 +28,42 @@ package matcher_pkg;
   localparam logic [1:0] TARGET_CONFIG   = 2'd1;
   localparam logic [1:0] TARGET_SCHEDULE = 2'd2;
 
+  // Output rows in fill order
+  // Gain rows G0 to G3 take eight terms each, weight rows W7 down to W0 take
+  // eight down to one.
+  function automatic int row_length(input int fill);
+    return (fill < 4) ? 8 : 12 - fill;
+  endfunction
+
+  function automatic int row_start(input int fill);
+    int start;
+    start = 0;
+    for (int f = 0; f < fill; f++) start += row_length(f);
+    return start;
+  endfunction
+
+  function automatic bit is_row_start(input int term);
+    for (int fill = 0; fill < OUTPUT_ROWS; fill++) begin
+      if (row_start(fill) == term) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Accumulator segments
+  // A segment opens at every row start and at the first term of every lane.
+  function automatic bit segment_starts(input int term);
+    return is_row_start(term) || (term % LANE_CYCLES) == 0;
+  endfunction
+
+  function automatic int segments_before(input int term);
+    int count;
+    count = 0;
+    for (int n = 0; n < term && n < TERMS; n++) begin
+      if (segment_starts(n)) count++;
+    end
+    return count;
+  endfunction
+
   // Pair handed from linearization to the refit
   typedef struct packed {
     logic       empty;

@@ -26,10 +26,6 @@ module operand_network
   // Reference schedule
   // ==========================================================================
 
-  function automatic int row_length(input int fill);
-    return (fill < 4) ? 8 : 12 - fill;
-  endfunction
-
   function automatic logic [2:0] residual_index(input int term);
     int start;
     start = 0;

@@ -18,35 +18,6 @@ module reduction
   // Fill order of the output rows
   // ==========================================================================
 
-  localparam int C = LANE_CYCLES;
-
-  function automatic int row_length(input int fill);
-    return (fill < 4) ? 8 : 12 - fill;
-  endfunction
-
-  function automatic int row_start(input int fill);
-    int start;
-    start = 0;
-    for (int f = 0; f < fill; f++) start += row_length(f);
-    return start;
-  endfunction
-
-  function automatic bit segment_starts(input int term);
-    for (int fill = 0; fill < OUTPUT_ROWS; fill++) begin
-      if (row_start(fill) == term) return 1'b1;
-    end
-    return (term % C) == 0;
-  endfunction
-
-  function automatic int segments_before(input int term);
-    int count;
-    count = 0;
-    for (int n = 0; n < term; n++) begin
-      if (segment_starts(n)) count++;
-    end
-    return count;
-  endfunction
-
   // Row G0 to G3 keep their number, W7 down to W0 follow in fill order
   function automatic int output_row(input int fill);
     return (fill < 4) ? fill : 4 + (OUTPUT_ROWS - 1 - fill);

@@ -48,29 +48,6 @@ module refit
   // Segment numbering
   // ==========================================================================
 
-  function automatic int row_length(input int fill);
-    return (fill < 4) ? 8 : 12 - fill;
-  endfunction
-
-  function automatic bit segment_starts(input int term);
-    int start;
-    start = 0;
-    for (int fill = 0; fill < OUTPUT_ROWS; fill++) begin
-      if (start == term) return 1'b1;
-      start += row_length(fill);
-    end
-    return (term % C) == 0;
-  endfunction
-
-  function automatic int segments_before(input int term);
-    int count;
-    count = 0;
-    for (int n = 0; n < term && n < TERMS; n++) begin
-      if (segment_starts(n)) count++;
-    end
-    return count;
-  endfunction
-
   localparam int SEGMENT_COUNT = segments_before(TERMS);
   localparam int SEGMENT_PORTS = 3;
 
