@@ -645,5 +645,18 @@ Commit     Change and reason
 09d52bf    An assertion in pair_sequencer that the row range registers stay
            in step while a muon is open. The sign-off rtl check leaves
            head_blocked unmatched because synthesis keeps one range bit as
-           the inverse of another. The netlist is unchanged.
+           the inverse of another. The netlist is unchanged. The assertion
+           is removed with the register in 0a9c9b9.
+0a9c9b9    The bin interlock in pair_sequencer compares the command
+           address's offset from open_first_row, taken modulo 256, with the
+           row count, and open_last_row is removed. That register was always
+           loaded with open_first_row plus R-1, so synthesis removed it. The
+           sign-off rtl check starts both designs from a random state, where
+           the two RTL registers can disagree, and left head_blocked
+           unmatched. Every bin ends at or below row 239, so exactly the same
+           command addresses wait as before.
+6239b27    The row and segment functions declared again in refit, mac_lane,
+           reduction and operand_network are declared once in matcher_pkg,
+           because the duplicate report listed the copies. An equivalence
+           run of the elaborated design before and after proves every point.
 =========  ===================================================================
