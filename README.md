@@ -13,8 +13,9 @@ at SS with eight SRAMs, and the trigger ASIC places it twelve times.
 <img src="runs/routed.png" width="320" alt="Routed matcher">
 
 The design is **not signed off**. The whole sign-off run on the final
-database ends SIGNOFF OPEN: 27 checks pass, and two (rtl and ir) are open
-and listed in `signoff/pending`.
+database ends SIGNOFF OPEN: 27 checks pass, and two (rtl and ir) are open.
+The RTL has changed since that run to mend rtl (see below), and ir stays
+listed in `signoff/pending`.
 
 ## Targets
 
@@ -50,7 +51,7 @@ The sign-off checks of that run are summarized below.
 |---|---|
 | lock, design, bench, coverage, mutants, gatesim | pass |
 | size, equiv, structure, crossings | pass |
-| rtl | open: one register unmatched (tool row in `signoff/pending`) |
+| rtl | open: one register unmatched, mended in the RTL since (see below) |
 | placement, macros, grid, routing, power | pass |
 | ir | open: 3.51% against 3% |
 | drc, lvs | pass |
@@ -63,7 +64,8 @@ The sign-off checks of that run are summarized below.
 
 Closed: the interface and block specifications, the review table, the
 bit-exact reference model and its generated cases, the full RTL with
-`LANES = 12` (RTL freeze at commit 6aa18a6, one assertion added since),
+`LANES = 12` (RTL freeze at commit 6aa18a6, later changes listed in the
+specification's RTL Freeze section),
 the self-checking testbench, the constraints of both modes, the flow to
 GDS with scan, the clock tree and the repair stage on the routed database,
 the hand-off views (`make handoff`, committed LEF and Liberty in `views/`),
@@ -72,14 +74,15 @@ the skew, SLVT, floorplan, reset and scan shift checks.
 
 Open:
 
-- rtl. The sign-off register check leaves
-  `u_refit.u_pair_sequencer.head_blocked` unmatched, because synthesis
-  keeps bit 0 of `open_last_row` as the inverse of bit 0 of
-  `open_first_row` and the check takes the removed register as a free
-  input. This is a `tool:` row. An RTL assertion that the two registers
-  stay in step while a muon is open stands in for it: it passes in all 11
-  runs, fails on a copy with the range loaded one row short, and the
-  gate-level simulation of the final netlist passes.
+- rtl. On the final database of the second pass the sign-off register
+  check left `u_refit.u_pair_sequencer.head_blocked` unmatched. The cause
+  was the RTL: `open_last_row` was always loaded with `open_first_row`
+  plus R-1, so synthesis removed it, and from a random start the two RTL
+  registers could disagree. Commit 0a9c9b9 derives the row test from
+  `open_first_row` alone. On a netlist synthesized from that RTL and taken
+  to the floorplan, `rtl` and `equiv` pass (7679 of 7679 registers). The
+  layout has not been rebuilt since, so the final database is older than
+  the RTL.
 - ir. The drop peaks at the west regfile `u_track_buffer/u_track2`. The
   sign-off command adds the 2 mW of each SRAM to the 12.3 mW that the
   regfile's own Liberty gives it, while the specification counts each SRAM
