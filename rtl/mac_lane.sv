@@ -68,15 +68,6 @@ module mac_lane
 
   // Each partial product is kept with its sign bit inverted, so its sign
   // extension collapses into the single constant row below.
-  function automatic logic [ACC_BITS-1:0] booth_constant();
-    logic [ACC_BITS-1:0] constant;
-    constant = '0;
-    for (int i = 0; i < DIGITS; i++) begin
-      constant = constant - (ACC_BITS'(1) << (PP_BITS - 1 + 2 * i));
-    end
-    return constant;
-  endfunction
-
   logic [DIGITS:0][ACC_BITS-1:0] product_rows;
 
   always_comb begin
@@ -103,7 +94,7 @@ module mac_lane
       product_rows[i] = ACC_BITS'(partial) << (2 * i);
       negate_bits[2 * i] = bit_high;
     end
-    product_rows[DIGITS] = booth_constant() | negate_bits;
+    product_rows[DIGITS] = ACC_BITS'(booth_constant(DIGITS, PP_BITS)) | negate_bits;
   end
 
   // ==========================================================================

@@ -64,6 +64,18 @@ package matcher_pkg;
     return count;
   endfunction
 
+  // Booth sign extension
+  // The sum of the sign corrections of a radix-4 Booth array whose partial
+  // products carry an inverted sign bit. Callers keep the low bits they need.
+  function automatic logic [63:0] booth_constant(input int digits, input int product_bits);
+    logic [63:0] constant;
+    constant = '0;
+    for (int i = 0; i < digits; i++) begin
+      constant = constant - (64'd1 << (product_bits - 1 + 2 * i));
+    end
+    return constant;
+  endfunction
+
   // Pair handed from linearization to the refit
   typedef struct packed {
     logic       empty;

@@ -96,15 +96,6 @@ module reduction
   localparam int DIGITS      = SMALL_BITS / 2;
   localparam int PP_BITS     = SMALL_BITS + 1;
 
-  function automatic logic [SQUARE_BITS-1:0] booth_constant();
-    logic [SQUARE_BITS-1:0] constant;
-    constant = '0;
-    for (int i = 0; i < DIGITS; i++) begin
-      constant = constant - (SQUARE_BITS'(1) << (PP_BITS - 1 + 2 * i));
-    end
-    return constant;
-  endfunction
-
   function automatic logic [1:0][SQUARE_BITS-1:0] compress_rows(
     input logic [15:0][SQUARE_BITS-1:0] rows,
     input int                           row_count
@@ -159,7 +150,7 @@ module reduction
       rows[i] = SQUARE_BITS'(partial) << (2 * i);
       negate_bits[2 * i] = bit_high;
     end
-    rows[DIGITS] = booth_constant() | negate_bits;
+    rows[DIGITS] = SQUARE_BITS'(booth_constant(DIGITS, PP_BITS)) | negate_bits;
     return compress_rows(rows, DIGITS + 1);
   endfunction
 
