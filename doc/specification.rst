@@ -659,4 +659,7 @@ Commit     Change and reason
            reduction and operand_network are declared once in matcher_pkg,
            because the duplicate report listed the copies. An equivalence
            run of the elaborated design before and after proves every point.
+198016e    The Booth sign-extension constant of mac_lane and reduction is
+           declared once in matcher_pkg, for the same report. The
+           elaborated design is unchanged.
 =========  ===================================================================
