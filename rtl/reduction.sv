@@ -18,35 +18,6 @@ module reduction
   // Fill order of the output rows
   // ==========================================================================
 
-  localparam int C = LANE_CYCLES;
-
-  function automatic int row_length(input int fill);
-    return (fill < 4) ? 8 : 12 - fill;
-  endfunction
-
-  function automatic int row_start(input int fill);
-    int start;
-    start = 0;
-    for (int f = 0; f < fill; f++) start += row_length(f);
-    return start;
-  endfunction
-
-  function automatic bit segment_starts(input int term);
-    for (int fill = 0; fill < OUTPUT_ROWS; fill++) begin
-      if (row_start(fill) == term) return 1'b1;
-    end
-    return (term % C) == 0;
-  endfunction
-
-  function automatic int segments_before(input int term);
-    int count;
-    count = 0;
-    for (int n = 0; n < term; n++) begin
-      if (segment_starts(n)) count++;
-    end
-    return count;
-  endfunction
-
   // Row G0 to G3 keep their number, W7 down to W0 follow in fill order
   function automatic int output_row(input int fill);
     return (fill < 4) ? fill : 4 + (OUTPUT_ROWS - 1 - fill);
@@ -125,15 +96,6 @@ module reduction
   localparam int DIGITS      = SMALL_BITS / 2;
   localparam int PP_BITS     = SMALL_BITS + 1;
 
-  function automatic logic [SQUARE_BITS-1:0] booth_constant();
-    logic [SQUARE_BITS-1:0] constant;
-    constant = '0;
-    for (int i = 0; i < DIGITS; i++) begin
-      constant = constant - (SQUARE_BITS'(1) << (PP_BITS - 1 + 2 * i));
-    end
-    return constant;
-  endfunction
-
   function automatic logic [1:0][SQUARE_BITS-1:0] compress_rows(
     input logic [15:0][SQUARE_BITS-1:0] rows,
     input int                           row_count
@@ -188,7 +150,7 @@ module reduction
       rows[i] = SQUARE_BITS'(partial) << (2 * i);
       negate_bits[2 * i] = bit_high;
     end
-    rows[DIGITS] = booth_constant() | negate_bits;
+    rows[DIGITS] = SQUARE_BITS'(booth_constant(DIGITS, PP_BITS)) | negate_bits;
     return compress_rows(rows, DIGITS + 1);
   endfunction
 
