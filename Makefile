@@ -22,7 +22,7 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DONT_USE_CELLS='$(DONT_USE)' \
               PLATFORM_TCL=$(CURDIR)/flow/matcher/session.tcl
 
-.PHONY: synth floorplan place cts grt route final gds eco-parasitics eco handoff signoff-flow ci-flow early \
+.PHONY: synth floorplan place cts grt route final gds eco-parasitics eco handoff handoff-views signoff-flow ci-flow early \
         check-floorplan check-floorplan-fault check-skew check-skew-fault check-slvt \
         check-views check-views-compare check-views-fault check-latency \
         picture routed-picture clean
@@ -108,21 +108,32 @@ signoff-flow: place
 # ----------------------------------------------------------------------------
 
 # Each corner's timing model is written in a session of its own, from sign-off's
-# extraction of the final database.
-VIEWS = build/handoff
+# extraction of the final database. view_derate.py then puts the block's OCV
+# into the port arcs, from the port timing that the session records.
+VIEWS             = build/handoff
+HANDOFF_SPEF_DIR ?= build/signoff/handoff/parasitics
+VIEW_PORT_DIR     = build/view_ports
 
 handoff:
 	signoff run signoff/matcher.toml -j $(THREADS) --only parasitics --out build/signoff/handoff
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
+	rm -rf $(VIEWS) $(VIEW_PORT_DIR)
+	mkdir -p $(VIEWS) $(VIEW_PORT_DIR)
 	for view in slow:func fast:func slow:shift; do \
+	  corner=$${view%:*}; mode=$${view#*:}; library=ss; [ $$corner = fast ] && library=ff; \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) \
-	    VIEW_CORNER=$${view%:*} VIEW_MODE=$${view#*:} VIEW_DB=$(WORK)/final.odb VIEW_OUT=$(VIEWS) \
-	    VIEW_SPEF_DIR=build/signoff/handoff/parasitics \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_DB=$(WORK)/final.odb VIEW_OUT=$(VIEWS) \
+	    VIEW_SPEF_DIR=$(HANDOFF_SPEF_DIR) VIEW_PORTS=$(VIEW_PORT_DIR)/$$corner.txt \
 	    $(OPENROAD) -no_init -exit -threads $(THREADS) flow/matcher/views.tcl || exit 1; \
+	  if [ $$mode = func ]; then \
+	    $(PYTHON_EXE) flow/matcher/view_derate.py $(VIEWS)/matcher_$$library.lib \
+	      $(VIEW_PORT_DIR)/$$corner.txt $(VIEWS)/matcher_func.sdc || exit 1; \
+	  fi; \
 	done
-	cp build/signoff/handoff/parasitics/SS.spef $(VIEWS)/matcher_ss.spef
-	cp build/signoff/handoff/parasitics/FF.spef $(VIEWS)/matcher_ff.spef
+	cp $(HANDOFF_SPEF_DIR)/SS.spef $(VIEWS)/matcher_ss.spef
+	cp $(HANDOFF_SPEF_DIR)/FF.spef $(VIEWS)/matcher_ff.spef
 	cp $(WORK)/final.gds $(VIEWS)/matcher.gds
 
 # CI stops after global placement. The placement hooks stitch the scan
