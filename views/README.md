@@ -1,15 +1,18 @@
 # Hand-off views
 
 These files are generated, not edited. `make handoff` writes them to
-`build/handoff/` with `flow/matcher/views.tcl` from the final database of
-`make signoff-flow`, and they were copied here from the build of commit
-09d52bf. The sign-off check `rebuilt` compares them with a fresh build.
+`build/handoff/` with `flow/matcher/views.tcl` and
+`flow/matcher/view_derate.py` from the final database of
+`make signoff-flow`. The Liberty files here were written by
+`make handoff-views` from the final database and sign-off extraction of
+commit 09d52bf, and the LEF was copied from the build of that commit. The
+sign-off check `rebuilt` compares them with a fresh build.
 
 | File | Content |
 |---|---|
 | `matcher.lef` | Abstract with pins and obstructions |
-| `matcher_ss.lib` | Timing model at SS, written in a session with SS alone |
-| `matcher_ff.lib` | Timing model at FF, written in a session with FF alone |
+| `matcher_ss.lib` | Timing model at SS, written in a session with SS alone, setup arcs with the block's OCV |
+| `matcher_ff.lib` | Timing model at FF, written in a session with FF alone, hold arcs with the block's OCV, early clock-to-output |
 
 GDS, netlist, SPEF and the resolved constraints of both modes are built
 by the same target and are not kept here because of their size.
