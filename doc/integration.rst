@@ -47,8 +47,9 @@ without a driving cell at the ports. The arcs carry the clock insertion
 delay of the block, and ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs give it on core_clk and ring_clk. The setup arcs of the SS view and
 the hold arcs of the FF view carry the block's OCV as a constant adder for
-each input port, which is the difference between the flat block's slack
-with the derates of its own constraints and without them. The
+each input port. The adder is the difference between the flat block's
+slack with the derates of its own constraints and without them, less the
+part by which the reference arrival of section 7.1 moves. The
 clock-to-output arcs of the FF view give the nominal early path, and the
 chip's own derates apply to the clock-to-output arcs of both views. The SRAM figures inside the views rest on the kit's
 typical-only SRAM models and are estimates.

@@ -75,9 +75,10 @@ script keeps both settings of the final run.
 Two causes were found in the paths of section 2. ``write_timing_model``
 gives the setup and hold arcs of the inputs the nominal difference of the
 data path and the capture clock inside the block, and a cell derate set in
-the wrapper does not reach a check arc. The FF clock-to-output tables hold
-the late path, while the FF view is used for hold, which needs the early
-one.
+the wrapper does not reach a check arc. The FF clock-to-output tables lie
+about 5% above the flat block's nominal early path, while the FF view is
+used for hold, which needs the early one. Why ``write_timing_model``
+writes them so was not found.
 
 ``flow/matcher/views.tcl`` now records, after ``write_timing_model``, the
 worst slack of every input of the flat block with the derates of

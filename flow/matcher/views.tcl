@@ -120,9 +120,10 @@ foreach port $inputs {
   puts $port_file [list input $name $derated_slack $nominal_slack $shift]
 }
 
-# The FF view is used for hold, where the chip takes the early
-# clock-to-output, but write_timing_model gives it the late one. Each output's
-# nominal early arrival is recorded so that its tables can be lowered to it.
+# The FF view is used for hold, which takes the early clock-to-output, but
+# the tables that write_timing_model gives it lie above that path. Each
+# output's nominal early arrival is recorded so that its tables can be
+# lowered to it.
 if {$corner eq "fast"} {
   foreach port [all_outputs] {
     puts $port_file [list output [get_full_name $port] [lindex [worst_of_port $port output min arrival] 0]]
