@@ -51,8 +51,9 @@ each input port. The adder is the difference between the flat block's
 slack with the derates of its own constraints and without them, less the
 part by which the reference arrival of section 7.1 moves. The
 clock-to-output arcs of the FF view give the nominal early path, and the
-chip's own derates apply to the clock-to-output arcs of both views. The SRAM figures inside the views rest on the kit's
-typical-only SRAM models and are estimates.
+chip's own derates apply to the clock-to-output arcs of both views. The
+SRAM figures inside the views rest on the kit's typical-only SRAM models
+and are estimates.
 
 3. Pins and Edges
 =================
