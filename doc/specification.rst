@@ -517,23 +517,35 @@ SRAMs is 84 um tall plus its channel, so both fit the core.
 8.1 Cells and area
 ------------------
 
-The cell estimate for the RTL as specified is given below. Timing repair,
-scan and the clock tree add to it, and the requirements expect about
-48,000 cells as placed. The trial synthesis replaces these figures.
+The cells of the synthesized netlist are given below by unit, without the
+eight macros. The figures come from the synthesis of commit 47afc98 in
+the signing run, whose cell area is 9,932 um2 with the scan flops.
 
-==========================================  ===================
-Part                                        Cells (estimate)
-==========================================  ===================
-Lanes (12)                                  9,000
-Reduction                                   6,500
-Linearization                               3,500
-Operand network and schedule table          2,700
-Muon queue                                  1,200
-Ring and configuration                      1,000
-Seeding                                     1,500
-Other                                       1,500
-Total                                       26,900
-==========================================  ===================
+==========================================  ==========
+Unit                                        Cells
+==========================================  ==========
+Lanes (12)                                  28,760
+Linearization                                9,617
+Reduction                                    9,136
+Seeding                                      8,007
+Operand network and schedule table           7,664
+Muon queue                                   4,269
+Ring and configuration                       3,434
+Track input and track buffer                 2,186
+Pair sequencer and result select             1,747
+Coefficient store                            1,317
+Clock gates, reset synchronizers, top           83
+==========================================  ==========
+Total                                       76,220
+==========================================  ==========
+
+The requirements estimated about 48,000 cells as placed. The netlist is
+larger because the twelve lanes and the reduction carry most of the
+arithmetic, and ``LANES = 12`` is the lane count that keeps 7 cycles per
+pair (section 2.1). Nothing was added to reach a size or removed to meet
+one. Timing repair, hold buffers, the clock tree and scan add to the
+synthesized count. The placed and routed counts of the signing run are
+given in its run record.
 
 8.2 Pipeline timing
 -------------------
