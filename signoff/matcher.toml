@@ -77,6 +77,19 @@ stage = "layout"
 reason = "scan chains are stitched after placement; scan_en is low in functional operation"
 
 # ----------------------------------------------------------------------------
+# Scan-mode clock gates
+# ----------------------------------------------------------------------------
+
+# The same bench with a watch bound to every clock gate cell, which checks
+# that each gated clock follows core_clk while scan_en is high
+[[extra_bench]]
+top = "matcher_tb"
+files = ["tb/clock_gate_watch.sv", "tb/matcher_tb.sv"]
+defines = ["GATE_WATCH"]
+timescale = "1ns/1ps"
+plusargs = ["+test=scan_open"]
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 

@@ -79,6 +79,7 @@ module matcher_tb;
 
   string       test_name;
   string       case_name;
+  string       start_order;
   int          error_count;
   int unsigned random_state;
 
@@ -693,6 +694,51 @@ module matcher_tb;
     wait_ports_ready();
   endtask
 
+  // scan_en is held high until the core reset has taken two edges, because
+  // the RTL's gate assertions would otherwise compare random enable flops.
+  task automatic release_scan_in_reset();
+    wait (core_rst_n === 1'b0);
+    repeat (2) @(posedge core_clk);
+    @(negedge core_clk);
+    scan_en = 1'b0;
+  endtask
+
+  // Both domains run from their random start state for two ring cycles,
+  // then take their resets at the minimum length in the given order.
+  task automatic random_start(input string order);
+    scan_en    = 1'b1;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    @(negedge ring_clk);
+    $display("CASE power-up: before reset res_valid %b res_data %h ring_out %b %b %h",
+             res_valid, res_data, ring_out_valid, ring_out_start, ring_out_data);
+    fork
+      release_scan_in_reset();
+    join_none
+    case (order)
+      "together": pulse_reset(1'b1, 1'b1, RESET_MIN_NS);
+      "ring_core": begin
+        pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
+        pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+      end
+      "core_ring": begin
+        pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+        pulse_reset(1'b0, 1'b1, RESET_MIN_NS);
+      end
+      default: fail($sformatf("unknown start %s", order));
+    endcase
+    wait (scan_en === 1'b0);
+    $display("CASE power-up: random start, resets at %0.1f ns, order %s", RESET_MIN_NS, order);
+  endtask
+
+  // The power-up reset is enough after a random start, except where the
+  // core left its reset with the ring domain still random
+  task automatic reset_unless_random_start();
+    if (start_order == "reset" || start_order == "core_ring")
+      reset_both();
+  endtask
+
   // ==========================================================================
   // Case playback
   // ==========================================================================
@@ -1121,7 +1167,7 @@ module matcher_tb;
 
   task automatic test_reset_core();
     bit ok;
-    reset_both();
+    reset_unless_random_start();
     for (int n = 0; n < 5; n++) begin
       run_case_with_reset("reset_base", 1'b1, 1'b0, 1'b0, ok);
       if (!ok)
@@ -1202,7 +1248,7 @@ module matcher_tb;
 
   task automatic test_reset_ring();
     bit ok;
-    reset_both();
+    reset_unless_random_start();
     for (int n = 0; n < 3; n++) begin
       run_case_with_reset("reset_base", 1'b0, 1'b1, 1'b0, ok);
       if (!ok)
@@ -1253,7 +1299,7 @@ module matcher_tb;
 
   task automatic test_reset_both();
     bit ok;
-    reset_both();
+    reset_unless_random_start();
     for (int n = 0; n < 2; n++) begin
       run_case_with_reset("reset_base", 1'b1, 1'b1, 1'b0, ok);
       if (!ok)
@@ -1517,6 +1563,79 @@ module matcher_tb;
     overflow_ring_fifo();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Scan enable during traffic
+  // --------------------------------------------------------------------------
+
+`ifdef GATE_WATCH
+  localparam int GATES = 10;
+
+  localparam string GATE_PATHS [GATES] = '{
+    "u_queue_gate",
+    "u_seed_gate",
+    "u_config_gate",
+    "u_refit.u_operand_gate",
+    "u_refit.g_quadrant[0].u_lane_gate",
+    "u_refit.g_quadrant[1].u_lane_gate",
+    "u_refit.g_quadrant[2].u_lane_gate",
+    "u_refit.g_quadrant[3].u_lane_gate",
+    "u_refit.u_reduction_gate",
+    "u_refit.u_coefficient_gate"
+  };
+
+  // Every gate must have its watch, and each watch must have seen the run
+  task automatic check_gate_watches(input int unsigned min_edges);
+    string path;
+    bit    found;
+    if (clock_gate_watch_pkg::names.size() != GATES)
+      fail($sformatf("%0d clock gates watched, %0d expected", clock_gate_watch_pkg::names.size(), GATES));
+    foreach (GATE_PATHS[g]) begin
+      path  = {"matcher_tb.dut.", GATE_PATHS[g], ".u_icg.u_watch"};
+      found = 1'b0;
+      foreach (clock_gate_watch_pkg::names[n]) begin
+        if (clock_gate_watch_pkg::names[n] == path) begin
+          found = 1'b1;
+          if (clock_gate_watch_pkg::edges[n] < min_edges)
+            fail($sformatf("clock gate %s checked at %0d edges", GATE_PATHS[g], clock_gate_watch_pkg::edges[n]));
+        end
+      end
+      if (!found)
+        fail($sformatf("clock gate %s has no watch", GATE_PATHS[g]));
+    end
+    if (clock_gate_watch_pkg::failures > 0)
+      fail($sformatf("gated clocks left core_clk at %0d edges in scan mode", clock_gate_watch_pkg::failures));
+  endtask
+`endif
+
+  // scan_en opens every gate and drives nothing else, so the records must
+  // still equal the model while it is high
+  task automatic test_scan_open();
+    longint first_edge;
+    reset_both();
+    @(negedge core_clk);
+    scan_en    = 1'b1;
+    first_edge = core_edge;
+`ifdef GATE_WATCH
+    clock_gate_watch_pkg::active = 1'b1;
+`endif
+    run_case("workload", 1'b0);
+    random_state = 32'h9e37_79b9 ^ 1;
+    idle_junk    = 1'b1;
+    run_case("random_1", 1'b0);
+    idle_junk    = 1'b0;
+    @(negedge core_clk);
+    scan_en = 1'b0;
+`ifdef GATE_WATCH
+    clock_gate_watch_pkg::active = 1'b0;
+    check_gate_watches(int'(2 * (core_edge - first_edge)) - 4);
+    $display("CASE scan_open: %0d clock gates followed core_clk over %0d cycles",
+             clock_gate_watch_pkg::names.size(), core_edge - first_edge);
+`else
+    $display("CASE scan_open: records checked over %0d cycles, clock gates not watched in this build",
+             core_edge - first_edge);
+`endif
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1559,6 +1678,12 @@ module matcher_tb;
     ring_period_ns = RING_PERIOD;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "none";
+    if (!$value$plusargs("start=%s", start_order))
+      start_order = "reset";
+`ifdef GATE_WATCH
+    clock_gate_watch_pkg::active   = 1'b0;
+    clock_gate_watch_pkg::failures = 0;
+`endif
 
     // Power-up with both resets asserted and every input driven
     core_rst_n = 1'b0;
@@ -1569,11 +1694,15 @@ module matcher_tb;
     ring_idle();
     for (int i = 0; i < test_name.len(); i++)
       random_state = random_state * 31 + test_name[i];
-    #(2.0 * RESET_CASE_NS);
-    @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
+    if (start_order == "reset") begin
+      #(2.0 * RESET_CASE_NS);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+    end else begin
+      random_start(start_order);
+    end
     wait_ports_ready();
 
     case (test_name)
@@ -1606,6 +1735,7 @@ module matcher_tb;
       "reset_ring":   test_reset_ring();
       "reset_both":   test_reset_both();
       "overflow":     test_overflow();
+      "scan_open":    test_scan_open();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
