@@ -647,3 +647,126 @@ Commit     Change and reason
            head_blocked unmatched because synthesis keeps one range bit as
            the inverse of another. The netlist is unchanged.
 =========  ===================================================================
+
+12. Verification
+================
+
+12.1 Testbench
+--------------
+
+The testbench ``matcher_tb`` drives and reads only the ports of the block.
+Result records are compared with the reference model's, through cases
+that the model's case generator writes, or with records that the
+testbench builds for its own stimulus. The ring output is compared word by
+word with the forwarding rule. The sign-off command runs the
+testbench once for each entry of the bench list, which holds twelve runs,
+its limit. A second build of the same testbench, listed as an extra bench
+of the sign-off configuration, adds a watch on every clock gate and runs
+``scan_open`` alone. It counts for coverage and mutants, but not at a
+release.
+
+12.2 Scan enable
+----------------
+
+``scan_en`` drives the test enable of the ten clock gates and nothing else
+in the RTL. The RTL's own gate assertions are qualified by it, and
+``scan_out`` is tied low until scan insertion. With ``scan_en`` high every
+gated register takes every core_clk edge, and those with no load condition
+of their own (the residual stage, the coefficient read registers and the
+pipeline stages of the lanes and the reduction) take values that func mode
+would not load. None of these values may reach a record, so the records
+must not change.
+
+The run ``scan_open`` holds ``scan_en`` high from a reset state through the
+``workload`` case and the ``random_1`` case, with unused data bits
+randomized on idle cycles, and compares every record with the model. In
+the extra bench, a watch bound to each ``ICGx1_ASAP7_75t_R`` cell compares
+the gated clock with core_clk 10 ps after every edge while ``scan_en`` is
+high. The run fails if a gated clock differs at any edge, if the number of
+watched gates is not ten, or if any of the ten gates below lacks a watch
+or saw fewer edges than the run.
+
+=========================================  =====
+Clock gate instance                        Count
+=========================================  =====
+``u_queue_gate``                           1
+``u_seed_gate``                            1
+``u_config_gate``                          1
+``u_refit.u_operand_gate``                 1
+``u_refit.g_quadrant[0..3].u_lane_gate``   4
+``u_refit.u_reduction_gate``               1
+``u_refit.u_coefficient_gate``             1
+=========================================  =====
+
+The watch is bound to the kit cell rather than reached through the
+hierarchy, because the mutant runs use a flattened netlist in which the
+instance names differ only in escapes. The main bench list cannot carry
+it, because sign-off does not let that bench reach inside the design.
+
+12.3 Resets
+-----------
+
+The reset rules are those of section 4.3 and of "Cooper-MTM Sector
+Matcher: Interface", section 12. Every reset pulse in the runs below lasts
+the minimum length of 99.8 ns, except the 150 ns pulse with which a run
+starts from a known state. The result port is checked at every core_clk
+edge in every run, so ``res_valid`` must be low and ``res_data`` zero
+during a core reset. The ring output is checked at every ring_clk edge.
+
+Three runs start from a random state. Their plusargs add
+``+verilator+rand+reset+2``, so every register, memory and SRAM model of
+the RTL takes a random value at time zero. Both resets are released at
+first, so the block runs for two ring cycles from that state. The resets
+are then pulsed at the minimum length in the order that the run names,
+and the run continues without another reset. ``scan_en`` is held high
+until the core reset has taken two edges, because the gate assertions in
+the RTL would otherwise compare enable flops that are still random.
+
+The requirements on resets and the run and case that cover each one are
+given below.
+
+==========================================  ==============  ==========================================  ======
+Requirement                                 Run             Case and stimulus                           Result
+==========================================  ==============  ==========================================  ======
+Core reset alone, mid-traffic               reset_core      ``reset_base`` five times, each with a      Pass
+                                                            core reset at a random traffic cycle,
+                                                            then ``reset_base`` whole
+Core reset restores configuration and       reset_core      ``reset_restore_a`` writes registers and    Pass
+schedule, keeps the SRAMs                                   schedule, core reset, ``reset_restore_b``
+Ring reset alone, mid-traffic               reset_ring      ``reset_base`` three times, each with a     Pass
+                                                            ring reset at a random traffic cycle
+Ring reset in each word of a frame          reset_ring      Frame cut in each of its five words,        Pass
+                                                            taken by nobody
+Both resets together, mid-traffic           reset_both      ``reset_base`` twice with both resets at    Pass
+                                                            a random traffic cycle
+Access in the first cycle after the core    reset_core      Muon and track words at core_clk edges 1,   Pass
+reset ends                                                  2 and 3 after release, the third taken
+Access in the first cycle after the ring    reset_ring      Frame header at ring_clk edges 1, 2 and 3   Pass
+reset ends                                                  after release, the third taken
+Minimum length, core alone                  reset_core      Every core pulse above                      Pass
+Minimum length, ring alone                  reset_ring      Every ring pulse above                      Pass
+Minimum length, together                    reset_both      Every pulse above                           Pass
+Random start, together                      reset_both      ``+start=together``, then ``reset_base``    Pass
+                                                            cases with no other reset first
+Random start, ring then core                reset_core      ``+start=ring_core``, then ``reset_base``   Pass
+                                                            cases with no other reset first
+Random start, core then ring                reset_ring      ``+start=core_ring``, port checks only,     Weak
+                                                            then a 150 ns reset of both before the
+                                                            cases
+Each cycle of a ring to core transfer       reset_both      A command frame, then a reset at each       Pass
+                                                            core_clk cycle 0 to 39 after the ring
+                                                            edge that takes its last word, for core
+                                                            alone, ring alone and both, each checked
+                                                            by an unmatched muon afterwards
+No unknown control output after reset       reset xcheck    Four-state RTL simulation, both resets      Pass
+                                                            held ten ring cycles
+==========================================  ==============  ==========================================  ======
+
+The core then ring order is weak because the core leaves its reset while
+the ring stage still holds its random state and can pass a random command
+into the FIFO, which may write a register or a coefficient row. The run
+therefore checks only the port rules through that sequence and resets both
+domains again before comparing records. The transfer cases start from a
+reset state, not a random one. The four-state simulation does not use the
+minimum length. From a random start, the forced opening of the gates by
+the core reset acts without ``scan_en`` only after the first two edges.
