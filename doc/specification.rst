@@ -702,6 +702,8 @@ The watch is bound to the kit cell rather than reached through the
 hierarchy, because the mutant runs use a flattened netlist in which the
 instance names differ only in escapes. The main bench list cannot carry
 it, because sign-off does not let that bench reach inside the design.
+At a release only the main bench counts, and a test enable inverted at
+one gate is then caught by no run, since it changes nothing at the ports.
 
 12.3 Resets
 -----------

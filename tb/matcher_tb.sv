@@ -1628,8 +1628,8 @@ module matcher_tb;
 `ifdef GATE_WATCH
     clock_gate_watch_pkg::active = 1'b0;
     check_gate_watches(int'(2 * (core_edge - first_edge)) - 4);
-    $display("CASE scan_open: %0d clock gates followed core_clk over %0d cycles",
-             clock_gate_watch_pkg::names.size(), core_edge - first_edge);
+    $display("CASE scan_open: %0d clock gates watched over %0d cycles, %0d edges off core_clk",
+             clock_gate_watch_pkg::names.size(), core_edge - first_edge, clock_gate_watch_pkg::failures);
 `else
     $display("CASE scan_open: records checked over %0d cycles, clock gates not watched in this build",
              core_edge - first_edge);
