@@ -717,7 +717,8 @@ during a core reset. The ring output is checked at every ring_clk edge.
 
 Three runs start from a random state. Their plusargs add
 ``+verilator+rand+reset+2``, so every register, memory and SRAM model of
-the RTL takes a random value at time zero. Both resets are released at
+the RTL takes a random value at time zero. The sign-off command gives all
+runs the same seed, so the three runs start from one random state. Both resets are released at
 first, so the block runs for two ring cycles from that state. The resets
 are then pulsed at the minimum length in the order that the run names,
 and the run continues without another reset. ``scan_en`` is held high

@@ -709,10 +709,10 @@ module matcher_tb;
     scan_en    = 1'b1;
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
-    repeat (2) @(posedge ring_clk);
-    @(negedge ring_clk);
-    $display("CASE power-up: before reset res_valid %b res_data %h ring_out %b %b %h",
+    @(negedge core_clk);
+    $display("CASE power-up: first core edge res_valid %b res_data %h ring_out %b %b %h",
              res_valid, res_data, ring_out_valid, ring_out_start, ring_out_data);
+    repeat (2) @(posedge ring_clk);
     fork
       release_scan_in_reset();
     join_none
