@@ -1,0 +1,155 @@
+.. ===========================================================================
+.. closure.rst  Grid, register check, outline, hold margin and mutant
+.. ===========================================================================
+
+==========================================
+Run Record: Closure of the Sector Matcher
+==========================================
+
+1. Static IR Drop
+=================
+
+1.1 Finding
+-----------
+
+The whole sign-off run on the second-pass database (commit 09d52bf) held
+the drop above the 3% limit on both rails at the west regfile
+``u_track_buffer/u_track2``:
+
+.. code-block:: text
+
+   fail drop/VSS: 3.5057 % (at most 3), 24.5 mV at u_track_buffer/u_track2/u_ram (18.004, 159.12)
+   fail drop/VDD: 3.4061 % (at most 3), 23.8 mV at u_track_buffer/u_track2/u_ram (18.004, 159.504)
+
+The sign-off command counts each macro at its Liberty's own power plus
+the locked 2 mW. In that run a regfile was 8.17 mW (6.17 plus 2) and an
+SRAM 5.15 mW (3.15 plus 2), read from the power figures that the IR step
+was given. An earlier note gave 12.3 mW a regfile, which was wrong. Both
+counts lie above the 2 mW a macro of the requirements, so a drop met under
+the sign-off count is met under the requirements' count.
+
+1.2 Cause
+---------
+
+The currents of ``ir/VSS.current.csv`` were summed by via layer over the
+outline of ``u_track2`` (x 13.8 to 22.2 um, y 142.5 to 176.2 um). The
+regfile's 11.7 mA entered the grid through 44 M4 to M5 vias of a single
+M5 strap, at up to 0.64 mA a cut, and left M5 through 7 vias to M6 at up
+to 2.3 mA each:
+
+.. code-block:: text
+
+   M4-M5 vias   44  sum 11.67 mA  max 0.644 mA
+   M5-M6 vias    7  sum 11.70 mA  max 2.318 mA
+   M6-M7 vias    7  sum  6.38 mA  max 1.749 mA
+   M7-M8 vias   12  sum  5.22 mA  max 1.079 mA
+
+The core M5 straps had a 5.4 um pitch, so each 8.36 um regfile was
+crossed by one strap of each net. The regfile's 45 M4 power stripes span
+its whole width, so more straps could take the current. Above M7 the M8
+mesh had a 21.6 um pitch, and its last strap lay 17 um below the core's
+top edge, where the upper regfiles and the clock buffers beside them
+stand. The next worst cells after the regfiles were those buffers.
+
+1.3 Fix
+-------
+
+The grid was changed at both places (``flow/matcher/pdn.tcl``). Each
+macro gets a grid of its own with M5 straps at 1.728 um, four VDD and VSS
+pairs over a regfile and nine over an SRAM, kept at least 1.2 um from the
+signal pin edge. The core M6 straps still run across the macros and join
+them to M7. M8 and M9 carry no signals, so both went to a 10.8 um pitch.
+Three grids were tried on the second-pass database with its grid replaced
+(cells, routing and power unchanged), each judged by
+``signoff run --only ir`` on its own output folder:
+
+=========================================  ==========  ==========  ==================
+Grid                                       VSS drop    VDD drop    Worst instance
+=========================================  ==========  ==========  ==================
+Second pass (one M5 pair, M8/M9 21.6 um)   3.51%       3.41%       u_track2
+A: macro M5 straps, core M6 across macros  2.76%       2.74%       u_track0
+B: as A, with macro M6 cutting the core M6 3.52%       3.04%       u_track2
+C: as A, with M8 and M9 at 10.8 um         1.37%       1.38%       u_track0
+=========================================  ==========  ==========  ==================
+
+Grid B cut the core M6 straps at each macro, so the regfile's current
+reached the grid through one M7 strap, which was worse. Grid C was taken.
+Its via currents over ``u_track2`` are given below:
+
+.. code-block:: text
+
+   M4-M5 vias  168  sum 11.67 mA  max 0.169 mA
+   M5-M6 vias   24  sum 11.67 mA  max 0.851 mA
+   M6-M7 vias    7  sum 10.13 mA  max 2.068 mA
+   M7-M8 vias   36  sum 10.61 mA  max 1.232 mA
+   M8-M9 vias   89  sum 10.54 mA  max 0.482 mA
+
+The M6 to M7 vias at the regfile now carry the most current a cut. M7
+carries signals, so its pitch was left at 10.8 um.
+
+2. Register Check
+=================
+
+The second pass left ``u_refit.u_pair_sequencer.head_blocked`` unmatched
+in the sign-off rtl check. ``open_last_row`` was loaded with
+``open_first_row + R - 1`` at every load, so it was redundant and
+synthesis removed it. From a random start state the two RTL registers can
+disagree, while the netlist cannot, so the check could not prove the next
+state of ``head_blocked``. The earlier pending row blamed the check, which
+was wrong: the cause was in the RTL.
+
+Commit 0a9c9b9 removes ``open_last_row`` and tests the command's row
+offset from ``open_first_row`` (8 bits, wrapping) against R. Bins reach
+39, so no range crosses row 255 and the interlock blocks exactly the rows
+that it blocked before. The assertion that stood in for the check was
+removed with the register. Commits 6239b27 and 198016e moved the row,
+segment and Booth constant functions repeated in refit, mac_lane,
+reduction and operand_network into ``matcher_pkg``. Both changes are
+listed in the specification's RTL Freeze section. On a netlist of the new
+RTL taken to the floorplan, ``rtl`` proved 7679 of 7679 registers and
+``equiv`` 7418 of 7418. The signing run's figures are in section 6.
+
+3. Outline
+==========
+
+The floorplan script derived the outline from the synthesized area in
+every run. It now carries the die (177.984 x 179.280 um) and core
+(173.664 x 174.960 um at a 2.16 um margin) as figures, derived once in
+the specification's Outline section from the frozen netlist's area at
+46%. The floorplan check holds the die and core to these figures and the
+floorplan utilization to 45% to 47%. On a copy of the placed database
+with the die one row taller it failed as below:
+
+.. code-block:: text
+
+   FAIL outline: die is 177.984 179.550 at 0.0 0.0, fixed at 177.984 179.280
+
+The same copy is a fault of the sign-off configuration (``grown_die``).
+The new RTL synthesized to 9,932.2 um2 of cells with scan flops, against
+9,935.3 um2 before, which gives 45.63% at the floorplan.
+
+4. Hold Margin
+==============
+
+Hold at FF was +3.6 ps in the second pass, after a repair at a 10 ps
+margin. The repair's own figure was +10.0 ps, and +5.9 ps after the
+touched nets were routed and extracted with the flow's rules, so about
+6 ps were lost between the repair and sign-off. The margin of the repair
+stage was raised to 18 ps (``ECO_HOLD_MARGIN``), so that sign-off keeps at
+least 8 ps in both modes. The signing run's figures are in section 6.
+
+5. Clock Gate Test Enable
+=========================
+
+The mutant that inverts a clock gate's test enable survived every bench
+run, because in functional operation it only keeps the gate open. The
+bench run ``scan_open`` holds scan_en high over the workload and random
+cases, and the records must equal the model. A second bench, built with a
+watch bound to every ICG cell, checks that each gated clock follows
+core_clk at every edge while scan_en is high, and fails if it finds other
+than ten gates. It runs as an extra bench of the sign-off configuration,
+because a bind into the design is not allowed in the main bench. With the
+inverted test enable on a scratch copy, ``u_queue_gate`` was off core_clk
+at 52,870 edges and the bench failed. In the sign-off mutant run of that
+commit, mutant 3 was caught by ``test=scan_open``. The release run counts
+the main bench only, and there the mutant still survives.
