@@ -265,13 +265,22 @@ clean:
 # Verification
 # ----------------------------------------------------------------------------
 
-.PHONY: ci cases reset-xcheck signoff-function
+.PHONY: ci cases reset-xcheck formal-sets signoff-function
 
 cases:
 	python3 model/gen_cases.py
 
 reset-xcheck:
 	bash tests/reset_xcheck/run.sh build/reset_xcheck
+
+# The operand set pointer invariant, proved, and refuted once the write is
+# no longer held back by pair_ready
+formal-sets:
+	rm -rf build/formal && mkdir -p build/formal
+	sby -f -d build/formal/prove tests/formal/operand_sets.sby prove
+	! sby -f -d build/formal/free tests/formal/operand_sets.sby free_write > build/formal/free.log 2>&1
+	grep -q "DONE (FAIL" build/formal/free.log
+	@echo "formal-sets: invariant proved, refuted without the write condition"
 
 signoff-function:
 	signoff run signoff/matcher.toml -j $(THREADS) --only lock,design,bench,coverage,mutants

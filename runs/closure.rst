@@ -153,3 +153,24 @@ inverted test enable on a scratch copy, ``u_queue_gate`` was off core_clk
 at 52,870 edges and the bench failed. In the sign-off mutant run of that
 commit, mutant 3 was caught by ``test=scan_open``. The release run counts
 the main bench only, and there the mutant still survives.
+
+6. Operand Set Write Mutant
+===========================
+
+Control mutant 93 holds the condition of
+``if (pair_write) set_info[write_pointer] <= pair_info;`` in
+pair_sequencer at 1, so the set at write_pointer takes pair_info in every
+cycle. It survived one function run and was set aside in another. It
+cannot change a record. A set's record is read only at read_pointer while
+the set is full, and a full set at write_pointer is always the set of the
+running slot, whose record was copied when the slot started. linearize
+writes only with pair_ready and a waiting set starts at the next slot
+boundary, so at most one set waits and it is never the one at
+write_pointer.
+
+``make formal-sets`` (``tests/formal/operand_sets.sby``, abc pdr) proves
+that invariant on pair_sequencer with writes only under pair_ready, and
+the same proof without that condition fails, as it must. CI runs it. A
+scratch build with the mutant passed all twelve bench runs and the clock
+gate watch run. The condition lies inside pair_sequencer and cannot be
+seen at the block's ports, so the bench has no assertion for it.

@@ -10,7 +10,7 @@ source tests/steps.sh
 # Tools
 tools_present() {
   local missing=0
-  for tool in signoff yosys openroad verilator iverilog vvp python3 klayout; do
+  for tool in signoff yosys openroad verilator iverilog vvp python3 klayout sby; do
     command -v "$tool" >/dev/null || { echo "missing tool: $tool"; missing=1; }
   done
   return $missing
@@ -31,6 +31,7 @@ step "tools"            tools_present
 step "cases"            cases_current
 step "signoff function" signoff_function
 step "reset xcheck"     make --no-print-directory reset-xcheck
+step "operand sets"     make --no-print-directory formal-sets
 step "flow to global placement" make --no-print-directory ci-flow THREADS="$threads"
 step "signoff early"    make --no-print-directory early EARLY_DB=build/matcher/global_placed.odb
 step "floorplan check fault" make --no-print-directory check-floorplan-fault CHECK_DB=build/matcher/global_placed.odb
