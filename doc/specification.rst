@@ -133,8 +133,8 @@ The operand register holds two sets of eight 18-bit residuals, each with a
 full flag. linearize writes the sets alternately, only into an empty set,
 and stalls while both are full. A set is emptied after the last lane cycle
 of its pair. An unmatched muon passes the pair pipeline as one empty pair
-slot, which reads no row and writes no set, so records leave in capture
-order.
+slot. It takes an operand set for the length of its slot, as a pair does,
+and reads no coefficient row, so records leave in capture order.
 
 2.3 Latency budget
 ------------------
