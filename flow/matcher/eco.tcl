@@ -231,16 +231,72 @@ foreach inst $changed {
 foreach net $moved_nets {
   dict set nets [$net getName] $net
 }
+
+# A legalized cell can cover the access points of a neighbour's pin with
+# the neighbour's old wires, and the router then stops with DRT-1231. The
+# nets of every cell within 1 um of a changed cell are routed again too.
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr {round(1.0 * $dbu)}]
+set bin   [expr {round(5.0 * $dbu)}]
+set near_bins [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  for {set x [expr {([$box xMin] - $reach) / $bin}]} {$x <= ([$box xMax] + $reach) / $bin} {incr x} {
+    for {set y [expr {([$box yMin] - $reach) / $bin}]} {$y <= ([$box yMax] + $reach) / $bin} {incr y} {
+      dict lappend near_bins "$x,$y" [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  set box [$inst getBBox]
+  set candidates {}
+  foreach x [list [expr {[$box xMin] / $bin}] [expr {[$box xMax] / $bin}]] {
+    foreach y [list [expr {[$box yMin] / $bin}] [expr {[$box yMax] / $bin}]] {
+      if {[dict exists $near_bins "$x,$y"]} {
+        lappend candidates {*}[dict get $near_bins "$x,$y"]
+      }
+    }
+  }
+  foreach near $candidates {
+    lassign $near x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+      break
+    }
+  }
+}
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 993 "eco: [dict size $nets] nets to route again"
+utl::info FLW 993 "eco: [dict size $nets] nets to route again, $neighbours cells beside the changed ones"
 
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+
+# Should a pin still have no access point, every signal wire is taken out
+# and the block is routed again on the global route's guides.
+if {[catch {detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1} message]} {
+  utl::warn FLW 998 "eco: detailed route stopped ($message), routing every signal net again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+}
 
 # ----------------------------------------------------------------------------
 # Fill and results
