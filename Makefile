@@ -22,7 +22,7 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DONT_USE_CELLS='$(DONT_USE)' \
               PLATFORM_TCL=$(CURDIR)/flow/matcher/session.tcl
 
-.PHONY: synth floorplan place cts grt route final gds eco-parasitics eco handoff handoff-views checksums signoff-flow ci-flow early \
+.PHONY: synth floorplan place cts grt route final gds eco-parasitics eco eco-again handoff handoff-views checksums signoff-flow ci-flow early \
         check-floorplan check-floorplan-fault check-skew check-skew-fault check-slvt \
         check-views check-views-compare check-views-fault check-latency \
         picture routed-picture clean
@@ -80,9 +80,11 @@ ECO_PORT_SKEW    ?= 30
 eco-parasitics:
 	signoff run signoff/matcher.toml -j $(THREADS) --only parasitics --out build/signoff/pre_eco
 
+ECO_SOURCE_DB   ?= $(RESULTS)/6_final.odb
+
 eco:
 	mkdir -p $(ECO_RESULTS) $(WORK)/reports/eco
-	cp $(RESULTS)/6_final.odb $(WORK)/pre_eco.odb
+	cp $(ECO_SOURCE_DB) $(WORK)/pre_eco.odb
 	set -o pipefail; PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) FLOW_SCAN_EN_FREE=1 \
 	  ECO_DB_IN=$(WORK)/pre_eco.odb ECO_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_REPORTS=$(WORK)/reports/eco \
@@ -95,6 +97,14 @@ eco:
 	cp $(ECO_RESULTS)/6_final.odb $(WORK)/final.odb
 	cp $(ECO_RESULTS)/6_final.gds $(WORK)/final.gds
 
+# The second round reads sign-off's extraction of the first round's
+# result. Port registers moved to other leaves in the first round get their
+# new clock wires only there, and the second round moves none.
+eco-again:
+	$(MAKE) --no-print-directory eco-parasitics
+	rm -rf $(WORK)/reports/eco_first && cp -r $(WORK)/reports/eco $(WORK)/reports/eco_first
+	$(MAKE) --no-print-directory eco ECO_SOURCE_DB=$(WORK)/final.odb ECO_PORT_SKEW=1000
+
 signoff-flow: place
 	$(MAKE) --no-print-directory cts
 	$(MAKE) --no-print-directory grt
@@ -102,6 +112,7 @@ signoff-flow: place
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco-parasitics
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-again
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -7,7 +7,8 @@ set -uo pipefail
 threads=${THREADS:-8}
 source tests/steps.sh
 
-# SIGNOFF_FLOW=eco resumes from the routed database of an earlier run.
+# SIGNOFF_FLOW=eco or eco-again resumes from the routed database of an
+# earlier run.
 step "flow to GDS"        make --no-print-directory ${SIGNOFF_FLOW:-signoff-flow} THREADS="$threads"
 step "hand-off views"     make --no-print-directory handoff THREADS="$threads"
 step "view timing"        make --no-print-directory check-views
