@@ -22,7 +22,7 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DONT_USE_CELLS='$(DONT_USE)' \
               PLATFORM_TCL=$(CURDIR)/flow/matcher/session.tcl
 
-.PHONY: synth floorplan place cts grt route final gds eco-parasitics eco eco-again handoff handoff-views checksums signoff-flow ci-flow early \
+.PHONY: synth floorplan place cts grt route final gds eco-parasitics eco eco-again eco-base handoff handoff-views checksums signoff-flow ci-flow early \
         check-floorplan check-floorplan-fault check-skew check-skew-fault check-slvt \
         check-views check-views-compare check-views-fault check-latency \
         picture routed-picture clean
@@ -75,7 +75,7 @@ ECO_RESULTS      = $(WORK)/results/asap7/matcher/eco
 ECO_SPEF_DIR    ?= build/signoff/pre_eco/parasitics
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 18
-ECO_PORT_SKEW    ?= 30
+ECO_PORT_SKEW    ?= 44
 
 eco-parasitics:
 	signoff run signoff/matcher.toml -j $(THREADS) --only parasitics --out build/signoff/pre_eco
@@ -97,13 +97,19 @@ eco:
 	cp $(ECO_RESULTS)/6_final.odb $(WORK)/final.odb
 	cp $(ECO_RESULTS)/6_final.gds $(WORK)/final.gds
 
-# The second round reads sign-off's extraction of the first round's
-# result. Port registers moved to other leaves in the first round get their
-# new clock wires only there, and the second round moves none.
+# A second round reads sign-off's extraction of the first round's result
+# and moves no port register.
 eco-again:
 	$(MAKE) --no-print-directory eco-parasitics
 	rm -rf $(WORK)/reports/eco_first && cp -r $(WORK)/reports/eco $(WORK)/reports/eco_first
 	$(MAKE) --no-print-directory eco ECO_SOURCE_DB=$(WORK)/final.odb ECO_PORT_SKEW=1000
+
+# The repair again from the routed database of the base flow
+eco-base:
+	cp $(RESULTS)/6_final.odb $(WORK)/final.odb
+	cp $(RESULTS)/6_final.gds $(WORK)/final.gds
+	$(MAKE) --no-print-directory eco-parasitics
+	$(MAKE) --no-print-directory eco
 
 signoff-flow: place
 	$(MAKE) --no-print-directory cts
@@ -112,7 +118,6 @@ signoff-flow: place
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco-parasitics
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory eco-again
 
 # ----------------------------------------------------------------------------
 # Hand-off views

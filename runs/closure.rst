@@ -136,7 +136,35 @@ margin. The repair's own figure was +10.0 ps, and +5.9 ps after the
 touched nets were routed and extracted with the flow's rules, so about
 6 ps were lost between the repair and sign-off. The margin of the repair
 stage was raised to 18 ps (``ECO_HOLD_MARGIN``), so that sign-off keeps at
-least 8 ps in both modes. The signing run's figures are in section 6.
+least 8 ps in both modes.
+
+The first repair round of the signing run stopped in detailed routing:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_seed_match/candidate_track\[116\]$_DFF_P_/D does not have access point
+
+The pin belonged to a cell that the repair had not touched. A legalized
+cell beside it left its access points under the old wires of other nets.
+The repair stage now routes again the nets of every cell within 1 um of a
+changed cell (39,767 nets in that round), and the whole block if a pin
+still has no access point. The round then routed clean.
+
+That round moved 59 port registers of ``u_track_input`` to other leaves
+of the free branch, because they arrived up to 42 ps after the mean. Its
+hold repair read sign-off's parasitics, in which the moved clock nets
+still had their old wires, so it did not see the new ones. After routing
+the flow's extraction read:
+
+.. code-block:: text
+
+   eco: after    setup    41.67 ps, TNS      0.00 ps, hold   -16.35 ps
+
+The worst path ran from ``port_data[15]`` on its old leaf to the scan input
+of ``port_data[19]``, whose new clock wire added 33 ps at its clock pin. A
+second round (``make eco-again``) now reads sign-off's extraction of the
+first round's result and repairs again at the same margins, moving no
+port register.
 
 5. Clock Gate Test Enable
 =========================

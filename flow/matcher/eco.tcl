@@ -90,6 +90,8 @@ global_route -start_incremental
 # at the core_clk registers. The leaves at the block's edges arrive late, so
 # a port register more than ECO_PORT_SKEW from the mean moves to the leaf of
 # the free branch within 45 um whose registers arrive closest to the mean.
+# A moved register gets a new clock wire that this session does not see, so
+# the bound is kept just under sign-off's.
 proc clock_arrival {iterm} {
   return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
     arrival_max_rise]
@@ -234,7 +236,8 @@ foreach net $moved_nets {
 
 # A legalized cell can cover the access points of a neighbour's pin with
 # the neighbour's old wires, and the router then stops with DRT-1231. The
-# nets of every cell within 1 um of a changed cell are routed again too.
+# nets of every cell within 1 um of a changed cell are routed again too,
+# clock nets aside, so that the tree keeps its wires.
 set dbu   [$block getDbUnitsPerMicron]
 set reach [expr {round(1.0 * $dbu)}]
 set bin   [expr {round(5.0 * $dbu)}]
@@ -268,7 +271,7 @@ foreach inst [$block getInsts] {
       incr neighbours
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
           dict set nets [$net getName] $net
         }
       }
