@@ -48,11 +48,10 @@
       "+test=hazards",
       "+test=coefficients",
       "+test=ring",
-      "+test=reset_core +start=ring_core +verilator+rand+reset+2",
-      "+test=reset_ring +start=core_ring +verilator+rand+reset+2",
-      "+test=reset_both +start=together +verilator+rand+reset+2",
-      "+test=overflow",
-      "+test=scan_open"
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=overflow"
     ]
   },
   "spec": "doc/specification.rst",

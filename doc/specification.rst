@@ -705,11 +705,11 @@ Result records are compared with the reference model's, through cases
 that the model's case generator writes, or with records that the
 testbench builds for its own stimulus. The ring output is compared word by
 word with the forwarding rule. The sign-off command runs the
-testbench once for each entry of the bench list, which holds twelve runs,
-its limit. A second build of the same testbench, listed as an extra bench
-of the sign-off configuration, adds a watch on every clock gate and runs
+testbench once for each entry of the bench list, which holds eleven runs.
+A second build of the same testbench, listed as an extra bench of the
+sign-off configuration, adds a watch on every clock gate and runs
 ``scan_open`` alone. It counts for coverage and mutants, but not at a
-release.
+release, and the netlist simulation does not run it.
 
 12.2 Scan enable
 ----------------
@@ -725,8 +725,9 @@ must not change.
 
 The run ``scan_open`` holds ``scan_en`` high from a reset state through the
 ``workload`` case and the ``random_1`` case, with unused data bits
-randomized on idle cycles, and compares every record with the model. In
-the extra bench, a watch bound to each ``ICGx1_ASAP7_75t_R`` cell compares
+randomized on idle cycles, and compares every record with the model. It
+runs only in the extra bench, because on the scan netlist ``scan_en``
+shifts the chains and the records cannot match. There a watch bound to each ``ICGx1_ASAP7_75t_R`` cell compares
 the gated clock with core_clk 10 ps after every edge while ``scan_en`` is
 high. The run fails if a gated clock differs at any edge, if the number of
 watched gates is not ten, or if any of the ten gates below lacks a watch
@@ -795,13 +796,11 @@ reset ends                                                  after release, the t
 Minimum length, core alone                  reset_core      Every core pulse above                      Pass
 Minimum length, ring alone                  reset_ring      Every ring pulse above                      Pass
 Minimum length, together                    reset_both      Every pulse above                           Pass
-Random start, together                      reset_both      ``+start=together``, then ``reset_base``    Pass
-                                                            cases with no other reset first
-Random start, ring then core                reset_core      ``+start=ring_core``, then ``reset_base``   Pass
-                                                            cases with no other reset first
-Random start, core then ring                reset_ring      ``+start=core_ring``, port checks only,     Weak
-                                                            then a 150 ns reset of both before the
-                                                            cases
+Random start, together                      (none)          The random start of the bench              Miss
+                                                            (``+start=together``) is not in the
+                                                            bench list, see below
+Random start, ring then core                (none)          ``+start=ring_core``, not in the list       Miss
+Random start, core then ring                (none)          ``+start=core_ring``, not in the list       Miss
 Each cycle of a ring to core transfer       reset_both      A command frame, then a reset at each       Pass
                                                             core_clk cycle 0 to 39 after the ring
                                                             edge that takes its last word, for core
@@ -811,11 +810,16 @@ No unknown control output after reset       reset xcheck    Four-state RTL simul
                                                             held ten ring cycles
 ==========================================  ==============  ==========================================  ======
 
-The core then ring order is weak because the core leaves its reset while
-the ring stage still holds its random state and can pass a random command
-into the FIFO, which may write a register or a coefficient row. The run
-therefore checks only the port rules through that sequence and resets both
-domains again before comparing records. The transfer cases start from a
-reset state, not a random one. The four-state simulation does not use the
-minimum length. From a random start, the forced opening of the gates by
-the core reset acts without ``scan_en`` only after the first two edges.
+The bench can start from a random state (``+start=`` with
+``+verilator+rand+reset+2``), and these runs passed on the RTL. They hold
+``scan_en`` high until the core reset has taken two edges, because the
+RTL's gate assertions would otherwise compare random enable flops. On the
+scan netlist ``scan_en`` puts every flop into shift, so the resets did
+not act in that window and the sign-off netlist simulation failed all
+three. They were taken out of the bench list, and the random start stays
+a miss until the bench can hold ``scan_en`` low from a random state. In
+the core then ring order the core also leaves its reset while the ring
+stage holds random state and can pass a random command into the FIFO, so
+that order can check only the port rules. The transfer cases start from a
+reset state, not a random one, and the four-state simulation does not use
+the minimum length.

@@ -182,6 +182,22 @@ at 52,870 edges and the bench failed. In the sign-off mutant run of that
 commit, mutant 3 was caught by ``test=scan_open``. The release run counts
 the main bench only, and there the mutant still survives.
 
+``scan_open`` first stood in the main bench list too, and three reset runs
+were extended to start from a random state with ``scan_en`` held high
+until the core reset had taken two edges. Sign-off's simulation of the
+scan netlist of the first repair round failed all four, because there
+``scan_en`` shifts every chain:
+
+.. code-block:: text
+
+   fail final/test=scan_open: ... res_data 0006b0084001e961 while res_valid is low at core edge 967
+   fail final/test=reset_both,start=together,...: ERROR 30.848 ns  power-up  result port active during core reset
+
+The synthesized netlist, which has no chains yet, passed them. ``scan_open``
+now runs only in the extra bench, and the reset runs start from reset
+again. The random start is listed as a miss in the specification's
+Verification section.
+
 6. Operand Set Write Mutant
 ===========================
 
