@@ -125,16 +125,17 @@ The block is fed only through its M9 straps, which the chip's grid must
 connect. The straps are listed below.
 
 =====  =====  =========  ===========  =======  ==============================
-Net    Count  Direction  Width        Pitch    Position (x, um)
+Net    Count  Direction  Width        Pitch    Position (x, um, lower edge)
 =====  =====  =========  ===========  =======  ==============================
-VDD    8      vertical   1.6 um       21.6 um  8.56, 30.16, ... 159.76
-VSS    8      vertical   1.6 um       21.6 um  5.36, 26.96, ... 156.56
+VDD    16     vertical   1.6 um       10.8 um  7.56, 18.36, ... 169.56
+VSS    16     vertical   1.6 um       10.8 um  4.36, 15.16, ... 166.36
 =====  =====  =========  ===========  =======  ==============================
 
 Each strap runs from y = 2.151 um to 177.129 um. Under M9 the block's own
-grid is a horizontal M8 mesh of the same width and pitch, straps on M7,
-M6 and M5, and rails on M1 and M2. The SRAM power pins on M4 are reached
-by the M5 straps.
+grid is a horizontal M8 mesh of the same width and pitch, straps on M7 at
+10.8 um and on M6 and M5 at 5.4 um, and rails on M1 and M2. Each SRAM and
+regfile has M5 straps of its own at 1.728 um over its M4 power pins
+("Cooper-MTM Sector Matcher: Specification", section 7.2).
 
 The static IR drop of the block, from ideal supplies at its sixteen M9
 strap shapes, is given below. The SRAMs are counted as the sign-off

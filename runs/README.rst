@@ -25,6 +25,10 @@ Second pass, placement      8c082b2   detailed placement   +32.23   0           
 Second pass, clock tree     8c082b2   clock tree           +13.48   0        +6.78                           74,841       second_pass.rst
 Second pass, global route   8c082b2   global route         +10.76   0        +9.97    0                      75,215       second_pass.rst
 Second pass, after ECO      09d52bf   GDS, sign-off        +14.79   0        +3.57    0           0 (4)      75,453       second_pass.rst
+Signing run, placement      47afc98   detailed placement   +18.19   0                                        71,260       closure.rst
+Signing run, clock tree     47afc98   clock tree           +13.00   0        +2.71                           74,585       closure.rst
+Signing run, global route   47afc98   global route         +14.06   0        +8.42    0                      75,069       closure.rst
+Signing run, routed         47afc98   GDS, flow RC         +35.71   0        -0.54                0          75,069       closure.rst
 ==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================
 
 Cells count the synthesized netlist at synthesis and the placed standard

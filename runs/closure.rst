@@ -161,10 +161,40 @@ the flow's extraction read:
    eco: after    setup    41.67 ps, TNS      0.00 ps, hold   -16.35 ps
 
 The worst path ran from ``port_data[15]`` on its old leaf to the scan input
-of ``port_data[19]``, whose new clock wire added 33 ps at its clock pin. A
-second round (``make eco-again``) now reads sign-off's extraction of the
-first round's result and repairs again at the same margins, moving no
-port register.
+of ``port_data[19]``, whose new clock wire added 33 ps at its clock pin. Sign-off's run on that database (output ``r1``) failed hold at FF by
+18.3 ps on the same path, and its clocks check failed as below, because
+the moved registers hung on long new wires of one leaf:
+
+.. code-block:: text
+
+   fail port_skew/func/FF/core_clk: 0.064818 ns (at most 0.04455), u_track_input/port_data[73]$_DFFE_PP_/CLK at 0.2517, mean 0.1868; 41 of 278 port registers over
+   fail slew/func/TT: 109.21 ps (at most 60), u_track_input/port_data[73]$_DFFE_PP_/CLK; 41 of 7418 pins over
+
+Before the moves every port register lay within 42.2 ps of the mean by
+the repair's own figure, under sign-off's 44.55 ps. The repair now moves a
+port register only past 44 ps, and keeps clock nets out of the neighbour
+reroute. A second round on sign-off's extraction of the first
+(``make eco-again``) was tried and stopped, since it built on the moved
+registers. The repair was run again from the base routed database
+(``make eco-base``). It moved no port register, inserted 410 hold buffers
+(2,780 new or resized cells), and stopped once more on a pin without
+access:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_refit/g_lane\[10\].u_mac_lane/g_accumulate.running\[33\]$_DFFE_PP_/D does not have access point
+   [WARNING FLW-0998] eco: detailed route stopped (DRT-1231), routing every signal net again
+
+The fall-back routed every signal net again on the global route's guides
+and finished clean. The flow's extraction then read:
+
+.. code-block:: text
+
+   eco: after    setup    38.24 ps, TNS      0.00 ps, hold    11.84 ps
+
+The neighbour reroute did not prevent DRT-1231 once clock nets were left
+out of it, so the cause is probably a clock wire over the pin. That was
+not looked into further.
 
 5. Clock Gate Test Enable
 =========================

@@ -3,10 +3,12 @@
 These files are generated, not edited. `make handoff` writes them to
 `build/handoff/` with `flow/matcher/views.tcl` and
 `flow/matcher/view_derate.py` from the final database of
-`make signoff-flow`. The Liberty files here were written by
-`make handoff-views` from the final database and sign-off extraction of
-commit 09d52bf, and the LEF was copied from the build of that commit. The
+`make signoff-flow`. The files here come from the signing run: the flow
+of commit 47afc98 through detailed routing, with the repair stage and the
+views of commit 90fe161 (`make signoff SIGNOFF_FLOW=eco-base`). The
 sign-off check `rebuilt` compares them with a fresh build.
+`SHA256SUMS` holds the checksums of every view of that run, written by
+`make checksums`.
 
 | File | Content |
 |---|---|
