@@ -694,17 +694,12 @@ module matcher_tb;
     wait_ports_ready();
   endtask
 
-  // scan_en is held high until the core reset has taken two edges, because
-  // the RTL's gate assertions would otherwise compare random enable flops.
-  task automatic release_scan_in_reset();
-    wait (core_rst_n === 1'b0);
-    repeat (2) @(posedge core_clk);
-    @(negedge core_clk);
-    scan_en = 1'b0;
-  endtask
-
   // Both domains run from their random start state for two ring cycles,
   // then take their resets at the minimum length in the given order.
+  // scan_en is held high until the core reset has taken two edges, because
+  // the RTL's gate assertions would otherwise compare random enable flops.
+  // The fork body is written out in place, because a forked task call
+  // stops the VCD build of the simulator.
   task automatic random_start(input string order);
     scan_en    = 1'b1;
     core_rst_n = 1'b1;
@@ -714,7 +709,12 @@ module matcher_tb;
              res_valid, res_data, ring_out_valid, ring_out_start, ring_out_data);
     repeat (2) @(posedge ring_clk);
     fork
-      release_scan_in_reset();
+      begin
+        wait (core_rst_n === 1'b0);
+        repeat (2) @(posedge core_clk);
+        @(negedge core_clk);
+        scan_en = 1'b0;
+      end
     join_none
     case (order)
       "together": pulse_reset(1'b1, 1'b1, RESET_MIN_NS);
