@@ -15,11 +15,12 @@ copies. The outline is 177.984 um by 179.28 um, as given in the LEF.
 Ports and record formats are specified in "Cooper-MTM Sector Matcher:
 Interface".
 
-The figures in this document come from the second pass (final database of
-commit 09d52bf), its sign-off run and the project's own scripts run on
-that database. The block is not signed off, and every figure in the
-tables below will be replaced by that of the signing run. The scripts that
-give each figure are named with it.
+The figures in this document come from the signing run: the flow of
+commit 47afc98 through detailed routing, the repair stage of commit
+90fe161, the sign-off run of commit 66f4ec5 and the project's own scripts
+on that final database. Where a figure is from the earlier second pass
+(final database of commit 09d52bf), the table says so. The block is not
+signed off. The scripts that give each figure are named with it.
 
 2. Hand-off Views
 =================
@@ -115,8 +116,8 @@ All eight                8      53.28 mW              16 mW
 =======================  =====  ====================  ==================
 
 The sign-off count is 3.3 times the specification's. The figures are
-those of the second pass (final database of commit 09d52bf), from the
-power and IR inputs of its sign-off run.
+those of the sign-off run of commit 66f4ec5 on the signing run's final
+database, from the power and IR inputs of that run.
 
 5. Power Pins and Grid
 ======================
@@ -145,12 +146,11 @@ the specification's 2 mW.
 =====  ========  =======  ==============================  ====================
 Rail   Drop      Share    Worst point                     Run
 =====  ========  =======  ==============================  ====================
-VDD    23.8 mV   3.41%    u_track_buffer/u_track2/u_ram   second pass, 09d52bf
-VSS    24.5 mV   3.51%    u_track_buffer/u_track2/u_ram   second pass, 09d52bf
+VDD    9.7 mV    1.38%    clock buffers beside u_track0   signing run, 66f4ec5
+VSS    9.6 mV    1.37%    u_track_buffer/u_track0/u_ram   signing run, 66f4ec5
 =====  ========  =======  ==============================  ====================
 
-The specification's limit for the block is 3% per rail, and the second
-pass is above it. The drop of the chip's grid up to the M9 straps adds to
+The specification's limit for the block is 3% per rail. The drop of the chip's grid up to the M9 straps adds to
 the block's own, so the chip's IR budget must leave the block its 3% on
 each rail.
 
@@ -163,23 +163,24 @@ each rail.
 The insertion delay from each clock pin to the clock pins of the
 registers, and of the SRAMs apart, is given below. It is the rising-edge
 arrival on sign-off's extraction in func mode, without derates, from
-``make check-latency`` on the second pass (final database of commit
-09d52bf).
+``make check-latency`` on the final database of the signing run.
 
 ==========  ======  =========  =====  ========  ========  ========  ========
 Clock       Corner  Sinks      Count  Mean      Minimum   Maximum   Skew
 ==========  ======  =========  =====  ========  ========  ========  ========
-core_clk    SS      registers  6953   286.8 ps  252.9 ps  314.0 ps  61.1 ps
-core_clk    SS      SRAMs      12     276.8 ps  262.6 ps  302.0 ps  39.4 ps
-ring_clk    SS      registers  479    98.6 ps   95.3 ps   102.8 ps  7.5 ps
-core_clk    FF      registers  6953   181.0 ps  156.4 ps  213.0 ps  56.6 ps
-core_clk    FF      SRAMs      12     183.9 ps  174.1 ps  198.9 ps  24.8 ps
-ring_clk    FF      registers  479    64.0 ps   60.8 ps   68.2 ps   7.4 ps
+core_clk    SS      registers  6947   302.5 ps  252.1 ps  341.6 ps  89.5 ps
+core_clk    SS      SRAMs      12     282.2 ps  252.1 ps  316.6 ps  64.5 ps
+ring_clk    SS      registers  479    100.7 ps  96.9 ps   105.3 ps  8.4 ps
+core_clk    FF      registers  6947   192.5 ps  162.7 ps  235.3 ps  72.6 ps
+core_clk    FF      SRAMs      12     188.9 ps  162.7 ps  211.1 ps  48.4 ps
+ring_clk    FF      registers  479    65.9 ps   61.5 ps   70.4 ps   8.9 ps
 ==========  ======  =========  =====  ========  ========  ========  ========
 
-The core_clk skew over all sinks with the 5% derates is 64.1 ps at SS and
-59.4 ps at FF (``make check-skew``), and the sign-off run gives 58.4 ps,
-against the specification's limit of 80 ps.
+The core_clk skew over all sinks with the 5% derates is 93.9 ps at SS in
+func mode (``make check-skew``, which stopped there), and the sign-off run
+gives 63.4 ps, against the specification's limit of 80 ps. The latest
+sinks are the port registers of ``u_track_input`` at the west edge. The
+skew is an open item of the block.
 
 6.2 Clock Tree at Chip Level
 ----------------------------
@@ -251,10 +252,10 @@ a delay of the SDC is seen at the block's pins shifted by that arrival
 ==========  ======  ================  ================
 Clock       Corner  Early arrival     Late arrival
 ==========  ======  ================  ================
-core_clk    SS      252.7 ps          301.7 ps
-ring_clk    SS      87.3 ps           103.6 ps
-core_clk    FF      161.3 ps          190.2 ps
-ring_clk    FF      57.3 ps           67.2 ps
+core_clk    SS      268.6 ps          317.5 ps
+ring_clk    SS      89.3 ps           105.6 ps
+core_clk    FF      173.1 ps          201.7 ps
+ring_clk    FF      59.0 ps           69.2 ps
 ==========  ======  ================  ================
 
 7.2 Slack at the Ports
@@ -265,23 +266,22 @@ and compares it with the flat block on sign-off's extraction. The
 wrapper has no clock tree above the block, the port delays of the
 resolved SDC shifted as in section 7.1, and 5% cell derates. The worst
 slack of each port group is given below, from the views written with the
-adders of section 2 on the second pass (final database of commit
-09d52bf).
+adders of section 2 on the final database of the signing run.
 
 ==============  ===========  ===========  =======  ========  ========  =======
 Ports           SS setup,    SS setup,    Gap      FF hold,  FF hold,  Gap
                 view         flat                  view      flat
 ==============  ===========  ===========  =======  ========  ========  =======
-trk\_\*         78.3 ps      78.3 ps      0.0 ps   15.5 ps   15.5 ps   0.0 ps
-mu\_\*          138.6 ps     138.6 ps     0.0 ps   6.3 ps    6.3 ps    0.0 ps
-res\_\*         181.4 ps     181.1 ps     0.4 ps   50.0 ps   52.2 ps   -2.3 ps
-ring_in\_\*     14,465.1 ps  14,465.1 ps  0.0 ps   9.8 ps    9.8 ps    0.0 ps
-ring_out\_\*    14,810.1 ps  14,809.8 ps  0.3 ps   42.1 ps   42.4 ps   -0.3 ps
+trk\_\*         52.9 ps      52.9 ps      0.0 ps   14.0 ps   14.0 ps   0.0 ps
+mu\_\*          125.6 ps     125.6 ps     0.0 ps   11.1 ps   11.1 ps   0.0 ps
+res\_\*         212.2 ps     211.8 ps     0.3 ps   50.7 ps   51.1 ps   -0.4 ps
+ring_in\_\*     14,466.9 ps  14,466.9 ps  0.0 ps   14.6 ps   14.6 ps   0.0 ps
+ring_out\_\*    14,814.7 ps  14,814.4 ps  0.3 ps   42.6 ps   42.9 ps   -0.3 ps
 ==============  ===========  ===========  =======  ========  ========  =======
 
 The check passes, with a limit of 5 ps for each group and port. The
-largest gap at one port is 2.9 ps in setup at SS and 4.2 ps in hold at FF,
-both on ``res_*``. The adders of the inputs come from the same flat
+largest gap at one port is 1.1 ps in setup at SS and 1.2 ps in hold at FF,
+both on ``ring_out_*``. The adders of the inputs come from the same flat
 slacks that the check reads, so there the check shows that the written
 arcs give the flat figure at every port.
 
@@ -292,7 +292,7 @@ The flat FF hold slacks of the table above are the margin that the block
 leaves to the chip with an outside minimum delay of 0 ps. The chip's
 data may reach the input pins that much before the mean clock arrival at
 the block's registers, and its capture on the result and ring outputs may
-be that much late, before hold fails. The smallest margin is 6.3 ps on
+be that much late, before hold fails. The smallest margin is 11.1 ps on
 ``mu_*``. Hold at chip level can be judged on the FF view, whose slack
 at each port is within 5 ps of the flat block's.
 
@@ -306,8 +306,7 @@ outline, so the chip routes nothing over the block and reaches it only at
 the signal pins on its edges and at the M9 straps.
 
 The flow places filler cells but inserts no metal fill. The block passes
-DRC without fill (sign-off ``drc``, 258 rules, second pass, commit
-09d52bf), so metal fill is the chip's, and the chip's fill must stay off
+DRC without fill (sign-off ``drc``, signing run, commit 66f4ec5), so metal fill is the chip's, and the chip's fill must stay off
 the block's outline on every layer that the LEF obstructs.
 
 9. Parasitics

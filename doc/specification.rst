@@ -544,8 +544,9 @@ larger because the twelve lanes and the reduction carry most of the
 arithmetic, and ``LANES = 12`` is the lane count that keeps 7 cycles per
 pair (section 2.1). Nothing was added to reach a size or removed to meet
 one. Timing repair, hold buffers, the clock tree and scan add to the
-synthesized count. The placed and routed counts of the signing run are
-given in its run record.
+synthesized count. In the signing run the block held 71,260 cells after
+detailed placement, 74,585 after the clock tree, 75,069 after routing and
+77,849 after the repair stage, without taps and fill.
 
 8.2 Pipeline timing
 -------------------

@@ -29,6 +29,8 @@ Signing run, placement      47afc98   detailed placement   +18.19   0           
 Signing run, clock tree     47afc98   clock tree           +13.00   0        +2.71                           74,585       closure.rst
 Signing run, global route   47afc98   global route         +14.06   0        +8.42    0                      75,069       closure.rst
 Signing run, routed         47afc98   GDS, flow RC         +35.71   0        -0.54                0          75,069       closure.rst
+Signing run, after repair   90fe161   GDS, flow RC         +38.24   0        +11.84               0          77,849       closure.rst
+Signing run, sign-off       66f4ec5   GDS, sign-off        +38.24   0        +10.72   0           0 (4)      77,849       closure.rst
 ==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================
 
 Cells count the synthesized netlist at synthesis and the placed standard

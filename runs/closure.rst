@@ -248,3 +248,74 @@ the same proof without that condition fails, as it must. CI runs it. A
 scratch build with the mutant passed all twelve bench runs and the clock
 gate watch run. The condition lies inside pair_sequencer and cannot be
 seen at the block's ports, so the bench has no assertion for it.
+
+7. Signing Run
+==============
+
+``make signoff`` ran on a fresh clone of commit 47afc98 with an empty
+build folder. The flow reached the routed database, and its repair stage
+stopped on DRT-1231 (section 4). The repair was started again twice on the
+same build, the last time with commit 90fe161
+(``make signoff SIGNOFF_FLOW=eco-base``), which wrote the final database,
+the views and the project's own checks. The views were then committed
+(commit e624f84), and ``signoff run signoff/matcher.toml --record`` of
+commit 66f4ec5 ran on that final database. The stages are given below
+(setup and hold in ps, at SS and FF).
+
+=====================  ==========  ==========  ========  ==========================
+Stage                  Setup       Hold        Cells     Source
+=====================  ==========  ==========  ========  ==========================
+Detailed placement     +18.19                  71,260    flow report
+Clock tree, repaired   +13.00      +2.71       74,585    flow report
+Global route           +14.06      +8.42       75,069    flow metrics, 0 overflow
+Detailed route         +35.71      -0.54       75,069    flow extraction
+Repair, before         +35.71      +0.68                 sign-off SPEF
+Repair, after route    +38.24      +11.84      77,849    flow extraction
+Sign-off               +38.24      +10.72      77,849    sign-off, 66f4ec5
+=====================  ==========  ==========  ========  ==========================
+
+Cells count the standard cells without taps and fill. The sign-off run
+ended as below:
+
+.. code-block:: text
+
+   SIGNOFF OPEN matcher (not signed off): 29 passed; open: electrical; not applicable: frozen, antenna, levels, record
+
+Its figures: hold +10.7 ps at FF and +24.4 ps at SS in both modes, setup
++38.2 ps at SS and +253.8 ps in shift mode, static drop 1.37% on VSS and
+1.38% on VDD, skew 63.4 ps, port register offset 40.8 ps, clock slew
+28.9 ps, DRC and router violations 0, power 63.4 mW (53.3 mW of it in
+the macros), die 31,909 um2, line and branch coverage 99.8% and 99.5%,
+mutants 30 of 30 and 19 of 20. The rtl and ir checks, open in the second
+pass, pass. The open item is the slew at FF on 18 pins in ``u_linearize``,
+up to 0.3272 ns against 0.32 ns, which appeared after the full reroute of
+the repair stage and is listed in ``signoff/pending``.
+
+The project's own checks on that database gave the results below.
+
+=========================  =====================================================
+Check                      Result
+=========================  =====================================================
+View timing and fault run  Pass, gaps of at most 0.3 ps by group and 1.2 ps by
+                           port, the damaged view rejected
+Clock latency              core_clk 302.5 ps mean at SS, 192.5 ps at FF
+Floorplan and scan         Pass, die and core at their fixed figures, 45.6% at
+                           the floorplan, 7,410 scan flops on 8 chains
+Skew                       Fail, 93.9 ps at SS in func mode against 80 ps, the
+                           port registers of u_track_input latest (367.6 ps);
+                           the script stopped there, so FF and shift mode were
+                           not measured
+SLVT share                 Pass, 22.10%
+Reset four-state           Pass
+Scan shift and faults      Pass
+Power ratio                Not measured: the bench did not build with VCD
+                           tracing in the run, and after a bench fix the
+                           script stopped reading the VCD (``stoll``)
+=========================  =====================================================
+
+The skew and the slew both grew when the fall-back of the repair stage
+routed every signal net again, clock nets included. The next repair round
+should keep the clock wires and repair the slew after routing. What was
+not done: one ``make signoff`` from a clean checkout ending in SIGNOFF
+PASS, which also needs the committed views to equal those that the same
+run builds.
