@@ -315,7 +315,7 @@ Power ratio                Not measured: the bench did not build with VCD
 
 The skew and the slew both grew when the fall-back of the repair stage
 routed every signal net again, clock nets included. The next repair round
-should keep the clock wires and repair the slew after routing. What was
-not done: one ``make signoff`` from a clean checkout ending in SIGNOFF
+should keep the clock wires and repair the slew after routing. The release run (``--release``) on the same database ended SIGNOFF FAIL
+with 30 checks passed and electrical failed. What was not done: one ``make signoff`` from a clean checkout ending in SIGNOFF
 PASS, which also needs the committed views to equal those that the same
 run builds.

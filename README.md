@@ -132,7 +132,8 @@ Open:
 
 Version 1.0 is not released. The block is not signed off, so
 `signoff run signoff/matcher.toml --release` on the final database of the
-signing run fails on the open electrical item, as it must.
+signing run (commit 66f4ec5) ended SIGNOFF FAIL with 30 checks passed and
+electrical failed, as it must while that item is open.
 
 The candidate views are those of the signing run: GDS, LEF, Liberty at SS
 and FF, netlist, SPEF at SS and FF (equal, one RC rule set) and the
