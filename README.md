@@ -27,8 +27,8 @@ below).
 ## Targets
 
 The targets of the specification are listed against the measured figures.
-Layout, timing and power figures come from the signing run of this
-session: `make signoff` on a fresh clone of commit 47afc98 through
+Layout, timing and power figures come from the signing run:
+`make signoff` on a fresh clone of commit 47afc98 through
 detailed routing, its repair stage started again from the routed database
 with commit 90fe161 (`make signoff SIGNOFF_FLOW=eco-base`), then the whole
 `signoff run signoff/matcher.toml --record` of commit 66f4ec5 on that
