@@ -61,6 +61,11 @@ for window in full idle; do
     > "$out/$window.log" 2>&1 \
     || { tail -5 "$out/$window.log"; echo "POWER RATIO FAIL"; exit 1; }
   grep -q "^BENCH PASS" "$out/$window.log" || { echo "power_ratio: traced $window run fails"; echo "POWER RATIO FAIL"; exit 1; }
+  # The bench's real-valued variables (periods, delays) stop OpenSTA's
+  # read_vcd, which parses every value as an integer. Their declarations and
+  # value changes are taken out; the netlist has none.
+  sed -i -e '/^ *\$var real /d' -e '/^r/d' "$out/$window.vcd"
+  ! grep -q '\$var real' "$out/$window.vcd" || { echo "power_ratio: real variables left in $window.vcd"; echo "POWER RATIO FAIL"; exit 1; }
 done
 
 # Power of both windows
