@@ -76,6 +76,8 @@ ECO_SPEF_DIR    ?= build/signoff/pre_eco/parasitics
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 18
 ECO_PORT_SKEW    ?= 44
+ECO_SRAM_EARLY   ?= 10
+ECO_SLEW_MARGIN  ?= 10
 
 eco-parasitics:
 	signoff run signoff/matcher.toml -j $(THREADS) --only parasitics --out build/signoff/pre_eco
@@ -89,6 +91,7 @@ eco:
 	  ECO_DB_IN=$(WORK)/pre_eco.odb ECO_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_REPORTS=$(WORK)/reports/eco \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_SKEW=$(ECO_PORT_SKEW) \
+	  ECO_SRAM_EARLY=$(ECO_SRAM_EARLY) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/matcher/eco.tcl \
 	  2>&1 | tee $(WORK)/reports/eco/eco.log
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -194,12 +197,13 @@ check-floorplan-fault:
 SKEW_DB ?= $(WORK)/final.odb
 SLVT_DB ?= $(WORK)/final.odb
 
+# Every mode and corner is measured before the check fails.
 check-skew:
-	for mode in func shift; do for corner in slow fast; do \
+	status=0; for mode in func shift; do for corner in slow fast; do \
 	  SKEW_DB=$(SKEW_DB) SKEW_MODE=$$mode SKEW_CORNER=$$corner \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) \
-	    $(OPENROAD) -no_init -exit -threads $(THREADS) tests/flow/clock_skew.tcl || exit 1; \
-	done; done
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) tests/flow/clock_skew.tcl || status=1; \
+	done; done; exit $$status
 
 # The check must reject a database with one sink's clock delayed.
 check-skew-fault:

@@ -83,6 +83,73 @@ set_routing_layers -signal M2-M7
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# SRAM clock pads
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock pin has a buffer of its own (clock_sram_N), hung from the
+# net above the nearest leaf. On the signing run's routed database the
+# coefficient SRAM u_coef0 was clocked at 270.4 ps at SS, 23 ps before the
+# earliest register (293.5 ps), which alone took the core_clk skew over all
+# sinks from 71.5 to 93.8 ps against the 80 ps limit. An SRAM clock pin more
+# than ECO_SRAM_EARLY before the earliest register clock pin gets pads
+# (BUFx2, about 18 ps each at SS) between its buffer and the net above, as
+# many as fit the gap.
+proc clock_arrival {iterm} {
+  return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+    arrival_max_rise]
+}
+
+set register_pins [all_registers -clock core_clk -clock_pins]
+set register_min ""
+foreach pin $register_pins {
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$register_min eq "" || $arrival < $register_min} {
+    set register_min $arrival
+  }
+}
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set pad_delay  18.0
+set sram_pads  0
+foreach buffer [$block getInsts] {
+  if {![regexp {^clock_sram_([0-9]+)$} [$buffer getName] -> index]} {
+    continue
+  }
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set gap [expr {$register_min - [clock_arrival $iterm]}]
+      if {$gap <= $::env(ECO_SRAM_EARLY)} {
+        continue
+      }
+      set count [expr {int($gap / $pad_delay)}]
+      set input [$buffer findITerm A]
+      set upper [$input getNet]
+      lassign [$buffer getLocation] buffer_x buffer_y
+      for {set pad 0} {$pad < $count} {incr pad} {
+        set name "clock_sram_pad_${index}_$pad"
+        set pad_net  [odb::dbNet_create $block "${name}_net"]
+        $pad_net setSigType CLOCK
+        set pad_inst [odb::dbInst_create $block $pad_master $name]
+        $pad_inst setLocation $buffer_x $buffer_y
+        $pad_inst setPlacementStatus PLACED
+        [$pad_inst findITerm A] connect $upper
+        [$pad_inst findITerm Y] connect $pad_net
+        $input disconnect
+        $input connect $pad_net
+        set upper $pad_net
+        incr sram_pads
+      }
+      utl::info FLW 986 [format "eco: %s/%s %.1f ps before the earliest register (%.1f ps), %d pads before clock_sram_%s" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $gap $register_min $count $index]
+    }
+  }
+}
+utl::info FLW 987 "eco: $sram_pads SRAM clock pads"
+
+# ----------------------------------------------------------------------------
 # Port register clocks
 # ----------------------------------------------------------------------------
 
@@ -92,11 +159,6 @@ global_route -start_incremental
 # the free branch within 45 um whose registers arrive closest to the mean.
 # A moved register gets a new clock wire that this session does not see, so
 # the bound is kept just under sign-off's.
-proc clock_arrival {iterm} {
-  return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
-    arrival_max_rise]
-}
-
 proc is_clock_buffer {inst} {
   return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
@@ -190,6 +252,13 @@ utl::info FLW 997 [format "eco: mean core_clk arrival %.1f ps, %d port registers
   $core_mean [expr {[llength $moved_nets] / 2}]]
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
+
+# Slew and capacitance with room. The routing of this stage changes the
+# wires of nets beside the changed cells: after the signing run's repair,
+# a BUFx10 with 97 loads in u_linearize drove a 327 ps slew at FF against
+# the 320 ps limit. Nets within the margin of a limit get a stronger driver
+# or a buffer now, before they are routed again.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 timing_summary repaired
 
@@ -289,12 +358,14 @@ utl::info FLW 993 "eco: [dict size $nets] nets to route again, $neighbours cells
 
 global_route -end_incremental
 
-# Should a pin still have no access point, every signal wire is taken out
-# and the block is routed again on the global route's guides.
+# Should a pin still have no access point (DRT-1231), every signal wire
+# but the clock tree's is taken out and the block is routed again on the
+# global route's guides. In the signing run this fall-back also took out
+# the clock wires, and the tree's routing changed with it.
 if {[catch {detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1} message]} {
-  utl::warn FLW 998 "eco: detailed route stopped ($message), routing every signal net again"
+  utl::warn FLW 998 "eco: detailed route stopped ($message), routing every signal net but the clock nets again"
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
@@ -327,4 +398,5 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_
   -format full_clock_expanded > $report_dir/after_setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded > $report_dir/after_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/after_electrical.rpt
 utl::info FLW 994 "eco: parasitics before repair $parasitics, after repair extracted here"

@@ -3,10 +3,11 @@
 These files are generated, not edited. `make handoff` writes them to
 `build/handoff/` with `flow/matcher/views.tcl` and
 `flow/matcher/view_derate.py` from the final database of
-`make signoff-flow`. The files here come from the signing run: the flow
-of commit 47afc98 through detailed routing, with the repair stage and the
-views of commit 90fe161 (`make signoff SIGNOFF_FLOW=eco-base`). The
-sign-off check `rebuilt` compares them with a fresh build.
+`make signoff-flow`. The files here were written by `make handoff` on
+the database of the repair stage (`make eco`, scripts of the commit that
+adds them) run on the routed database that the flow builds from this
+checkout. The sign-off check `rebuilt` compares them with a fresh build,
+and the README says which whole `make signoff` run rebuilt them last.
 `SHA256SUMS` holds the checksums of every view of that run, written by
 `make checksums`.
 
