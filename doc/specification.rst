@@ -598,7 +598,10 @@ Idle power is taken with tracks streaming and no muons, and full load
 with four pairs per crossing, both from the testbench's workload run and
 for standard cells only. The idle figure rests on the gates of section 5,
 which stop everything but the track path, the port registers, the
-configuration write stage and the control.
+configuration write stage and the control. The limit is judged at TT
+(0.7 V, 25 C), the corner at which sign-off reads power. At SS (0.63 V,
+100 C) leakage raises the idle share, and that ratio is reported in the
+integration notes without a limit.
 
 9. Sign-off targets
 ===================

@@ -69,7 +69,17 @@ for window in full idle; do
 done
 
 # Power of both windows
-POWER_DB=$POWER_DB POWER_OUT=$out POWER_SCOPE=TOP/matcher_tb/dut \
-FULL_VCD=$out/full.vcd IDLE_VCD=$out/idle.vcd \
-  openroad -no_init -exit -threads "$threads" tests/power/power_ratio.tcl 2>&1 | tee "$out/power.log"
-grep -q "^POWER RATIO PASS" "$out/power.log"
+# The limit is judged at TT, where sign-off reads power. SS (100 C) is
+# given for the integration notes and must complete, but its leakage is not
+# held to the limit.
+status=0
+for corner in TT SS; do
+  log=$out/power_$(echo $corner | tr A-Z a-z).log
+  POWER_DB=$POWER_DB POWER_OUT=$out POWER_SCOPE=TOP/matcher_tb/dut POWER_CORNER=$corner \
+  FULL_VCD=$out/full.vcd IDLE_VCD=$out/idle.vcd \
+    openroad -no_init -exit -threads "$threads" tests/power/power_ratio.tcl 2>&1 | tee "$log" || true
+  grep -q "^idle / full" "$log" || { echo "power_ratio: no ratio at $corner"; status=1; }
+done
+grep -q "^POWER RATIO PASS" "$out/power_tt.log" || status=1
+[ $status -eq 0 ] && echo "power_ratio: PASS at TT" || echo "POWER RATIO FAIL"
+exit $status
