@@ -48,9 +48,9 @@
       "+test=hazards",
       "+test=coefficients",
       "+test=ring",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
+      "+test=reset_core +start=ring_core +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=reset_ring +start=core_ring +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_both +start=together +verilator+rand+reset+2 +verilator+seed+4",
       "+test=overflow"
     ]
   },

@@ -766,15 +766,20 @@ starts from a known state. The result port is checked at every core_clk
 edge in every run, so ``res_valid`` must be low and ``res_data`` zero
 during a core reset. The ring output is checked at every ring_clk edge.
 
-Three runs start from a random state. Their plusargs add
+The three reset runs start from a random state. Their plusargs add
 ``+verilator+rand+reset+2``, so every register, memory and SRAM model of
-the RTL takes a random value at time zero. The sign-off command gives all
-runs the same seed, so the three runs start from one random state. Both resets are released at
-first, so the block runs for two ring cycles from that state. The resets
-are then pulsed at the minimum length in the order that the run names,
-and the run continues without another reset. ``scan_en`` is held high
-until the core reset has taken two edges, because the gate assertions in
-the RTL would otherwise compare enable flops that are still random.
+the RTL takes a random value at time zero. Each of them also names its
+own seed (2, 3 and 4), which takes the place of the common seed that the
+sign-off command gives every run, so the three start from different
+states. Both resets are released at first, so the block runs for two ring
+cycles from that state. The resets are then pulsed at the minimum length
+in the order that the run names. ``scan_en`` stays low throughout. The
+RTL's gate assertions are switched off (``$assertoff``) until the core
+reset has taken two edges and on again after it, because they would
+otherwise compare enable flops that are still random. Unless the ring
+reset comes last, the run then plays ``reset_base`` whole before any
+further reset, so a power-up reset that did not act leaves that case
+without its records.
 
 The requirements on resets and the run and case that cover each one are
 given below.
@@ -800,11 +805,13 @@ reset ends                                                  after release, the t
 Minimum length, core alone                  reset_core      Every core pulse above                      Pass
 Minimum length, ring alone                  reset_ring      Every ring pulse above                      Pass
 Minimum length, together                    reset_both      Every pulse above                           Pass
-Random start, together                      (none)          The random start of the bench              Miss
-                                                            (``+start=together``) is not in the
-                                                            bench list, see below
-Random start, ring then core                (none)          ``+start=ring_core``, not in the list       Miss
-Random start, core then ring                (none)          ``+start=core_ring``, not in the list       Miss
+Random start, together                      reset_both      ``+start=together``, then ``reset_base``    Pass
+                                                            whole with no other reset first
+Random start, ring then core                reset_core      ``+start=ring_core``, then ``reset_base``   Pass
+                                                            whole with no other reset first
+Random start, core then ring                reset_ring      ``+start=core_ring``, port checks only,     Weak
+                                                            then a 150 ns reset of both before the
+                                                            cases
 Each cycle of a ring to core transfer       reset_both      A command frame, then a reset at each       Pass
                                                             core_clk cycle 0 to 39 after the ring
                                                             edge that takes its last word, for core
@@ -814,16 +821,14 @@ No unknown control output after reset       reset xcheck    Four-state RTL simul
                                                             held ten ring cycles
 ==========================================  ==============  ==========================================  ======
 
-The bench can start from a random state (``+start=`` with
-``+verilator+rand+reset+2``), and these runs passed on the RTL. They hold
-``scan_en`` high until the core reset has taken two edges, because the
-RTL's gate assertions would otherwise compare random enable flops. On the
-scan netlist ``scan_en`` puts every flop into shift, so the resets did
-not act in that window and the sign-off netlist simulation failed all
-three. They were taken out of the bench list, and the random start stays
-a miss until the bench can hold ``scan_en`` low from a random state. In
-the core then ring order the core also leaves its reset while the ring
-stage holds random state and can pass a random command into the FIFO, so
-that order can check only the port rules. The transfer cases start from a
-reset state, not a random one, and the four-state simulation does not use
-the minimum length.
+The three random start runs pass on the RTL and in the sign-off
+simulation of the synthesized and the scan netlist, where the simulation
+starts each run from three random states and from all ones. The core then
+ring order is weak because the core leaves its reset while the ring stage
+still holds its random state and can pass a random command into the FIFO,
+which may write a register or a coefficient row. That run therefore checks
+only the port rules through the sequence and resets both domains again
+before comparing records. A ring reset left out of the start sequence
+shows only where the random state has set ``ring_drop``, which depends on
+the seed. The transfer cases start from a reset state, not a random one,
+and the four-state simulation does not use the minimum length.

@@ -228,6 +228,50 @@ now runs only in the extra bench, and the reset runs start from reset
 again. The random start is listed as a miss in the specification's
 Verification section.
 
+The random start now keeps ``scan_en`` low and switches the RTL's
+assertions off with ``$assertoff`` until the core reset has taken two
+edges. Without that, the runs from a random state stopped at the first
+core edges on 14 of the first 18 seeds of a direct RTL trial:
+
+.. code-block:: text
+
+   [1000] %Error: matcher.sv:102: Assertion failed in matcher_tb.dut: muon queue entry loads behind a closed gate
+   [1000] %Error: matcher.sv:129: Assertion failed in matcher_tb.dut: configuration registers load behind a closed gate
+   [1000] %Error: refit.sv:165: Assertion failed in matcher_tb.dut.u_refit: coefficient read registers load behind a closed gate
+
+A trial with the core reset left out of the start sequence passed the
+``reset_core`` and ``reset_both`` runs, because their first mid-traffic
+core reset cleared the core before its records were compared. Unless the
+ring reset comes last, the bench now plays ``reset_base`` whole first, and
+the same trial then timed out with 0 of 44 records. Each of the three runs
+names its own seed, since sign-off gives every run seed 1. On a scratch
+copy of the RTL with the reset of the ring FIFO's drop flag removed, the
+direct runs with seeds 2 and 3 failed on ``ring_drop`` and the one with
+seed 4 passed. With seed 1 none of the three had failed. The runs went
+back into the bench list, and sign-off with the current final database
+read:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 341 s
+   PASS  gatesim      22 of 22 items passed, 577 s
+   PASS  mutants      2 of 2 items passed, 649 s
+
+The table below compares the netlist simulation before and after.
+
+=====================================  ====================  ====================
+Run                                    Before                After
+=====================================  ====================  ====================
+Random start, ring then core           Fails on final        Passes on both
+Random start, core then ring           Fails on final        Passes on both
+Random start, together                 Fails on final        Passes on both
+gatesim items                          20 of 24              22 of 22
+=====================================  ====================  ====================
+
+The core then ring order still checks only the port rules, and the
+power ratio script, which builds the bench with VCD tracing, was not run
+on the changed bench.
+
 6. Operand Set Write Mutant
 ===========================
 

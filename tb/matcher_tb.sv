@@ -696,12 +696,17 @@ module matcher_tb;
 
   // Both domains run from their random start state for two ring cycles,
   // then take their resets at the minimum length in the given order.
-  // scan_en is held high until the core reset has taken two edges, because
-  // the RTL's gate assertions would otherwise compare random enable flops.
+  // The RTL's gate assertions are switched off until the core reset has
+  // taken two edges, because they would otherwise compare enable flops that
+  // still hold random values. scan_en stays low, since on the scan netlist
+  // it would shift the chains and keep the resets from acting.
   // The fork body is written out in place, because a forked task call
   // stops the VCD build of the simulator.
+  bit assertions_on;
+
   task automatic random_start(input string order);
-    scan_en    = 1'b1;
+    $assertoff;
+    assertions_on = 1'b0;
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     @(negedge core_clk);
@@ -713,7 +718,8 @@ module matcher_tb;
         wait (core_rst_n === 1'b0);
         repeat (2) @(posedge core_clk);
         @(negedge core_clk);
-        scan_en = 1'b0;
+        $asserton;
+        assertions_on = 1'b1;
       end
     join_none
     case (order)
@@ -728,15 +734,19 @@ module matcher_tb;
       end
       default: fail($sformatf("unknown start %s", order));
     endcase
-    wait (scan_en === 1'b0);
+    wait (assertions_on);
     $display("CASE power-up: random start, resets at %0.1f ns, order %s", RESET_MIN_NS, order);
   endtask
 
   // The power-up reset is enough after a random start, except where the
-  // core left its reset with the ring domain still random
+  // core left its reset with the ring domain still random. One whole case
+  // is played first, because the first reset of a reset run would
+  // otherwise hide a power-up reset that did not act.
   task automatic reset_unless_random_start();
     if (start_order == "reset" || start_order == "core_ring")
       reset_both();
+    else
+      run_case("reset_base", 1'b0);
   endtask
 
   // ==========================================================================

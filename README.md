@@ -116,11 +116,11 @@ Open:
 - Idle power ratio. Not measured on the signing run's database: the
   script stopped reading the VCD window (`stoll`). The last figure is
   11.36% on the second pass.
-- Resets from a random start state. The bench can start from one, but the
-  runs hold `scan_en` high while the RTL's gate assertions would see random
-  enable flops, and on the scan netlist that shifts the chains, so the
-  netlist simulation failed. They are out of the bench list and listed as
-  a miss in the specification's Verification section.
+- Random start, core then ring. The three reset runs start from a random
+  state and pass on the RTL and both netlists, but in this order the core
+  leaves its reset while the ring stage can still pass a random command,
+  so that run checks only the port rules before it resets both domains
+  again.
 - The clock gate test enable mutant is caught only by the extra bench
   (`scan_open` with the clock gate watch), which a release does not count.
 - One whole `make signoff` from a clean checkout has not ended SIGNOFF
