@@ -535,7 +535,6 @@ Track input and track buffer                 2,186
 Pair sequencer and result select             1,747
 Coefficient store                            1,317
 Clock gates, reset synchronizers, top           83
-==========================================  ==========
 Total                                       76,220
 ==========================================  ==========
 

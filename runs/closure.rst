@@ -63,14 +63,14 @@ Three grids were tried on the second-pass database with its grid replaced
 (cells, routing and power unchanged), each judged by
 ``signoff run --only ir`` on its own output folder:
 
-=========================================  ==========  ==========  ==================
-Grid                                       VSS drop    VDD drop    Worst instance
-=========================================  ==========  ==========  ==================
-Second pass (one M5 pair, M8/M9 21.6 um)   3.51%       3.41%       u_track2
-A: macro M5 straps, core M6 across macros  2.76%       2.74%       u_track0
-B: as A, with macro M6 cutting the core M6 3.52%       3.04%       u_track2
-C: as A, with M8 and M9 at 10.8 um         1.37%       1.38%       u_track0
-=========================================  ==========  ==========  ==================
+===========================================  ==========  ==========  ==================
+Grid                                         VSS drop    VDD drop    Worst instance
+===========================================  ==========  ==========  ==================
+Second pass (one M5 pair, M8/M9 21.6 um)     3.51%       3.41%       u_track2
+A: macro M5 straps, core M6 across macros    2.76%       2.74%       u_track0
+B: as A, with macro M6 cutting the core M6   3.52%       3.04%       u_track2
+C: as A, with M8 and M9 at 10.8 um           1.37%       1.38%       u_track0
+===========================================  ==========  ==========  ==================
 
 Grid B cut the core M6 straps at each macro, so the regfile's current
 reached the grid through one M7 strap, which was worse. Grid C was taken.
@@ -357,9 +357,91 @@ Power ratio                Not measured: the bench did not build with VCD
                            script stopped reading the VCD (``stoll``)
 =========================  =====================================================
 
-The skew and the slew both grew when the fall-back of the repair stage
-routed every signal net again, clock nets included. The next repair round
-should keep the clock wires and repair the slew after routing. The release run (``--release``) on the same database ended SIGNOFF FAIL
+The skew miss was later found to come from the routed database before
+the repair (section 8), not from the fall-back. The release run (``--release``) on the same database ended SIGNOFF FAIL
 with 30 checks passed and electrical failed. What was not done: one ``make signoff`` from a clean checkout ending in SIGNOFF
 PASS, which also needs the committed views to equal those that the same
 run builds.
+
+8. Skew, Slew and Power Ratio
+=============================
+
+8.1 Skew
+--------
+
+The skew check was run on the signing run's routed database before the
+repair and on its final database, at SS in func mode. Both read the same
+skew, so the repair's full reroute was not its cause:
+
+.. code-block:: text
+
+   clock_skew: func  slow skew   93.8 ps, latest   364.2 ps u_track_input/port_data\[49\]$_DFFE_PP_/CLK, earliest   270.4 ps u_refit/u_coefficient_store/u_coef0/u_macro/clk
+   clock_skew: func  slow skew   93.9 ps, latest   367.6 ps u_track_input/port_data\[61\]$_DFFE_PP_/CLK, earliest   273.7 ps u_refit/u_coefficient_store/u_coef0/u_macro/clk
+
+The arrivals of all 6,951 sinks on the routed database showed one
+outlier. The clock pin of the coefficient SRAM ``u_coef0`` arrived at
+270.4 ps, and the next sinks at 292.7 ps (``u_track3``) and 293.5 ps (the
+earliest register). Without it the spread was 71.5 ps. At FF the same pin
+was 9 ps ahead of the next sink (172.8 against 182.0 ps), for 76.0 ps.
+The script also stopped at its first failing corner, so FF and shift mode
+had not been measured.
+
+The repair stage now puts pads (BUFx2, about 18 ps each at SS) between an
+SRAM's clock buffer and the net above it when the SRAM pin arrives more
+than 10 ps before the earliest register, as many as fit the gap. On the
+signing run's routed database it added one pad before ``clock_sram_0``
+(23.2 ps early). ``make check-skew`` now measures both modes at both
+corners before it fails.
+
+8.2 Slew
+--------
+
+The 18 pins over the slew limit at FF are loads of one net,
+``u_linearize/net5774``, which a BUFx10 (``place5783``) drives to 98
+pins. After the signing run's full reroute its slew at FF was 327 ps
+against 320 ps. The repair stage now runs ``repair_design`` with a 10%
+slew and capacitance margin after the setup repair, so that nets close to
+a limit are mended before they are routed again. It found 4 nets over
+the margin and buffered them. The fall-back on DRT-1231 now keeps the
+clock nets' wires.
+
+8.3 Power Ratio
+---------------
+
+The power ratio script stopped in OpenSTA's ``read_vcd`` with ``stoll``,
+because the VCD window also holds the bench's real-valued variables
+(periods and delays, as ``$var real``), which the reader parses as
+integers. The run now removes their declarations and value changes from
+both windows and fails if one is left. On the signing run's final
+database the ratio then read 11.33% (limit 15%).
+
+8.4 Result
+----------
+
+The repair stage of commit 336bfc1 was run on a copy of the signing run's
+build from its routed database (``make eco THREADS=8``). It inserted 2,900
+hold buffers (2,905 new or resized cells), and detailed routing finished
+without DRT-1231 and with 0 violations. Sign-off's timing, clock and
+electrical checks (``--only parasitics,corners,slack,clocks,electrical``)
+and the project's skew check on that database gave the figures below,
+against those of the signing run.
+
+============================  ==============  ==============
+Figure                        Signing run     Repair of 336bfc1
+============================  ==============  ==============
+Setup at SS (ps)              +38.2           +36.7
+Hold at FF (ps)               +10.7           +13.4
+Hold at SS (ps)               +24.4           +29.6
+Sign-off skew (ps)            63.4            62.8
+Port register offset (ps)     40.8            40.9
+Clock slew (ps)               28.9            27.8
+Slew over the limit           18 pins at FF   none
+Own skew, SS func (ps)        93.9            71.4
+Own skew, FF func (ps)        not measured    65.6
+Own skew, shift (ps)          not measured    71.4 SS, 65.6 FF
+============================  ==============  ==============
+
+The electrical check then failed only on its pending row, which no longer
+matched anything, and the row was removed. The views were written from
+that database and committed with the change. The whole sign-off of these
+fixes is the clean run of section 9.
