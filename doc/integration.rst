@@ -15,12 +15,12 @@ copies. The outline is 177.984 um by 179.28 um, as given in the LEF.
 Ports and record formats are specified in "Cooper-MTM Sector Matcher:
 Interface".
 
-The figures in this document come from the signing run: the flow of
-commit 47afc98 through detailed routing, the repair stage of commit
-90fe161, the sign-off run of commit 66f4ec5 and the project's own scripts
-on that final database. Where a figure is from the earlier second pass
-(final database of commit 09d52bf), the table says so. The block is not
-signed off. The scripts that give each figure are named with it.
+The figures in this document come from the clean run: ``make signoff``
+on a fresh clone of commit 336bfc1 with an empty build folder, which
+rebuilt the block, wrote the views, ran the sign-off (SIGNOFF PASS) and
+the project's own scripts. Where a figure is from another run on the same
+final database, the table says so. The scripts that give each figure are
+named with it.
 
 2. Hand-off Views
 =================
@@ -85,19 +85,24 @@ timing at chip level.
 
 The standard-cell power at full load (four pairs per crossing) and idle
 (tracks streaming, no muons) is given below. Both come from the
-testbench's workload run on the routed netlist with extracted parasitics,
-at TT (0.7 V, 25 C), with ``make power-ratio``. Only TT has been run, and
-no figure exists for SS or FF.
+testbench's workload run on the final netlist with extracted parasitics,
+with ``make power-ratio``. TT is the clean run's. SS was read by the same
+script of commit 2486c8f on a database byte-identical to the clean run's
+final one (the repair stage's test on the signing run's routed database).
+No FF figure exists.
 
-===========  ============  ==========  =========  ========  ====================
-Window       Sequential    Combin.     Clock      Total     Run
-===========  ============  ==========  =========  ========  ====================
-Full load    10.38 mW      17.78 mW    10.26 mW   38.42 mW  second pass, 09d52bf
-Idle         1.47 mW       0.78 mW     2.12 mW    4.37 mW   second pass, 09d52bf
-===========  ============  ==========  =========  ========  ====================
+======  ===========  ============  ==========  =========  ========
+Corner  Window       Sequential    Combin.     Clock      Total
+======  ===========  ============  ==========  =========  ========
+TT      Full load    10.39 mW      17.91 mW    10.12 mW   38.42 mW
+TT      Idle         1.48 mW       0.75 mW     2.12 mW    4.35 mW
+SS      Full load    8.64 mW       16.20 mW    8.31 mW    33.15 mW
+SS      Idle         1.39 mW       2.33 mW     1.80 mW    5.52 mW
+======  ===========  ============  ==========  =========  ========
 
-Idle power is 11.36% of full load, against the specification's limit of
-15%.
+Idle power is 11.33% of full load at TT, against the specification's
+limit of 15%, which is judged at TT. At SS (0.63 V, 100 C) leakage raises
+it to 16.66%.
 
 4.2 SRAMs
 ---------
@@ -115,9 +120,10 @@ fakeregfile_128x64       4      6.17 + 2 = 8.17 mW    2 mW
 All eight                8      53.28 mW              16 mW
 =======================  =====  ====================  ==================
 
-The sign-off count is 3.3 times the specification's. The figures are
-those of the sign-off run of commit 66f4ec5 on the signing run's final
-database, from the power and IR inputs of that run.
+The sign-off count is 3.3 times the specification's. The total is the
+clean run's sign-off figure (53.28 mW), and the split by macro was read
+from the power and IR inputs of the earlier signing run, whose macro total
+was the same to 0.1 uW.
 
 5. Power Pins and Grid
 ======================
@@ -146,8 +152,8 @@ the specification's 2 mW.
 =====  ========  =======  ==============================  ====================
 Rail   Drop      Share    Worst point                     Run
 =====  ========  =======  ==============================  ====================
-VDD    9.7 mV    1.38%    clock buffers beside u_track0   signing run, 66f4ec5
-VSS    9.6 mV    1.37%    u_track_buffer/u_track0/u_ram   signing run, 66f4ec5
+VDD    9.6 mV    1.38%    clock_sram_4 (24.9, 174.2 um)   clean run, 336bfc1
+VSS    9.6 mV    1.37%    clock_sram_8 (25.7, 174.4 um)   clean run, 336bfc1
 =====  ========  =======  ==============================  ====================
 
 The specification's limit for the block is 3% per rail. The drop of the chip's grid up to the M9 straps adds to
@@ -163,24 +169,23 @@ each rail.
 The insertion delay from each clock pin to the clock pins of the
 registers, and of the SRAMs apart, is given below. It is the rising-edge
 arrival on sign-off's extraction in func mode, without derates, from
-``make check-latency`` on the final database of the signing run.
+``make check-latency`` in the clean run.
 
 ==========  ======  =========  =====  ========  ========  ========  ========
 Clock       Corner  Sinks      Count  Mean      Minimum   Maximum   Skew
 ==========  ======  =========  =====  ========  ========  ========  ========
-core_clk    SS      registers  6947   302.5 ps  252.1 ps  341.6 ps  89.5 ps
-core_clk    SS      SRAMs      12     282.2 ps  252.1 ps  316.6 ps  64.5 ps
-ring_clk    SS      registers  479    100.7 ps  96.9 ps   105.3 ps  8.4 ps
-core_clk    FF      registers  6947   192.5 ps  162.7 ps  235.3 ps  72.6 ps
-core_clk    FF      SRAMs      12     188.9 ps  162.7 ps  211.1 ps  48.4 ps
-ring_clk    FF      registers  479    65.9 ps   61.5 ps   70.4 ps   8.9 ps
+core_clk    SS      registers  6947   298.6 ps  269.8 ps  337.5 ps  67.7 ps
+core_clk    SS      SRAMs      12     280.9 ps  269.5 ps  312.2 ps  42.7 ps
+ring_clk    SS      registers  479    100.8 ps  97.1 ps   106.3 ps  9.2 ps
+core_clk    FF      registers  6947   189.4 ps  169.7 ps  232.2 ps  62.5 ps
+core_clk    FF      SRAMs      12     187.6 ps  174.4 ps  207.7 ps  33.3 ps
+ring_clk    FF      registers  479    66.1 ps   61.8 ps   71.4 ps   9.6 ps
 ==========  ======  =========  =====  ========  ========  ========  ========
 
-The core_clk skew over all sinks with the 5% derates is 93.9 ps at SS in
-func mode (``make check-skew``, which stopped there), and the sign-off run
-gives 63.4 ps, against the specification's limit of 80 ps. The latest
-sinks are the port registers of ``u_track_input`` at the west edge. The
-skew is an open item of the block.
+The core_clk skew over all sinks with the 5% derates is 71.4 ps at SS and
+65.6 ps at FF in both modes (``make check-skew``), and the sign-off run
+gives 62.8 ps, against the specification's limit of 80 ps. The latest
+sinks are the port registers of ``u_track_input`` at the west edge.
 
 6.2 Clock Tree at Chip Level
 ----------------------------
@@ -188,9 +193,10 @@ skew is an open item of the block.
 The port budgets of section 7 count from the mean arrival at the block's
 registers. To leave the full outside budget, the chip's registers that
 exchange data with a sector are clocked one mean insertion delay after
-that sector's core_clk pin. That delay is 286.8 ps at SS and 181.0 ps at
-FF, so the chip's branch to those registers must follow the 105.8 ps
-between the corners, or the difference is lost at one of them. The
+that sector's core_clk pin. Sign-off's mean core_clk arrival at the
+block's registers is 297.1 ps at SS and 188.2 ps at FF (clean run), so the
+chip's branch to those registers must follow the 108.9 ps between the
+corners, or the difference is lost at one of them. The
 twelve sectors are identical, and the chip's tree balances them by
 delivering core_clk to the twelve core_clk pins at one arrival. Any skew
 between those pins, and any departure of the chip registers on the
@@ -252,10 +258,10 @@ a delay of the SDC is seen at the block's pins shifted by that arrival
 ==========  ======  ================  ================
 Clock       Corner  Early arrival     Late arrival
 ==========  ======  ================  ================
-core_clk    SS      268.6 ps          317.5 ps
-ring_clk    SS      89.3 ps           105.6 ps
-core_clk    FF      173.1 ps          201.7 ps
-ring_clk    FF      59.0 ps           69.2 ps
+core_clk    SS      265.0 ps          313.3 ps
+ring_clk    SS      89.2 ps           106.0 ps
+core_clk    FF      169.3 ps          199.3 ps
+ring_clk    FF      59.0 ps           69.5 ps
 ==========  ======  ================  ================
 
 7.2 Slack at the Ports
@@ -266,22 +272,22 @@ and compares it with the flat block on sign-off's extraction. The
 wrapper has no clock tree above the block, the port delays of the
 resolved SDC shifted as in section 7.1, and 5% cell derates. The worst
 slack of each port group is given below, from the views written with the
-adders of section 2 on the final database of the signing run.
+adders of section 2 in the clean run.
 
 ==============  ===========  ===========  =======  ========  ========  =======
 Ports           SS setup,    SS setup,    Gap      FF hold,  FF hold,  Gap
                 view         flat                  view      flat
 ==============  ===========  ===========  =======  ========  ========  =======
-trk\_\*         52.9 ps      52.9 ps      0.0 ps   14.0 ps   14.0 ps   0.0 ps
-mu\_\*          125.6 ps     125.6 ps     0.0 ps   11.1 ps   11.1 ps   0.0 ps
-res\_\*         212.2 ps     211.8 ps     0.3 ps   50.7 ps   51.1 ps   -0.4 ps
-ring_in\_\*     14,466.9 ps  14,466.9 ps  0.0 ps   14.6 ps   14.6 ps   0.0 ps
-ring_out\_\*    14,814.7 ps  14,814.4 ps  0.3 ps   42.6 ps   42.9 ps   -0.3 ps
+trk\_\*         80.9 ps      80.9 ps      0.0 ps   11.3 ps   11.3 ps   0.0 ps
+mu\_\*          126.9 ps     126.9 ps     0.0 ps   10.0 ps   10.0 ps   0.0 ps
+res\_\*         196.5 ps     196.2 ps     0.3 ps   52.6 ps   52.9 ps   -0.3 ps
+ring_in\_\*     14,464.6 ps  14,464.6 ps  0.0 ps   13.6 ps   13.6 ps   0.0 ps
+ring_out\_\*    14,814.3 ps  14,814.0 ps  0.3 ps   42.5 ps   42.8 ps   -0.3 ps
 ==============  ===========  ===========  =======  ========  ========  =======
 
 The check passes, with a limit of 5 ps for each group and port. The
-largest gap at one port is 1.1 ps in setup at SS and 1.2 ps in hold at FF,
-both on ``ring_out_*``. The adders of the inputs come from the same flat
+largest gap at one port is 1.1 ps, in setup at SS and in hold at FF, both
+on ``ring_out_*``. The adders of the inputs come from the same flat
 slacks that the check reads, so there the check shows that the written
 arcs give the flat figure at every port.
 
@@ -292,7 +298,7 @@ The flat FF hold slacks of the table above are the margin that the block
 leaves to the chip with an outside minimum delay of 0 ps. The chip's
 data may reach the input pins that much before the mean clock arrival at
 the block's registers, and its capture on the result and ring outputs may
-be that much late, before hold fails. The smallest margin is 11.1 ps on
+be that much late, before hold fails. The smallest margin is 10.0 ps on
 ``mu_*``. Hold at chip level can be judged on the FF view, whose slack
 at each port is within 5 ps of the flat block's.
 
@@ -306,7 +312,8 @@ outline, so the chip routes nothing over the block and reaches it only at
 the signal pins on its edges and at the M9 straps.
 
 The flow places filler cells but inserts no metal fill. The block passes
-DRC without fill (sign-off ``drc``, signing run, commit 66f4ec5), so metal fill is the chip's, and the chip's fill must stay off
+DRC without fill (sign-off ``drc``, clean run, commit 336bfc1), so metal
+fill is the chip's, and the chip's fill must stay off
 the block's outline on every layer that the LEF obstructs.
 
 9. Parasitics

@@ -31,6 +31,9 @@ Signing run, global route   47afc98   global route         +14.06   0        +8.
 Signing run, routed         47afc98   GDS, flow RC         +35.71   0        -0.54                0          75,069       closure.rst
 Signing run, after repair   90fe161   GDS, flow RC         +38.24   0        +11.84               0          77,849       closure.rst
 Signing run, sign-off       66f4ec5   GDS, sign-off        +38.24   0        +10.72   0           0 (4)      77,849       closure.rst
+Clean run, routed           336bfc1   GDS, flow RC         +35.71   0        -0.54                0          75,069       closure.rst
+Clean run, after repair     336bfc1   GDS, flow RC         +36.69   0        +14.89               0          77,974       closure.rst
+Clean run, sign-off         336bfc1   GDS, sign-off        +36.69   0        +13.37   0           0 (4)      77,974       closure.rst
 ==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================
 
 Cells count the synthesized netlist at synthesis and the placed standard

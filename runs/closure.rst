@@ -445,3 +445,82 @@ The electrical check then failed only on its pending row, which no longer
 matched anything, and the row was removed. The views were written from
 that database and committed with the change. The whole sign-off of these
 fixes is the clean run of section 9.
+
+9. Clean Run
+============
+
+``make signoff THREADS=8`` ran on a fresh clone of commit 336bfc1 with an
+empty build folder, from 21:37 on 2026-12-24 to 00:02 on the next day,
+as one command. Every stage of the flow up to the filled, routed database wrote
+the same database as the signing run (the flow logs' checksums of
+``5_3_fillcell`` are equal), and the repair stage wrote a final database
+byte-identical to that of the test in section 8.4, so the built LEF and
+Liberty equalled the committed ones. The stages are given below (setup
+and hold in ps, at SS and FF).
+
+=====================  ==========  ==========  ========  ==========================
+Stage                  Setup       Hold        Cells     Source
+=====================  ==========  ==========  ========  ==========================
+Detailed placement     +18.19                  71,260    flow report
+Clock tree, repaired   +13.00      +2.71       74,585    flow report
+Global route           +14.06      +8.42       75,069    flow metrics, 0 overflow
+Detailed route         +35.71      -0.54       75,069    flow extraction
+Repair, before         +35.71      +0.68                 sign-off SPEF
+Repair, after route    +36.69      +14.89      77,974    flow extraction
+Sign-off               +36.69      +13.37      77,974    sign-off, clean run
+=====================  ==========  ==========  ========  ==========================
+
+The sign-off run ended as below:
+
+.. code-block:: text
+
+   SIGNOFF PASS matcher: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its figures: hold +13.4 ps at FF and +29.6 ps at SS in both modes, setup
++36.7 ps at SS and +262.4 ps in shift mode, static drop 1.37% on VSS and
+1.38% on VDD, skew 62.8 ps, port register offset 40.9 ps, clock slew
+27.8 ps, worst cell slew 0.3055 ns at FF against 0.32 ns, DRC and router
+violations 0, power 63.4 mW (53.3 mW of it in the macros), die
+31,909 um2, line and branch coverage 99.8% and 99.5%, mutants 30 of 30
+and 19 of 20. The project's own checks in the same run gave the results
+below.
+
+=========================  =====================================================
+Check                      Result
+=========================  =====================================================
+View timing and fault run  Pass, gaps of at most 0.3 ps by group and 1.1 ps by
+                           port, the damaged view rejected
+Clock latency              core_clk 298.6 ps mean at SS, 189.4 ps at FF
+Floorplan and scan         Pass, 45.57% at the floorplan, 7,410 scan flops on
+                           8 chains
+Skew                       Pass, 71.4 ps at SS and 65.6 ps at FF in both modes
+SLVT share                 Pass, 22.07%
+Reset four-state           Pass
+Scan shift and faults      Pass, 8 chains traced and shifted without error, the
+                           cut chain and the low test enable rejected
+Power ratio                Pass, 11.33% at TT (38.42 mW full load, 4.35 mW
+                           idle)
+=========================  =====================================================
+
+
+The whole run ended with 14 of 14 steps passed.
+
+10. Release Run
+===============
+
+After the clean run, the bench was changed so that the three reset runs
+start from a random state (section 5), the power ratio script was given
+SS, and the clean run's figures were recorded. ``signoff run
+signoff/matcher.toml --release`` of commit 6377390 then ran on the clean
+run's final database and ended as below:
+
+.. code-block:: text
+
+   SIGNOFF PASS matcher: 31 passed; not applicable: frozen, antenna, levels
+
+Its ``record`` check found the run's figures within 2% of the clean run's.
+At release only the main bench counts, so mutant 3 (the clock gate test
+enable, caught by the extra bench) survives there, for 29 of 30 mutants
+and 19 of 20 in the control logic, above the bars of 26 and 14. Coverage
+was 99.8% of lines and 99.5% of branches.
+

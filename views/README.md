@@ -8,8 +8,11 @@ the database of the repair stage (`make eco`, scripts of the commit that
 adds them) run on the routed database that the flow builds from this
 checkout. The sign-off check `rebuilt` compares them with a fresh build,
 and the README says which whole `make signoff` run rebuilt them last.
-`SHA256SUMS` holds the checksums of every view of that run, written by
-`make checksums`.
+`SHA256SUMS` holds the checksums of every view of the clean run, written
+by `make checksums`. The GDS and SPEF carry the date of their run, and the
+resolved func SDC lists the SRAM derates in no fixed order, so those three
+checksums change from run to run. LEF, Liberty, netlist and shift SDC did
+not change between the repair stage's test and the clean run.
 
 | File | Content |
 |---|---|
