@@ -139,8 +139,8 @@ mutants), the four-state reset simulation, the proof of the operand set
 invariant (`make formal-sets`), the flow through global placement,
 `signoff run --early` on the placed database and the fault run of the
 floorplan check, and ends with a count of passed and failed steps.
-On a clean clone of commit c2e9fa4 with an empty HOME it passed 8 of 8
-steps in 17.5 minutes on 6 threads, while the clean run shared the machine.
+On a clean clone of commit 0970daa with an empty HOME it passed 8 of 8
+steps in 17.4 minutes on 6 threads.
 
 `make signoff` rebuilds the block to GDS with the repair stage, writes the
 hand-off views, runs the view check and its fault run, the clock latency
