@@ -23,6 +23,7 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               PLATFORM_TCL=$(CURDIR)/flow/matcher/session.tcl
 
 .PHONY: synth floorplan place cts grt route final gds eco-parasitics eco eco-again eco-base handoff handoff-views checksums signoff-flow ci-flow early \
+        check-eco-route check-eco-route-fault fingerprints check-fingerprints check-fingerprints-fault \
         check-floorplan check-floorplan-fault check-skew check-skew-fault check-slvt \
         check-views check-views-compare check-views-fault check-latency \
         picture routed-picture clean
@@ -61,6 +62,7 @@ final:
 	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.odb $(WORK)/final.odb
 	cp $(RESULTS)/6_final.gds $(WORK)/final.gds
+	$(PYTHON_EXE) flow/matcher/gds_clear_dates.py $(WORK)/final.gds
 
 gds: final
 
@@ -86,6 +88,7 @@ ECO_SOURCE_DB   ?= $(RESULTS)/6_final.odb
 
 eco:
 	mkdir -p $(ECO_RESULTS) $(WORK)/reports/eco
+	rm -f $(WORK)/reports/eco/route_fallback.txt
 	cp $(ECO_SOURCE_DB) $(WORK)/pre_eco.odb
 	set -o pipefail; PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) FLOW_SCAN_EN_FREE=1 \
 	  ECO_DB_IN=$(WORK)/pre_eco.odb ECO_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb \
@@ -99,6 +102,7 @@ eco:
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(WORK)/final.odb
 	cp $(ECO_RESULTS)/6_final.gds $(WORK)/final.gds
+	$(PYTHON_EXE) flow/matcher/gds_clear_dates.py $(WORK)/final.gds
 
 # A second round reads sign-off's extraction of the first round's result
 # and moves no port register.
@@ -111,6 +115,7 @@ eco-again:
 eco-base:
 	cp $(RESULTS)/6_final.odb $(WORK)/final.odb
 	cp $(RESULTS)/6_final.gds $(WORK)/final.gds
+	$(PYTHON_EXE) flow/matcher/gds_clear_dates.py $(WORK)/final.gds
 	$(MAKE) --no-print-directory eco-parasitics
 	$(MAKE) --no-print-directory eco
 
@@ -121,6 +126,39 @@ signoff-flow: place
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco-parasitics
 	$(MAKE) --no-print-directory eco
+
+# The repair's detailed route must keep every wire that the stage did not
+# take out itself. The fault copy of the log carries the fall-back's warning.
+check-eco-route:
+	bash tests/flow/check_eco_route.sh $(WORK)/reports/eco
+
+check-eco-route-fault:
+	rm -rf $(WORK)/fault/eco_route && mkdir -p $(WORK)/fault/eco_route
+	cp $(WORK)/reports/eco/eco.log $(WORK)/fault/eco_route/eco.log
+	echo "[WARNING FLW-0998] eco: detailed route stopped (DRT-1231), routing every signal net but the clock nets again" \
+	  >> $(WORK)/fault/eco_route/eco.log
+	! bash tests/flow/check_eco_route.sh $(WORK)/fault/eco_route > $(WORK)/fault/eco_route/check.log 2>&1
+	grep -q "fall-back routed every signal net again" $(WORK)/fault/eco_route/check.log
+	@echo "check-eco-route rejected the log with the fall-back"
+
+# ----------------------------------------------------------------------------
+# Stage fingerprints
+# ----------------------------------------------------------------------------
+
+# runs/fingerprints.csv holds the stage fingerprints of the signing run.
+# make signoff prints the first stage at which a rebuild departs from them.
+FINGERPRINTS      ?= runs/fingerprints.csv
+FINGERPRINT_LABEL ?= the build in $(WORK)
+
+fingerprints:
+	$(PYTHON_EXE) tests/flow/fingerprints.py write $(WORK) $(FINGERPRINTS) "$(FINGERPRINT_LABEL)"
+
+check-fingerprints:
+	$(PYTHON_EXE) tests/flow/fingerprints.py compare $(FINGERPRINTS) $(WORK)
+
+# A copy of the build with one cell moved in the detailed placement database
+check-fingerprints-fault:
+	bash tests/flow/fingerprints_fault.sh $(WORK) $(WORK)/fault/fingerprints
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -151,8 +189,8 @@ handoff-views:
 	      $(VIEW_PORT_DIR)/$$corner.txt $(VIEWS)/matcher_func.sdc || exit 1; \
 	  fi; \
 	done
-	cp $(HANDOFF_SPEF_DIR)/SS.spef $(VIEWS)/matcher_ss.spef
-	cp $(HANDOFF_SPEF_DIR)/FF.spef $(VIEWS)/matcher_ff.spef
+	sed '0,/^\*DATE /s/^\*DATE .*/*DATE ""/' $(HANDOFF_SPEF_DIR)/SS.spef > $(VIEWS)/matcher_ss.spef
+	sed '0,/^\*DATE /s/^\*DATE .*/*DATE ""/' $(HANDOFF_SPEF_DIR)/FF.spef > $(VIEWS)/matcher_ff.spef
 	cp $(WORK)/final.gds $(VIEWS)/matcher.gds
 
 # Checksums of every hand-off view, written into views/ for the release

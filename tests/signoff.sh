@@ -10,6 +10,10 @@ source tests/steps.sh
 # SIGNOFF_FLOW=eco or eco-again resumes from the routed database of an
 # earlier run.
 step "flow to GDS"        make --no-print-directory ${SIGNOFF_FLOW:-signoff-flow} THREADS="$threads"
+step "stage fingerprints" make --no-print-directory check-fingerprints
+step "fingerprints fault" make --no-print-directory check-fingerprints-fault
+step "repair routing"     make --no-print-directory check-eco-route
+step "repair route fault" make --no-print-directory check-eco-route-fault
 step "hand-off views"     make --no-print-directory handoff THREADS="$threads"
 step "view timing"        make --no-print-directory check-views
 step "view timing fault"  make --no-print-directory check-views-fault

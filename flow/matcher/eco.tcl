@@ -358,12 +358,18 @@ utl::info FLW 993 "eco: [dict size $nets] nets to route again, $neighbours cells
 
 global_route -end_incremental
 
+# The database as the router gets it, for a look at a routing failure
+write_db $report_dir/pre_route.odb
+
 # Should a pin still have no access point (DRT-1231), every signal wire
 # but the clock tree's is taken out and the block is routed again on the
-# global route's guides. In the signing run this fall-back also took out
-# the clock wires, and the tree's routing changed with it.
+# global route's guides. That is an error path: the layout then departs
+# from an incremental repair, and `make check-eco-route` fails on it.
 if {[catch {detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1} message]} {
   utl::warn FLW 998 "eco: detailed route stopped ($message), routing every signal net but the clock nets again"
+  set fallback [open $report_dir/route_fallback.txt w]
+  puts $fallback "detailed route stopped: $message"
+  close $fallback
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

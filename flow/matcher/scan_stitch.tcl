@@ -154,8 +154,15 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   utl::info FLW 952 "scan_stitch: chain $chain, [llength $members] flops, [dict get $domain_of [[lindex $members 0 0] getName]]"
 }
 
-# Remove tie cells left without a load
-foreach net [lsort -unique $tie_nets] {
+# Remove tie cells left without a load, in the order of the net names.
+# The handles are SWIG strings of memory addresses, so a sort on them gave
+# another destroy order, and other free object ids, from run to run.
+set tie_by_name [dict create]
+foreach net $tie_nets {
+  dict set tie_by_name [$net getName] $net
+}
+foreach name [lsort [dict keys $tie_by_name]] {
+  set net [dict get $tie_by_name $name]
   if {[llength [$net getBTerms]] > 0} {
     continue
   }

@@ -28,8 +28,30 @@ set ::clock_tree_built 1
 set ::timing_view 1
 read_sdc $project_dir/constraints/$mode.sdc
 
-# The constraints of each mode with every value resolved
+# The constraints of each mode with every value resolved. write_sdc lists
+# the derates of library cells in an order that changes from run to run, so
+# those lines are sorted, and the same database gives the same file. The
+# derates name different cells, so their order has no meaning.
 write_sdc -no_timestamp $out_dir/matcher_$mode.sdc
+set sdc_file [open $out_dir/matcher_$mode.sdc]
+set sdc_lines [split [read $sdc_file] "\n"]
+close $sdc_file
+set derate_positions {}
+set derate_lines {}
+set position 0
+foreach line $sdc_lines {
+  if {[string match "set_timing_derate *get_lib_cells*" $line]} {
+    lappend derate_positions $position
+    lappend derate_lines $line
+  }
+  incr position
+}
+foreach position $derate_positions line [lsort $derate_lines] {
+  lset sdc_lines $position $line
+}
+set sdc_file [open $out_dir/matcher_$mode.sdc w]
+puts -nonewline $sdc_file [join $sdc_lines "\n"]
+close $sdc_file
 if {$mode ne "func"} {
   exit
 }
