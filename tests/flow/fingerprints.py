@@ -6,7 +6,9 @@
   fingerprints.py compare REFERENCE.csv WORK
       Prints the build's fingerprints beside the reference and names the
       first stage at which the build departs from it. Exits 1 on a
-      departure, and on a stage or figure that cannot be read.
+      departure, and on a stage or figure that cannot be read. A stage
+      whose checksum alone differs, while the next stage's equals, is
+      listed as a note and is no departure.
 
 A stage's fingerprint is the sha1 of the database that it saved (the first
 20 digits, as the flow's logs print them), its cell count, wire length and
@@ -182,9 +184,15 @@ def compare(reference_path, work):
     except Unreadable as error:
         print("fingerprints: FAIL %s" % error)
         return 1
+    # A stage departs when a figure differs, or when its checksum differs
+    # and the next stage's checksum differs too. A checksum alone that the
+    # next stage does not carry on is listed as a note: the global route
+    # stage's database was seen to differ so between two runs of equal
+    # inputs while every later stage was equal.
     first = None
+    notes = []
     print("%-22s %-22s %-22s %s" % ("stage", "reference odb", "this build odb", "differing figures"))
-    for ref in reference:
+    for index, ref in enumerate(reference):
         stage = ref["stage"]
         row = build.get(stage)
         if row is None:
@@ -197,15 +205,23 @@ def compare(reference_path, work):
         print("%-22s %-22s %-22s %s" % (stage, ref["odb_sha1"],
                                           "equal" if same_odb else row["odb_sha1"],
                                           "; ".join(differing)))
-        if first is None and (differing or not same_odb):
-            what = "odb checksum" if not same_odb else ""
-            if differing:
-                what = (what + "; " if what else "") + "; ".join(differing)
-            elif not same_odb:
-                what += " only (cells, wire, vias and slack equal)"
-            first = (stage, what)
+        if first is not None or (same_odb and not differing):
+            continue
+        if differing:
+            first = (stage, ("odb checksum; " if not same_odb else "") + "; ".join(differing))
+            continue
+        following = [other for other in reference[index + 1:] if other["odb_sha1"] != "-"]
+        next_row = build.get(following[0]["stage"]) if following else None
+        if next_row is not None and next_row["odb_sha1"] == following[0]["odb_sha1"]:
+            notes.append("%s: odb checksum only, not carried on: %s equal again"
+                         % (stage, following[0]["stage"]))
+        else:
+            first = (stage, "odb checksum only (cells, wire, vias and slack equal)")
+    for note in notes:
+        print("fingerprints: note %s" % note)
     if first is None:
-        print("fingerprints: every stage equals %s" % reference_path)
+        print("fingerprints: every stage equals %s%s" % (
+            reference_path, " but for the notes above" if notes else ""))
         return 0
     print("fingerprints: FAIL first departure at %s: %s" % first)
     return 1

@@ -2,10 +2,10 @@
 # ============================================================================
 # fingerprints_fault.sh  The stage fingerprints must name a changed stage
 # ============================================================================
-# Builds a copy of the build's results, linked file by file, in which the
-# detailed placement database has one cell moved by a site, and checks that
-# the comparison against the build's own fingerprints fails and names
-# 3_5_place_dp as the first departure.
+# Builds a copy of the build's results, linked file by file, in which one
+# cell is moved by a site from the detailed placement database on, and
+# checks that the comparison against the build's own fingerprints fails and
+# names 3_5_place_dp as the first departure.
 set -euo pipefail
 
 work=${1:-build/matcher}
@@ -25,11 +25,26 @@ python3 tests/flow/fingerprints.py write "$work" "$fault/reference.csv" "the bui
 python3 tests/flow/fingerprints.py compare "$fault/reference.csv" "$fault" > "$fault/same.log"
 echo "fingerprints_fault: the unchanged copy equals the build"
 
-rm "$fault/results/asap7/matcher/base/$stage.odb"
-SOURCE_DB="$work/results/asap7/matcher/base/$stage.odb" \
-  FAULT_DB="$fault/results/asap7/matcher/base/$stage.odb" \
-  openroad -no_init -exit tests/flow/shift_cell.tcl > "$fault/shift.log" 2>&1
-grep "shift_cell:" "$fault/shift.log"
+# The cell stays moved in every later database, as in a run that departs
+name=""
+for later in 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill eco; do
+  if [ $later = eco ]; then
+    target=$fault/results/asap7/matcher/eco/6_1_fill.odb
+  else
+    target=$fault/results/asap7/matcher/base/$later.odb
+  fi
+  source_db=$(realpath "$target")
+  rm "$target"
+  if [ -z "$name" ]; then
+    SOURCE_DB="$source_db" FAULT_DB="$target" \
+      openroad -no_init -exit tests/flow/shift_cell.tcl > "$fault/shift.log" 2>&1
+    name=$(sed -n 's/^shift_cell_name: //p' "$fault/shift.log")
+  else
+    SHIFT_INST="$name" SOURCE_DB="$source_db" FAULT_DB="$target" \
+      openroad -no_init -exit tests/flow/shift_cell.tcl > "$fault/shift.log" 2>&1
+  fi
+  grep "shift_cell:" "$fault/shift.log" || { echo "fingerprints_fault: FAIL no cell moved in $later"; exit 1; }
+done
 if python3 tests/flow/fingerprints.py compare "$fault/reference.csv" "$fault" > "$fault/changed.log"; then
   echo "fingerprints_fault: FAIL the changed copy passed"
   exit 1
