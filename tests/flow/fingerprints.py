@@ -6,9 +6,9 @@
   fingerprints.py compare REFERENCE.csv WORK
       Prints the build's fingerprints beside the reference and names the
       first stage at which the build departs from it. Exits 1 on a
-      departure, and on a stage or figure that cannot be read. A stage
-      whose checksum alone differs, while the next stage's equals, is
-      listed as a note and is no departure.
+      departure, and on a stage or figure that cannot be read. Checksums
+      alone that differ, with equal figures at every stage and an equal
+      final database, are listed as a note and pass.
 
 A stage's fingerprint is the sha1 of the database that it saved (the first
 20 digits, as the flow's logs print them), its cell count, wire length and
@@ -184,20 +184,24 @@ def compare(reference_path, work):
     except Unreadable as error:
         print("fingerprints: FAIL %s" % error)
         return 1
-    # A stage departs when a figure differs, or when its checksum differs
-    # and the next stage's checksum differs too. A checksum alone that the
-    # next stage does not carry on is listed as a note: the global route
+    # The first stage whose checksum or figures differ is the first
+    # departure. The comparison fails when a figure differs anywhere or the
+    # repair stage's final database differs. Checksums alone that differ
+    # before an equal final database are listed as a note: the global route
     # stage's database was seen to differ so between two runs of equal
-    # inputs while every later stage was equal.
+    # inputs (a list of object ids, same ids, some repeated), and the
+    # detailed route database with it, with equal figures and layout.
     first = None
-    notes = []
+    checksum_only = []
+    figures_differ = False
     print("%-22s %-22s %-22s %s" % ("stage", "reference odb", "this build odb", "differing figures"))
-    for index, ref in enumerate(reference):
+    for ref in reference:
         stage = ref["stage"]
         row = build.get(stage)
         if row is None:
             print("%-22s %-22s %-22s %s" % (stage, ref["odb_sha1"], "missing", ""))
             first = first or (stage, "stage missing in this build")
+            figures_differ = True
             continue
         differing = ["%s %s against %s" % (field, row[field], ref[field])
                      for field in FIELDS[2:] if row[field] != ref[field]]
@@ -205,25 +209,29 @@ def compare(reference_path, work):
         print("%-22s %-22s %-22s %s" % (stage, ref["odb_sha1"],
                                           "equal" if same_odb else row["odb_sha1"],
                                           "; ".join(differing)))
-        if first is not None or (same_odb and not differing):
-            continue
         if differing:
-            first = (stage, ("odb checksum; " if not same_odb else "") + "; ".join(differing))
-            continue
-        following = [other for other in reference[index + 1:] if other["odb_sha1"] != "-"]
-        next_row = build.get(following[0]["stage"]) if following else None
-        if next_row is not None and next_row["odb_sha1"] == following[0]["odb_sha1"]:
-            notes.append("%s: odb checksum only, not carried on: %s equal again"
-                         % (stage, following[0]["stage"]))
-        else:
-            first = (stage, "odb checksum only (cells, wire, vias and slack equal)")
-    for note in notes:
-        print("fingerprints: note %s" % note)
+            figures_differ = True
+        elif not same_odb:
+            checksum_only.append(stage)
+        if first is None and (differing or not same_odb):
+            what = "odb checksum" if not same_odb else ""
+            if differing:
+                what = (what + "; " if what else "") + "; ".join(differing)
+            else:
+                what += " only (cells, wire, vias and slack equal)"
+            first = (stage, what)
+    final_equal = (build.get("eco") is not None
+                   and build["eco"]["odb_sha1"] == reference[-1]["odb_sha1"]
+                   and reference[-1]["stage"] == "eco")
     if first is None:
-        print("fingerprints: every stage equals %s%s" % (
-            reference_path, " but for the notes above" if notes else ""))
+        print("fingerprints: every stage equals %s" % reference_path)
         return 0
-    print("fingerprints: FAIL first departure at %s: %s" % first)
+    print("fingerprints: first departure at %s: %s" % first)
+    if not figures_differ and final_equal:
+        print("fingerprints: note: checksums alone differ at %s, with equal figures and an equal "
+              "final database" % ", ".join(checksum_only))
+        return 0
+    print("fingerprints: FAIL the build departs from %s" % reference_path)
     return 1
 
 

@@ -49,7 +49,7 @@ if python3 tests/flow/fingerprints.py compare "$fault/reference.csv" "$fault" > 
   echo "fingerprints_fault: FAIL the changed copy passed"
   exit 1
 fi
-grep -q "first departure at $stage: odb checksum" "$fault/changed.log" || {
+grep -q "first departure at $stage: odb checksum" "$fault/changed.log" && grep -q "FAIL the build departs" "$fault/changed.log" || {
   echo "fingerprints_fault: FAIL the changed copy did not name $stage"
   tail -n 3 "$fault/changed.log"
   exit 1
