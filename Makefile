@@ -80,6 +80,7 @@ ECO_HOLD_MARGIN  ?= 18
 ECO_PORT_SKEW    ?= 44
 ECO_SRAM_EARLY   ?= 10
 ECO_SLEW_MARGIN  ?= 10
+ECO_ROUTE_RETRIES ?= 3
 
 eco-parasitics:
 	signoff run signoff/matcher.toml -j $(THREADS) --only parasitics --out build/signoff/pre_eco
@@ -88,13 +89,13 @@ ECO_SOURCE_DB   ?= $(RESULTS)/6_final.odb
 
 eco:
 	mkdir -p $(ECO_RESULTS) $(WORK)/reports/eco
-	rm -f $(WORK)/reports/eco/route_fallback.txt
+	rm -f $(WORK)/reports/eco/route_fallback.txt $(WORK)/reports/eco/route_attempts.txt
 	cp $(ECO_SOURCE_DB) $(WORK)/pre_eco.odb
 	set -o pipefail; PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) FLOW_SCAN_EN_FREE=1 \
 	  ECO_DB_IN=$(WORK)/pre_eco.odb ECO_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb \
 	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_REPORTS=$(WORK)/reports/eco \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_SKEW=$(ECO_PORT_SKEW) \
-	  ECO_SRAM_EARLY=$(ECO_SRAM_EARLY) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  ECO_SRAM_EARLY=$(ECO_SRAM_EARLY) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_ROUTE_RETRIES=$(ECO_ROUTE_RETRIES) \
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/matcher/eco.tcl \
 	  2>&1 | tee $(WORK)/reports/eco/eco.log
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc

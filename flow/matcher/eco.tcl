@@ -361,11 +361,78 @@ global_route -end_incremental
 # The database as the router gets it, for a look at a routing failure
 write_db $report_dir/pre_route.odb
 
-# Should a pin still have no access point (DRT-1231), every signal wire
-# but the clock tree's is taken out and the block is routed again on the
-# global route's guides. That is an error path: the layout then departs
-# from an incremental repair, and `make check-eco-route` fails on it.
-if {[catch {detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1} message]} {
+# The router can stop with DRT-1231 on a pin of a net that this stage did
+# not touch. In the run of the rebuild's kind the pin's cell, its net and
+# every cell within 1 um were unchanged, the net kept its wire, and a
+# standalone pin access of the same database gave the pin its preferred
+# access point; the router stopped in its second iteration, once it had
+# ripped that net up beside nets that it was routing again. Which kept nets
+# it rips up is not known before it runs, so the stage takes the named
+# net's wire out too (with the other signal nets of that cell) and routes
+# again, up to ECO_ROUTE_RETRIES times. Each retry is logged (FLW-0981).
+# Should the router still stop, every signal wire but the clock tree's is
+# taken out and the block is routed again on the global route's guides.
+# That is an error path: the layout then departs from an incremental
+# repair, and `make check-eco-route` fails on it.
+proc retry_nets {message} {
+  set block [ord::get_db_block]
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    return {}
+  }
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    return {}
+  }
+  set failing [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  set retry {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" && $iterm ne $failing} {
+      continue
+    }
+    lappend retry $net
+  }
+  return [list $pin_name $retry]
+}
+
+set route_log [open $report_dir/route_attempts.txt w]
+set routed 0
+for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_RETRIES) + 1} {incr attempt} {
+  # The error's text names the pin; the Tcl result holds only its id.
+  utl::teeFileBegin $report_dir/route_attempt_$attempt.log
+  set failed [catch {detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    set routed 1
+    puts $route_log "attempt $attempt: routed"
+    break
+  }
+  set attempt_file [open $report_dir/route_attempt_$attempt.log]
+  set attempt_text [read $attempt_file]
+  close $attempt_file
+  puts $route_log "attempt $attempt: stopped ($message)"
+  set retry [retry_nets $attempt_text]
+  if {$attempt > $::env(ECO_ROUTE_RETRIES) || ![llength $retry]} {
+    break
+  }
+  lassign $retry pin_name retry_nets
+  set names {}
+  foreach net $retry_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend names [$net getName]
+  }
+  utl::warn FLW 981 "eco: detailed route stopped on $pin_name (attempt $attempt), routing its cell's nets again too: $names"
+  puts $route_log "  routed again too: $names"
+}
+close $route_log
+
+if {!$routed} {
   utl::warn FLW 998 "eco: detailed route stopped ($message), routing every signal net but the clock nets again"
   set fallback [open $report_dir/route_fallback.txt w]
   puts $fallback "detailed route stopped: $message"
