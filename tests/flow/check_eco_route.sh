@@ -4,8 +4,9 @@
 # ============================================================================
 # Reads the repair stage's log in DIR (build/matcher/reports/eco). Passes when
 # the stage finished and its detailed route kept every wire that it did not
-# take out itself. Fails when the fall-back on a routing error (FLW-0998)
-# routed the block again, and when the log does not show a finished repair.
+# take out itself, a retry on the cell of a pin named by DRT-1231 (FLW-0981)
+# included. Fails when the fall-back on a routing error (FLW-0998) routed the
+# block again, and when the log does not show a finished repair.
 set -uo pipefail
 
 dir=${1:-build/matcher/reports/eco}
@@ -25,4 +26,10 @@ if grep -q 'FLW-0998' "$log" || [ -e "$dir/route_fallback.txt" ]; then
   grep 'FLW-0998\|DRT-1231' "$log" | head -n 5
   exit 1
 fi
-echo "check_eco_route: incremental, $nets routed again, no fall-back"
+retries=$(grep -c 'FLW-0981' "$log")
+if [ "$retries" -gt 0 ]; then
+  echo "check_eco_route: incremental, $nets routed again, and the cells of $retries named pins after DRT-1231:"
+  grep 'FLW-0981' "$log" | sed 's/^/  /'
+else
+  echo "check_eco_route: incremental, $nets routed again, no fall-back"
+fi
