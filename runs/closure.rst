@@ -524,3 +524,96 @@ enable, caught by the extra bench) survives there, for 29 of 30 mutants
 and 19 of 20 in the control logic, above the bars of 26 and 14. Coverage
 was 99.8% of lines and 99.5% of branches.
 
+
+11. Rebuild Elsewhere
+=====================
+
+11.1 The Rebuild
+----------------
+
+Release 1.0 was rebuilt from a clean clone of commit 3206c21 on another
+machine of the same kind, ``build/`` a link to an empty folder outside the
+checkout, with ``make signoff THREADS=8`` as one command (170 minutes).
+Every own script passed, and the sign-off run ended SIGNOFF FAIL with 29
+passed, on ``rebuilt``:
+
+.. code-block:: text
+
+   fail views/matcher_ss.lib: 427 entries differ from build/handoff/matcher_ss.lib: matcher/mu_valid/timing/rise_constraint/values (63.77853 against 60.93031), ...
+   fail views/matcher_ff.lib: 234 entries differ from build/handoff/matcher_ff.lib: matcher/mu_valid/timing/rise_constraint/values (23.51678 against 20.44144), ...
+
+Its figures against the clean run of section 9:
+
+=================================================  ==================  ==================
+Stage                                              Clean run           Rebuild
+=================================================  ==================  ==================
+Detailed placement, setup                          +18.19 ps           +18.19 ps
+Global route, setup / hold                         +14.06 / +8.42 ps   +14.06 / +8.42 ps
+Detailed route, flow extraction, setup / hold      +35.71 / -0.54 ps   +35.69 / -0.55 ps
+Repair, before (sign-off SPEF)                     +35.71 / +0.68 ps   +35.69 / +0.64 ps
+Repair, new or resized cells                       2,905               2,912
+Repair, detailed route                             no DRT-1231         DRT-1231, fall-back
+After repair, flow extraction                      +36.69 / +14.89 ps  +33.22 / +13.26 ps
+Sign-off setup SS / hold FF                        +36.7 / +13.4 ps    +33.2 / +14.0 ps
+Wire length (sign-off)                             403,651 um          403,188 um
+=================================================  ==================  ==================
+
+11.2 Where the Runs Part
+------------------------
+
+The flow logs print each stage database's sha1. The clean run's and the
+rebuild's are equal through ``2_4_floorplan_pdn`` and differ from
+``3_1_place_gp_skip_io`` on (``18192695f3f94c7f4f5c`` against
+``969dcaf1b76c03481bfc``), the global placement without pins, whose hook
+stitches the scan chains.
+
+On this machine, ``make floorplan`` of commit 3206c21 in a build folder
+under another path, then that stage, wrote ``969dcaf1b76c03481bfc``, the
+rebuild's checksum. Its log equalled the clean run's line by line but for
+the times, every iteration of the global placement included. The stage
+run again on copies of the same floorplan in two more folders (one with
+the clean run's floorplan SDC, whose derates stand in another order) gave
+``18192695f3f94c7f4f5c``, the clean run's.
+That build, continued with the scripts of 3206c21, wrote the rebuild's
+checksums at ``3_2_place_iop``, ``3_3_place_gp``, ``3_5_place_dp`` and
+``4_1_cts``, and its detailed route ended with the rebuild's 402,175 um
+of wire and 776,235 vias. So the departure is no property of the other
+machine: the stage gives one of two databases from run to run.
+
+A dump of both databases of the stage (each instance's name, master,
+place, orientation and status, each net's pins in order, each pin's
+shapes) was equal. 40 bytes of the 44.7 MB file differed, in five places,
+each an exchange of object ids. The stage's hook removed the tie cells
+of the eight ``scan_out`` ports once the chains were stitched, in the
+order that ``lsort -unique`` gave their nets' Tcl handles. A handle is a
+SWIG string of the object's address, such as
+``_0000db4ff8550000_p_odb__dbNet``, and the address changes from run to
+run, since the process's memory layout is randomized. Six runs of a
+script that sorts the same eight handles gave two orders:
+
+.. code-block:: text
+
+   tie nets 8, destroyed in order: {scan_out[3]} {scan_out[5]} {scan_out[7]} {scan_out[1]} {scan_out[4]} {scan_out[6]} {scan_out[0]} {scan_out[2]}
+   tie nets 8, destroyed in order: {scan_out[1]} {scan_out[3]} {scan_out[5]} {scan_out[7]} {scan_out[0]} {scan_out[2]} {scan_out[4]} {scan_out[6]}
+
+The order of removal decides which object ids are free, and the later
+stages give those ids to their new buffers, which changes the order in
+which placement, the tree builder, the router and the repairs meet the
+objects. The hook now removes the tie nets in the order of their names.
+Three runs of the stage with that change, each in a folder of its own,
+wrote ``b134b071d80d18511b0e``.
+
+The global route stage showed a second, smaller difference. Its database
+differed between the signing run and the clean run while every later
+stage was equal. Of two such databases, the dumps above and the dumps of
+every net's routing guides, every pin's preferred access points, every
+instance's access pattern and every module's instances were equal. The
+files differ in one list of object ids, 824 entries against 821: the
+same ids, three repeated in the longer list, which are ids of the input
+pins of hold buffers that the stage's repair inserted. Pin access alone,
+run twice on the clock tree database, wrote equal databases. Which
+structure holds the list was not found. In the build of the rebuild's
+kind the detailed route database also differed in its checksum from the
+rebuild's, with equal wire length and vias. The stage fingerprints
+(section 11.3) therefore pass checksums that differ alone, where every
+figure and the final database are equal, and list them as a note.

@@ -22,6 +22,12 @@ wrote the hand-off views, and ended SIGNOFF PASS with 30 checks passed,
 and every script of the project's own passed in the same run (the clean
 run, `runs/closure.rst`). Release 1.0 is described below.
 
+Release 1.0.1 is under way: 1.0 did not rebuild from a clean clone on
+another machine (`runs/closure.rst`, section 11). The views in `views/`
+and the stage fingerprints in `runs/fingerprints.csv` are those of 1.0.1's
+signing run; the figures below are still release 1.0's (commit 336bfc1)
+until a clean run of 1.0.1 has reproduced them.
+
 ## Targets
 
 The targets of the specification are listed against the measured figures.

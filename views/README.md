@@ -3,16 +3,16 @@
 These files are generated, not edited. `make handoff` writes them to
 `build/handoff/` with `flow/matcher/views.tcl` and
 `flow/matcher/view_derate.py` from the final database of
-`make signoff-flow`. The files here were written by `make handoff` on
-the database of the repair stage (`make eco`, scripts of the commit that
-adds them) run on the routed database that the flow builds from this
-checkout. The sign-off check `rebuilt` compares them with a fresh build,
-and the README says which whole `make signoff` run rebuilt them last.
-`SHA256SUMS` holds the checksums of every view of the clean run, written
-by `make checksums`. The GDS and SPEF carry the date of their run, and the
-resolved func SDC lists the SRAM derates in no fixed order, so those three
-checksums change from run to run. LEF, Liberty, netlist and shift SDC did
-not change between the repair stage's test and the clean run.
+`make signoff-flow`. The files here, and `SHA256SUMS` (written as
+`make checksums` writes it), come from the signing run of release 1.0.1:
+the flow and the repair stage at 8 threads on a fresh clone, whose stage
+fingerprints are `runs/fingerprints.csv`. The sign-off check `rebuilt`
+compares them with a fresh build, and the README says which whole
+`make signoff` run rebuilt them last. The GDS is written with its date
+records cleared (`flow/matcher/gds_clear_dates.py`), the SPEF with an
+empty `*DATE`, and the resolved SDC of each mode with the derates of
+library cells in sorted order, so that the same final database gives the
+same bytes. The README says which views a clean run reproduced.
 
 | File | Content |
 |---|---|
