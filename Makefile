@@ -87,17 +87,26 @@ eco-parasitics:
 
 ECO_SOURCE_DB   ?= $(RESULTS)/6_final.odb
 
+ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) FLOW_SCAN_EN_FREE=1 \
+  ECO_DB_IN=$(WORK)/pre_eco.odb ECO_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_REPORTS=$(WORK)/reports/eco \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_SKEW=$(ECO_PORT_SKEW) \
+  ECO_SRAM_EARLY=$(ECO_SRAM_EARLY) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_ROUTE_RETRIES=$(ECO_ROUTE_RETRIES)
+
+# eco.tcl exits with status 3 when the router stopped on a pin that it names
+# (DRT-1231) and the database is to be routed again in a new session.
 eco:
 	mkdir -p $(ECO_RESULTS) $(WORK)/reports/eco
-	rm -f $(WORK)/reports/eco/route_fallback.txt $(WORK)/reports/eco/route_attempts.txt
+	rm -f $(WORK)/reports/eco/route_fallback.txt $(WORK)/reports/eco/route_attempts.txt \
+	  $(WORK)/reports/eco/route_retry.odb
 	cp $(ECO_SOURCE_DB) $(WORK)/pre_eco.odb
-	set -o pipefail; PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) FLOW_SCAN_EN_FREE=1 \
-	  ECO_DB_IN=$(WORK)/pre_eco.odb ECO_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb \
-	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_REPORTS=$(WORK)/reports/eco \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_SKEW=$(ECO_PORT_SKEW) \
-	  ECO_SRAM_EARLY=$(ECO_SRAM_EARLY) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_ROUTE_RETRIES=$(ECO_ROUTE_RETRIES) \
-	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/matcher/eco.tcl \
-	  2>&1 | tee $(WORK)/reports/eco/eco.log
+	set -o pipefail; $(ECO_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/matcher/eco.tcl \
+	  2>&1 | tee $(WORK)/reports/eco/eco.log; status=$$?; attempt=1; \
+	while [ $$status -eq 3 ]; do \
+	  attempt=$$((attempt + 1)); \
+	  $(ECO_ENV) ECO_ROUTE_ATTEMPT=$$attempt $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	    flow/matcher/eco_retry.tcl 2>&1 | tee -a $(WORK)/reports/eco/eco.log; status=$$?; \
+	done; exit $$status
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds

@@ -7,22 +7,7 @@ set project_dir  $::env(PROJECT_DIR)
 set report_dir   $::env(ECO_REPORTS)
 file mkdir $report_dir
 
-# ----------------------------------------------------------------------------
-# Corners and libraries
-# ----------------------------------------------------------------------------
-
-define_corners slow fast
-foreach {corner suffix} {slow SS fast FF} {
-  foreach flavor {LVT RVT SLVT} {
-    foreach group {AO OA SIMPLE INVBUF SEQ} {
-      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${suffix}_nldm_*.lib*] {
-        read_liberty -corner $corner $lib
-      }
-    }
-  }
-  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram_256x64.lib
-  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_128x64.lib
-}
+source $project_dir/flow/matcher/eco_session.tcl
 
 read_db $::env(ECO_DB_IN)
 set block [ord::get_db_block]
@@ -47,14 +32,6 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
   write_spef $report_dir/before.spef
   read_spef $report_dir/before.spef
   set parasitics "extracted here"
-}
-
-proc timing_summary {label} {
-  set setup [sta::worst_slack_cmd max]
-  set hold  [sta::worst_slack_cmd min]
-  set tns   [sta::total_negative_slack_cmd max]
-  utl::info FLW 991 [format "eco: %-8s setup %8.2f ps, TNS %9.2f ps, hold %8.2f ps" \
-    $label [expr {$setup * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}]]
 }
 
 timing_summary before
@@ -361,115 +338,8 @@ global_route -end_incremental
 # The database as the router gets it, for a look at a routing failure
 write_db $report_dir/pre_route.odb
 
-# The router can stop with DRT-1231 on a pin of a net that this stage did
-# not touch. In the run of the rebuild's kind the pin's cell, its net and
-# every cell within 1 um were unchanged, the net kept its wire, and a
-# standalone pin access of the same database gave the pin its preferred
-# access point; the router stopped in its second iteration, once it had
-# ripped that net up beside nets that it was routing again. Which kept nets
-# it rips up is not known before it runs, so the stage takes the named
-# net's wire out too (with the other signal nets of that cell) and routes
-# again, up to ECO_ROUTE_RETRIES times. Each retry is logged (FLW-0981).
-# Should the router still stop, every signal wire but the clock tree's is
-# taken out and the block is routed again on the global route's guides.
-# That is an error path: the layout then departs from an incremental
-# repair, and `make check-eco-route` fails on it.
-proc retry_nets {message} {
-  set block [ord::get_db_block]
-  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    return {}
-  }
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    return {}
-  }
-  set failing [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-  set retry {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    if {[$net getSigType] eq "CLOCK" && $iterm ne $failing} {
-      continue
-    }
-    lappend retry $net
-  }
-  return [list $pin_name $retry]
-}
-
-set route_log [open $report_dir/route_attempts.txt w]
-set routed 0
-for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_RETRIES) + 1} {incr attempt} {
-  # The error's text names the pin; the Tcl result holds only its id.
-  utl::teeFileBegin $report_dir/route_attempt_$attempt.log
-  set failed [catch {detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} {
-    set routed 1
-    puts $route_log "attempt $attempt: routed"
-    break
-  }
-  set attempt_file [open $report_dir/route_attempt_$attempt.log]
-  set attempt_text [read $attempt_file]
-  close $attempt_file
-  puts $route_log "attempt $attempt: stopped ($message)"
-  set retry [retry_nets $attempt_text]
-  if {$attempt > $::env(ECO_ROUTE_RETRIES) || ![llength $retry]} {
-    break
-  }
-  lassign $retry pin_name retry_nets
-  set names {}
-  foreach net $retry_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend names [$net getName]
-  }
-  utl::warn FLW 981 "eco: detailed route stopped on $pin_name (attempt $attempt), routing its cell's nets again too: $names"
-  puts $route_log "  routed again too: $names"
-}
-close $route_log
-
-if {!$routed} {
-  utl::warn FLW 998 "eco: detailed route stopped ($message), routing every signal net but the clock nets again"
-  set fallback [open $report_dir/route_fallback.txt w]
-  puts $fallback "detailed route stopped: $message"
-  close $fallback
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
-}
-
-# ----------------------------------------------------------------------------
-# Fill and results
-# ----------------------------------------------------------------------------
-
-set fill_cells {}
-foreach flavor {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement
-
-write_db $::env(ECO_DB_OUT)
-
-# The extraction drops the router's patches, so the database is written
-# first. The timer sees the extraction only once it is read back as SPEF.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $report_dir/after.spef
-read_spef $report_dir/after.spef
-timing_summary after
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -format full_clock_expanded > $report_dir/after_setup.rpt
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -format full_clock_expanded > $report_dir/after_hold.rpt
-report_check_types -max_slew -max_capacitance -violators > $report_dir/after_electrical.rpt
-utl::info FLW 994 "eco: parasitics before repair $parasitics, after repair extracted here"
+# The first routing attempt runs in this session. route_attempt and the
+# results are shared with the retry session (eco_session.tcl,
+# eco_retry.tcl, eco_finish.tcl).
+route_attempt 1
+source $project_dir/flow/matcher/eco_finish.tcl
