@@ -34,6 +34,11 @@ Signing run, sign-off       66f4ec5   GDS, sign-off        +38.24   0        +10
 Clean run, routed           336bfc1   GDS, flow RC         +35.71   0        -0.54                0          75,069       closure.rst
 Clean run, after repair     336bfc1   GDS, flow RC         +36.69   0        +14.89               0          77,974       closure.rst
 Clean run, sign-off         336bfc1   GDS, sign-off        +36.69   0        +13.37   0           0 (4)      77,974       closure.rst
+Rebuild of 1.0 (6)          3206c21   GDS, sign-off        +33.2             +14.0                                    closure.rst
+Rebuild kind, repair (7)    c4a1d73   GDS, flow RC         +34.39   0        +13.36               0                   closure.rst
+1.0.1 signing, routed       0c044a8   GDS, flow RC         +36.92   0        -0.25                0      75,069       closure.rst
+1.0.1 signing, repaired     c6a1d0e   GDS, flow RC         +43.84   0        +14.63               0                   closure.rst
+1.0.1 clean run, sign-off   c4a1d73   GDS, sign-off        +43.84   0        +13.59   0           0 (4)  77,961       closure.rst
 ==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================
 
 Cells count the synthesized netlist at synthesis and the placed standard
@@ -55,3 +60,11 @@ hold at FF).
 (5) The repair stage tried on the first routed database. Its slack is the
 repair's own figure on sign-off's parasitics before the touched nets were
 routed again, and that database was not carried on.
+
+(6) Release 1.0 rebuilt from a clean clone on another machine of the same
+kind. Its figures are those given with it (sign-off setup at SS and hold
+at FF), and its database is not here.
+
+(7) The repair stage of the release on the routed database of a build of
+the rebuild's kind made here (commit 3206c21's flow, whose scan stitching
+gave the rebuild's checksums). Sign-off was not run on it.

@@ -747,3 +747,103 @@ of the resolved SDC. On release 1.0's clean run and on the repair test of
 section 8.4, whose final databases are byte-identical, the GDS were then
 equal, the SPEF equal but for the date line, and the func SDC equal once
 its derates were sorted.
+
+11.6 Release 1.0.1
+------------------
+
+The signing run took the flow (``make place``, ``cts``, ``grt``,
+``route``, ``final``) and the repair stage (``make eco-parasitics`` and
+``make eco``) at 8 threads through a fresh clone of commit 0c044a8, whose
+flow up to the routed database is that of the release, with the repair
+stage of commit c6a1d0e, whose path without a routing error is that of the
+release. Its router met no DRT-1231. ``make handoff`` then wrote the views
+that ``views/`` holds, and ``tests/flow/fingerprints.py`` its
+fingerprints. The stages gave the figures below, against release 1.0's
+clean run.
+
+====================================  ==================  ==================
+Figure                                1.0 clean run       1.0.1 signing
+====================================  ==================  ==================
+Detailed placement, setup (ps)        +18.19              +18.19
+Global route, setup / hold (ps)       +14.06 / +8.42      +14.06 / +8.42
+Detailed route, wire (um) / vias      402,192 / 776,266   402,172 / 776,172
+Detailed route, flow RC (ps)          +35.71 / -0.54      +36.92 / -0.25
+Repair, new or resized cells          2,905               2,892
+After repair, flow RC (ps)            +36.69 / +14.89     +43.84 / +14.63
+====================================  ==================  ==================
+
+Slack is given as setup / hold, the worst over both corners of the flow.
+
+The clean run of release 1.0.1 was ``make signoff THREADS=8`` as one
+command on a fresh clone of commit c4a1d73 in a folder of a new name, with
+an empty build folder and the default HOME and TMPDIR, from 06:25 on
+2026-12-25. Every stage's fingerprint equalled the signing run's, the
+final database included, and its GDS had the checksum of the committed
+views.
+
+A second fresh clone of c4a1d73, in a third folder with HOME and TMPDIR
+of its own and at a lower priority, ran ``make signoff-flow THREADS=8``
+beside it, to the repaired database and its GDS. Its figures equalled the
+signing run's at every stage, and so did its checksums up to the clock
+tree. From the global route stage on, the checksums differed, the final
+database's included, so its comparison failed:
+
+.. code-block:: text
+
+   fingerprints: first departure at 5_1_grt: odb checksum only (cells, wire, vias and slack equal)
+   fingerprints: FAIL the build departs from runs/fingerprints.csv
+
+A dump of both final databases (every instance's master, place,
+orientation and status, every net's pins, wire length and wire size) was
+equal, and both GDS had the committed checksum
+(``8051cbddbc37516e02e7bb9c204ce3f1b8df26131c0130a1109a4703f2cde1d8``).
+So the difference of the global route database of section 11.2 can run on
+to the final database without a change of layout, and the comparison then
+fails where the layout is equal. This is listed as a weakness. Both
+clones ran on this machine; another machine was not tried.
+
+The clean run ended after 2 hours and 23 minutes with 18 of 18 steps
+passed and its sign-off as below:
+
+.. code-block:: text
+
+   fingerprints: every stage equals runs/fingerprints.csv
+   check_eco_route: incremental, 39801 nets routed again, no fall-back
+   SIGNOFF PASS matcher: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its nine hand-off views had the checksums of ``views/SHA256SUMS``, which
+were written from the signing run's views. Its figures against release
+1.0's clean run:
+
+=====================================  ==================  ==================
+Figure                                 1.0 clean run       1.0.1 clean run
+=====================================  ==================  ==================
+Setup at SS, sign-off (ps)             +36.7               +43.8
+Hold at FF / SS, sign-off (ps)         +13.4 / +29.6       +13.6 / +30.6
+Setup in shift mode at SS (ps)         +262.4              +266.4
+Skew, sign-off (ps)                    62.8                61.5
+Skew, own check, SS / FF (ps)          71.4 / 65.6         71.1 / 64.1
+Port register offset at FF (ps)        40.9                39.4
+Clock slew (ps)                        27.8                28.6
+Worst cell slew at FF (ns)             0.3055              0.3049
+Static drop, VSS / VDD                 1.37% / 1.38%       1.36% / 1.37%
+Power (mW)                             63.42               63.42
+Cells as placed                        77,974              77,961
+SLVT share                             22.07%              22.07%
+Idle power ratio, TT / SS              11.33% / 16.66%     11.33% / 16.66%
+Wire length (um)                       403,651             403,631
+=====================================  ==================  ==================
+
+``signoff run signoff/matcher.toml --release`` on the clean run's
+database, in its checkout (commit c4a1d73 with the ``runs/signoff.csv``
+that the run had just written), ended as below. The main bench caught 29
+of 30 mutants and 19 of 20 in the control logic, since mutant 3 is caught
+only by the extra bench (section 5).
+
+.. code-block:: text
+
+   SIGNOFF PASS matcher: 31 passed; not applicable: frozen, antenna, levels
+
+``make ci`` on a clean clone of commit 0b25a20, with an empty HOME and 6
+threads, passed 8 of 8 steps in 14.4 minutes while the clean run was
+running on the same machine.
