@@ -519,7 +519,7 @@ SRAMs is 84 um tall plus its channel, so both fit the core.
 
 The cells of the synthesized netlist are given below by unit, without the
 eight macros. The figures come from the synthesis of commit 47afc98,
-whose netlist the clean run of commit 336bfc1 rebuilt unchanged, and whose
+whose netlist the clean runs of commits 336bfc1 and c4a1d73 rebuilt unchanged, and whose
 cell area is 9,932 um2 with the scan flops.
 
 ==========================================  ==========
@@ -544,9 +544,10 @@ larger because the twelve lanes and the reduction carry most of the
 arithmetic, and ``LANES = 12`` is the lane count that keeps 7 cycles per
 pair (section 2.1). Nothing was added to reach a size or removed to meet
 one. Timing repair, hold buffers, the clock tree and scan add to the
-synthesized count. In the clean run the block held 71,260 cells after
-detailed placement, 74,585 after the clock tree, 75,069 after routing and
-77,974 after the repair stage, without taps and fill.
+synthesized count. In the clean run of release 1.0 the block held 71,260
+cells after detailed placement, 74,585 after the clock tree, 75,069 after
+routing and 77,974 after the repair stage, without taps and fill. In that
+of release 1.0.1 it held 77,961 after the repair stage.
 
 8.2 Pipeline timing
 -------------------
