@@ -15,12 +15,11 @@ copies. The outline is 177.984 um by 179.28 um, as given in the LEF.
 Ports and record formats are specified in "Cooper-MTM Sector Matcher:
 Interface".
 
-The figures in this document come from the clean run: ``make signoff``
-on a fresh clone of commit 336bfc1 with an empty build folder, which
-rebuilt the block, wrote the views, ran the sign-off (SIGNOFF PASS) and
-the project's own scripts. Where a figure is from another run on the same
-final database, the table says so. The scripts that give each figure are
-named with it.
+The figures in this document come from the clean run of release 1.0.1: ``make signoff``
+on a fresh clone of commit c4a1d73 with an empty build folder (on
+2026-12-25), which rebuilt the block, wrote the views, ran the sign-off
+(SIGNOFF PASS) and the project's own scripts. The scripts that give each
+figure are named with it.
 
 2. Hand-off Views
 =================
@@ -86,15 +85,13 @@ timing at chip level.
 The standard-cell power at full load (four pairs per crossing) and idle
 (tracks streaming, no muons) is given below. Both come from the
 testbench's workload run on the final netlist with extracted parasitics,
-with ``make power-ratio``. TT is the clean run's. SS was read by the same
-script of commit 2486c8f on a database byte-identical to the clean run's
-final one (the repair stage's test on the signing run's routed database).
-No FF figure exists.
+with ``make power-ratio``, which reads TT and SS in the clean run. No FF
+figure exists.
 
 ======  ===========  ============  ==========  =========  ========
 Corner  Window       Sequential    Combin.     Clock      Total
 ======  ===========  ============  ==========  =========  ========
-TT      Full load    10.39 mW      17.91 mW    10.12 mW   38.42 mW
+TT      Full load    10.39 mW      17.91 mW    10.11 mW   38.41 mW
 TT      Idle         1.48 mW       0.75 mW     2.12 mW    4.35 mW
 SS      Full load    8.64 mW       16.20 mW    8.31 mW    33.15 mW
 SS      Idle         1.39 mW       2.33 mW     1.80 mW    5.52 mW
@@ -121,9 +118,8 @@ All eight                8      53.28 mW              16 mW
 =======================  =====  ====================  ==================
 
 The sign-off count is 3.3 times the specification's. The total is the
-clean run's sign-off figure (53.28 mW), and the split by macro was read
-from the power and IR inputs of the earlier signing run, whose macro total
-was the same to 0.1 uW.
+clean run's sign-off figure (53.28 mW), and the split by macro is the
+per-instance power of the same sign-off run.
 
 5. Power Pins and Grid
 ======================
@@ -152,8 +148,8 @@ the specification's 2 mW.
 =====  ========  =======  ==============================  ====================
 Rail   Drop      Share    Worst point                     Run
 =====  ========  =======  ==============================  ====================
-VDD    9.6 mV    1.38%    clock_sram_4 (24.9, 174.2 um)   clean run, 336bfc1
-VSS    9.6 mV    1.37%    clock_sram_8 (25.7, 174.4 um)   clean run, 336bfc1
+VDD    9.6 mV    1.37%    clock_sram_4 (24.9, 174.2 um)   clean run, c4a1d73
+VSS    9.6 mV    1.36%    clock_sram_8 (25.7, 174.4 um)   clean run, c4a1d73
 =====  ========  =======  ==============================  ====================
 
 The specification's limit for the block is 3% per rail. The drop of the chip's grid up to the M9 straps adds to
@@ -174,17 +170,17 @@ arrival on sign-off's extraction in func mode, without derates, from
 ==========  ======  =========  =====  ========  ========  ========  ========
 Clock       Corner  Sinks      Count  Mean      Minimum   Maximum   Skew
 ==========  ======  =========  =====  ========  ========  ========  ========
-core_clk    SS      registers  6947   298.6 ps  269.8 ps  337.5 ps  67.7 ps
-core_clk    SS      SRAMs      12     280.9 ps  269.5 ps  312.2 ps  42.7 ps
-ring_clk    SS      registers  479    100.8 ps  97.1 ps   106.3 ps  9.2 ps
-core_clk    FF      registers  6947   189.4 ps  169.7 ps  232.2 ps  62.5 ps
-core_clk    FF      SRAMs      12     187.6 ps  174.4 ps  207.7 ps  33.3 ps
-ring_clk    FF      registers  479    66.1 ps   61.8 ps   71.4 ps   9.6 ps
+core_clk    SS      registers  6947   298.7 ps  268.5 ps  335.9 ps  67.4 ps
+core_clk    SS      SRAMs      12     280.0 ps  268.2 ps  312.3 ps  44.1 ps
+ring_clk    SS      registers  479    100.8 ps  97.1 ps   106.1 ps  9.0 ps
+core_clk    FF      registers  6947   189.5 ps  169.7 ps  230.7 ps  61.0 ps
+core_clk    FF      SRAMs      12     186.7 ps  173.6 ps  207.8 ps  34.2 ps
+ring_clk    FF      registers  479    66.1 ps   61.8 ps   71.3 ps   9.5 ps
 ==========  ======  =========  =====  ========  ========  ========  ========
 
-The core_clk skew over all sinks with the 5% derates is 71.4 ps at SS and
-65.6 ps at FF in both modes (``make check-skew``), and the sign-off run
-gives 62.8 ps, against the specification's limit of 80 ps. The latest
+The core_clk skew over all sinks with the 5% derates is 71.1 ps at SS and
+64.1 ps at FF in both modes (``make check-skew``), and the sign-off run
+gives 61.5 ps, against the specification's limit of 80 ps. The latest
 sinks are the port registers of ``u_track_input`` at the west edge.
 
 6.2 Clock Tree at Chip Level
@@ -194,7 +190,7 @@ The port budgets of section 7 count from the mean arrival at the block's
 registers. To leave the full outside budget, the chip's registers that
 exchange data with a sector are clocked one mean insertion delay after
 that sector's core_clk pin. Sign-off's mean core_clk arrival at the
-block's registers is 297.1 ps at SS and 188.2 ps at FF (clean run), so the
+block's registers is 297.2 ps at SS and 188.3 ps at FF (clean run), so the
 chip's branch to those registers must follow the 108.9 ps between the
 corners, or the difference is lost at one of them. The
 twelve sectors are identical, and the chip's tree balances them by
@@ -258,9 +254,9 @@ a delay of the SDC is seen at the block's pins shifted by that arrival
 ==========  ======  ================  ================
 Clock       Corner  Early arrival     Late arrival
 ==========  ======  ================  ================
-core_clk    SS      265.0 ps          313.3 ps
-ring_clk    SS      89.2 ps           106.0 ps
-core_clk    FF      169.3 ps          199.3 ps
+core_clk    SS      265.8 ps          312.7 ps
+ring_clk    SS      89.4 ps           105.7 ps
+core_clk    FF      170.2 ps          198.5 ps
 ring_clk    FF      59.0 ps           69.5 ps
 ==========  ======  ================  ================
 
@@ -278,11 +274,11 @@ adders of section 2 in the clean run.
 Ports           SS setup,    SS setup,    Gap      FF hold,  FF hold,  Gap
                 view         flat                  view      flat
 ==============  ===========  ===========  =======  ========  ========  =======
-trk\_\*         80.9 ps      80.9 ps      0.0 ps   11.3 ps   11.3 ps   0.0 ps
-mu\_\*          126.9 ps     126.9 ps     0.0 ps   10.0 ps   10.0 ps   0.0 ps
-res\_\*         196.5 ps     196.2 ps     0.3 ps   52.6 ps   52.9 ps   -0.3 ps
-ring_in\_\*     14,464.6 ps  14,464.6 ps  0.0 ps   13.6 ps   13.6 ps   0.0 ps
-ring_out\_\*    14,814.3 ps  14,814.0 ps  0.3 ps   42.5 ps   42.8 ps   -0.3 ps
+trk\_\*         80.1 ps      80.1 ps      0.0 ps   12.8 ps   12.8 ps   0.0 ps
+mu\_\*          130.7 ps     130.7 ps     0.0 ps   11.3 ps   11.3 ps   0.0 ps
+res\_\*         195.7 ps     195.4 ps     0.3 ps   51.4 ps   51.8 ps   -0.4 ps
+ring_in\_\*     14,463.7 ps  14,463.7 ps  0.0 ps   14.2 ps   14.2 ps   0.0 ps
+ring_out\_\*    14,814.0 ps  14,813.7 ps  0.3 ps   42.5 ps   42.8 ps   -0.3 ps
 ==============  ===========  ===========  =======  ========  ========  =======
 
 The check passes, with a limit of 5 ps for each group and port. The
@@ -298,7 +294,7 @@ The flat FF hold slacks of the table above are the margin that the block
 leaves to the chip with an outside minimum delay of 0 ps. The chip's
 data may reach the input pins that much before the mean clock arrival at
 the block's registers, and its capture on the result and ring outputs may
-be that much late, before hold fails. The smallest margin is 10.0 ps on
+be that much late, before hold fails. The smallest margin is 11.3 ps on
 ``mu_*``. Hold at chip level can be judged on the FF view, whose slack
 at each port is within 5 ps of the flat block's.
 
@@ -312,7 +308,7 @@ outline, so the chip routes nothing over the block and reaches it only at
 the signal pins on its edges and at the M9 straps.
 
 The flow places filler cells but inserts no metal fill. The block passes
-DRC without fill (sign-off ``drc``, clean run, commit 336bfc1), so metal
+DRC without fill (sign-off ``drc``, clean run, commit c4a1d73), so metal
 fill is the chip's, and the chip's fill must stay off
 the block's outline on every layer that the LEF obstructs.
 

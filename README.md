@@ -109,6 +109,12 @@ Open and known weaknesses:
   difference stops there, the fingerprint comparison passes it as a note;
   in the second clone it ran on to the final database, whose layout and
   GDS were equal, and the comparison failed.
+- `make power-ratio` writes the detailed power reports of both windows
+  (`full.power.rpt`, `idle.power.rpt`) again at SS, so after a run they
+  hold SS, while the summary reports of each corner are right.
+- Ten `res_data` bits have no timing arcs in the Liberty views (sign-off
+  lists them as constant outputs); the integration notes' pin section does
+  not name them.
 - The router can stop with DRT-1231 on a net that the repair stage kept
   (seen on the layout of 1.0's rebuild, not on 1.0.1's). The stage then
   routes that cell's nets again in a new session. Why the router finds no
