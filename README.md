@@ -112,9 +112,9 @@ Open and known weaknesses:
 - `make power-ratio` writes the detailed power reports of both windows
   (`full.power.rpt`, `idle.power.rpt`) again at SS, so after a run they
   hold SS, while the summary reports of each corner are right.
-- Ten `res_data` bits have no timing arcs in the Liberty views (sign-off
-  lists them as constant outputs); the integration notes' pin section does
-  not name them.
+- The ten constant bits `res_data[63:54]` have no timing arcs in the Liberty
+  views (the sign-off configuration lists them as constant outputs); the
+  integration notes' pin section does not name them.
 - The router can stop with DRT-1231 on a net that the repair stage kept
   (seen on the layout of 1.0's rebuild, not on 1.0.1's). The stage then
   routes that cell's nets again in a new session. Why the router finds no
