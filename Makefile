@@ -76,7 +76,8 @@ gds: final
 ECO_RESULTS      = $(WORK)/results/asap7/matcher/eco
 ECO_SPEF_DIR    ?= build/signoff/pre_eco/parasitics
 ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN  ?= 18
+ECO_HOLD_MARGIN  ?= 15
+ECO_RECOVER_MARGIN ?= 20
 ECO_PORT_SKEW    ?= 44
 ECO_SRAM_EARLY   ?= 10
 ECO_SLEW_MARGIN  ?= 10
@@ -91,6 +92,7 @@ ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) FLOW_S
   ECO_DB_IN=$(WORK)/pre_eco.odb ECO_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb \
   ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_REPORTS=$(WORK)/reports/eco \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_SKEW=$(ECO_PORT_SKEW) \
+  ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) \
   ECO_SRAM_EARLY=$(ECO_SRAM_EARLY) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_ROUTE_RETRIES=$(ECO_ROUTE_RETRIES)
 
 # eco.tcl exits with status 3 when the router stopped on a pin that it names

@@ -8,6 +8,7 @@ set report_dir   $::env(ECO_REPORTS)
 file mkdir $report_dir
 
 source $project_dir/flow/matcher/eco_session.tcl
+source $project_dir/flow/matcher/vt_recover.tcl
 
 read_db $::env(ECO_DB_IN)
 set block [ord::get_db_block]
@@ -44,10 +45,14 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_
 # Repair
 # ----------------------------------------------------------------------------
 
-# Cells as they stand, so that only new and resized cells move later
+# Cells as they stand, so that only new and resized cells move later. A
+# change of threshold flavor alone keeps the footprint and the pins.
+proc footprint {inst} {
+  return [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  dict set before [$inst getName] [list [footprint $inst] [$inst getPlacementStatus]]
 }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
@@ -236,6 +241,24 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,
 # the 320 ps limit. Nets within the margin of a limit get a stronger driver
 # or a buffer now, before they are routed again.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
+# ----------------------------------------------------------------------------
+# Threshold recovery
+# ----------------------------------------------------------------------------
+
+# Every cell off the clock tree that keeps ECO_RECOVER_MARGIN of setup at SS
+# goes from SLVT to LVT, and then from LVT to RVT. At SS a step slows a cell
+# by about 20% (SLVT to LVT) and 27% (LVT to RVT), and cuts its leakage by
+# about 6 and 7 times. The slower cells add hold slack, so recovery comes
+# before the hold repair.
+set period [get_property [get_clocks core_clk] period]
+vt_recover SL L $::env(ECO_RECOVER_MARGIN) 0.20 $period 4
+timing_summary to_lvt
+vt_recover L R $::env(ECO_RECOVER_MARGIN) 0.27 $period 4
+timing_summary to_rvt
+
+# Hold buffers in RVT give the most delay for the least leakage
+set_dont_use {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 timing_summary repaired
 
@@ -247,7 +270,7 @@ set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      && [lindex [dict get $before $name] 0] eq [footprint $inst]} {
     if {[$inst getPlacementStatus] ne "FIRM"} {
       $inst setPlacementStatus LOCKED
     }
