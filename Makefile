@@ -360,7 +360,7 @@ ci:
 # Scan shift and idle power
 # ----------------------------------------------------------------------------
 
-.PHONY: scan-sim scan-sim-fault power-ratio
+.PHONY: scan-sim scan-sim-fault power-ratio power-ratio-fault power-breakdown
 
 SIM_THREADS ?= 2
 
@@ -373,8 +373,18 @@ scan-sim-fault:
 	THREADS=$(SIM_THREADS) bash tests/scan/fault.sh build/scan_sim
 	THREADS=$(SIM_THREADS) bash tests/scan/fault_gate.sh build/scan_sim
 
+# POWER_DB names another database, and POWER_VCD_DIR a folder of an earlier
+# run's full.vcd and idle.vcd, which skips the bench.
 power-ratio:
 	THREADS=$(SIM_THREADS) bash tests/power/run.sh build/power_ratio
+
+# Needs the VCDs of a power-ratio run. The limit is lowered to 10%, below the
+# TT figure.
+power-ratio-fault:
+	THREADS=$(SIM_THREADS) bash tests/power/fault.sh build/power_ratio
+
+power-breakdown:
+	THREADS=$(SIM_THREADS) bash tests/power/breakdown.sh build/power_breakdown
 
 # ----------------------------------------------------------------------------
 # Full sign-off

@@ -2,66 +2,12 @@
 # power_ratio.tcl  Idle to full-load standard-cell power from bench activity
 # ============================================================================
 
-set database   $::env(POWER_DB)
 set scope      $::env(POWER_SCOPE)
 set report_dir $::env(POWER_OUT)
-set corner     [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "TT"}]
+set limit_pct  [expr {[info exists ::env(POWER_LIMIT_PCT)] ? $::env(POWER_LIMIT_PCT) : 15.0}]
 
-read_db $database
-
-# ----------------------------------------------------------------------------
-# Libraries
-# ----------------------------------------------------------------------------
-
-# Sign-off reads power at TT, and the limit is judged there. SS is read for
-# the integration notes. The SRAMs have one typical view only.
-set corners {TT {0.7 25} SS {0.63 100}}
-if {![dict exists $corners $corner]} {
-  utl::error FLW 973 "power_ratio: unknown POWER_CORNER $corner"
-}
-lassign [dict get $corners $corner] supply temperature
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach flavor {LVT RVT SLVT} {
-  foreach group {AO OA SIMPLE INVBUF SEQ} {
-    set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]
-    if {[llength $files] != 1} {
-      utl::error FLW 974 "power_ratio: expected one $group $flavor $corner library, found [llength $files]"
-    }
-    read_liberty [lindex $files 0]
-  }
-}
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_sdc constraints/func.sdc
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-source flow/matcher/rc.tcl
-
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-
-# Before the clock tree exists the clocks stay ideal, because the slew of an
-# unbuffered clock net would inflate the internal power of every flop.
-if {$routed} {
-  set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-
-  # The timer sees the extraction only once it is read back as SPEF
-  write_spef $report_dir/extracted.spef
-  read_spef $report_dir/extracted.spef
-  set parasitics "extracted from the routed database"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from placement, no routing yet"
-}
+source tests/power/session.tcl
+set suffix [string tolower $corner]
 
 # ----------------------------------------------------------------------------
 # Clock nets driven by ports
@@ -128,11 +74,19 @@ proc window_power {name vcd scope report_dir} {
       utl::error FLW 970 "power_ratio: no $group line in $report_dir/$name.power.rpt"
     }
   }
+
+  set file [open $report_dir/$name.annotation.rpt]
+  set annotation [read $file]
+  close $file
+  if {![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} {
+    utl::error FLW 969 "power_ratio: no unannotated count in $report_dir/$name.annotation.rpt"
+  }
+  dict set groups unannotated $unannotated
   return $groups
 }
 
-set full [window_power full $::env(FULL_VCD) $scope $report_dir]
-set idle [window_power idle $::env(IDLE_VCD) $scope $report_dir]
+set full [window_power full_$suffix $::env(FULL_VCD) $scope $report_dir]
+set idle [window_power idle_$suffix $::env(IDLE_VCD) $scope $report_dir]
 lassign [port_nets $routed $supply] port_nets_power port_net_lines
 
 proc cell_power {groups} {
@@ -147,7 +101,6 @@ if {$full_reported <= 0.0} {
 }
 set reported_pct [expr {100.0 * $idle_reported / $full_reported}]
 set ratio_pct    [expr {100.0 * $idle_cells / $full_cells}]
-set limit_pct    15.0
 
 # ----------------------------------------------------------------------------
 # Result
@@ -160,8 +113,9 @@ proc mw {watts} {
 set lines {}
 lappend lines "database      $database"
 lappend lines "parasitics    $parasitics"
-lappend lines "liberty       $corner ($supply V, $temperature C), LVT RVT SLVT cells, SRAMs left out"
+lappend lines "liberty       $corner ($supply V, $temperature C), LVT RVT SLVT cells, SRAMs typical (0.7 V, 25 C) and left out"
 lappend lines "activity      $::env(FULL_VCD), $::env(IDLE_VCD) (scope $scope)"
+lappend lines "unannotated   [dict get $full unannotated] pins full, [dict get $idle unannotated] pins idle"
 lappend lines {*}$port_net_lines
 lappend lines ""
 lappend lines [format "%-6s %10s %10s %10s %10s %10s %10s %10s" \
@@ -174,24 +128,22 @@ foreach {name groups reported cells} [list full $full $full_reported $full_cells
 lappend lines "(mW; report. is report_power's standard cells, std_cell adds the port-driven clock nets)"
 lappend lines ""
 lappend lines [format "ratio without clock nets  %6.2f %%" $reported_pct]
-lappend lines [format "idle / full               %6.2f %% (limit %.0f %%)" $ratio_pct $limit_pct]
+lappend lines [format "idle / full               %6.2f %% (limit %g %%)" $ratio_pct $limit_pct]
 
-if {$corner ne "TT"} {
-  set verdict "power ratio at $corner given, judged at TT only"
-} elseif {$ratio_pct > $limit_pct} {
-  set verdict "POWER RATIO FAIL"
-} else {
-  set verdict "POWER RATIO PASS"
-}
-lappend lines $verdict
+set verdict [expr {$ratio_pct > $limit_pct ? "FAIL" : "PASS"}]
+lappend lines "POWER RATIO $verdict at $corner"
 
-set file [open $report_dir/power_ratio_[string tolower $corner].rpt w]
+# One line for the summary of run.sh
+lappend lines [format "corner %s %.4f %.4f %.2f %g %s" $corner \
+  [expr {1e3 * $full_cells}] [expr {1e3 * $idle_cells}] $ratio_pct $limit_pct $verdict]
+
+set file [open $report_dir/power_ratio_$suffix.rpt w]
 puts $file "# generated by tests/power/power_ratio.tcl"
 foreach line $lines {
   puts $line
   puts $file $line
 }
 close $file
-if {$corner eq "TT" && $ratio_pct > $limit_pct} {
+if {$verdict ne "PASS"} {
   exit 1
 }
