@@ -599,10 +599,13 @@ Idle power is taken with tracks streaming and no muons, and full load
 with four pairs per crossing, both from the testbench's workload run and
 for standard cells only. The idle figure rests on the gates of section 5,
 which stop everything but the track path, the port registers, the
-configuration write stage and the control. The limit is judged at TT
-(0.7 V, 25 C), the corner at which sign-off reads power. At SS (0.63 V,
-100 C) leakage raises the idle share, and that ratio is reported in the
-integration notes without a limit.
+configuration write stage and the control. The limit holds at TT
+(0.7 V, 25 C), SS (0.63 V, 100 C) and FF (0.77 V, 0 C), because the top
+level budgets the twelve instances at the corners of its power plan. At
+SS leakage is the largest part of idle power, and most of it comes from
+SLVT cells in the gated lanes, seeding and reduction. The repair stage
+therefore moves every cell off the clock tree that keeps 20 ps of setup
+at SS from SLVT to LVT, and then from LVT to RVT, before the hold repair.
 
 9. Sign-off targets
 ===================
@@ -621,7 +624,8 @@ Port budgets                      Section 8.3             Sign-off timing, port 
 Port register arrival             Sign-off bound          Sign-off clocks check
 core_clk skew                     80 ps                   Skew script after the clock tree and
                                                           on the final layout, at SS and FF
-Idle power                        15% of full load        Power ratio script, workload run
+Idle power                        15% of full load at     Power ratio script, workload run
+                                  TT, SS and FF
 SLVT share                        25% of cells            SLVT share script, final netlist
 Static IR drop                    3% per rail             Sign-off IR, macros at their
                                                           Liberty power plus 2 mW

@@ -26,6 +26,7 @@ step "reset xcheck"       make --no-print-directory reset-xcheck
 step "scan shift"         make --no-print-directory scan-sim
 step "scan shift faults"  make --no-print-directory scan-sim-fault
 step "power ratio"        make --no-print-directory power-ratio
+step "power ratio fault"  make --no-print-directory power-ratio-fault
 step "layout picture"     make --no-print-directory picture
 
 summary signoff
