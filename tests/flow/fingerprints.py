@@ -40,7 +40,7 @@ STAGES = [
 FIELDS = ["stage", "layout_sha1", "odb_sha1", "cells", "wire_um", "vias", "setup_ps", "hold_ps"]
 FIGURES = FIELDS[3:]
 
-# Four sessions of one thread each, the limit of the machine's share
+# Four sessions of one thread each keep a check within four threads
 SESSIONS = 4
 DUMP_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "layout_digest.tcl")
 DUMP_TIMEOUT_S = 1800
@@ -250,9 +250,9 @@ def read_csv(path):
             if header is None:
                 header = cells
                 if header != FIELDS:
-                    raise Unreadable("%s: header %s, expected %s (written by an older "
-                                     "fingerprints.py?)" % (path, ",".join(header),
-                                                            ",".join(FIELDS)))
+                    raise Unreadable("%s: header %s, expected %s; a file of the older "
+                                     "format must be written again (make fingerprints)"
+                                     % (path, ",".join(header), ",".join(FIELDS)))
                 continue
             if len(cells) != len(FIELDS):
                 raise Unreadable("%s: unparsed line %s" % (path, line))
@@ -283,9 +283,9 @@ def compare(reference_path, work, dumps):
     build = {row["stage"]: row for row in build_rows(work, dumps)}
 
     # A stage departs when its layout digest or a figure differs. A database
-    # file whose checksum alone differs holds the same layout (the global
-    # route stage's file carries a list of object ids that varies from run
-    # to run), so it is printed as a note.
+    # file whose checksum alone differs holds the same layout, because the
+    # pin access data from the global route on (access point ids and each
+    # point's list of pins) varies from run to run. It is printed as a note.
     first = None
     departures = []
     checksum_only = []
