@@ -78,6 +78,7 @@ ECO_SPEF_DIR    ?= build/signoff/pre_eco/parasitics
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 15
 ECO_RECOVER_MARGIN ?= 20
+ECO_SETUP_FLOOR  ?= 15
 ECO_PORT_SKEW    ?= 44
 ECO_SRAM_EARLY   ?= 10
 ECO_SLEW_MARGIN  ?= 10
@@ -92,7 +93,7 @@ ECO_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) FLOW_S
   ECO_DB_IN=$(WORK)/pre_eco.odb ECO_DB_OUT=$(ECO_RESULTS)/6_1_fill.odb \
   ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_REPORTS=$(WORK)/reports/eco \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_SKEW=$(ECO_PORT_SKEW) \
-  ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) \
+  ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
   ECO_SRAM_EARLY=$(ECO_SRAM_EARLY) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_ROUTE_RETRIES=$(ECO_ROUTE_RETRIES)
 
 # eco.tcl exits with status 3 when the router stopped on a pin that it names
@@ -109,6 +110,9 @@ eco:
 	  $(ECO_ENV) ECO_ROUTE_ATTEMPT=$$attempt $(OPENROAD) -no_init -exit -threads $(THREADS) \
 	    flow/matcher/eco_retry.tcl 2>&1 | tee -a $(WORK)/reports/eco/eco.log; status=$$?; \
 	done; exit $$status
+	set -o pipefail; $(ECO_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/matcher/eco_restore.tcl \
+	  2>&1 | tee -a $(WORK)/reports/eco/eco.log
+	grep -q 'FLW-0991\] eco: restored' $(WORK)/reports/eco/eco.log
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds

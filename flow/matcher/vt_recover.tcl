@@ -120,3 +120,48 @@ proc vt_recover {from to margin slowdown period passes} {
     $from $to $swapped $total $safe $margin [join $report " "]]
   return $swapped
 }
+
+# Every cell off the clock tree on a path below the floor goes one flavor
+# faster (RVT to LVT, LVT to SLVT), round by round, until the worst path
+# keeps the floor. The wires stay as they are.
+proc vt_restore {floor rounds} {
+  set block [ord::get_db_block]
+  set restored 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    if {[sta::worst_slack_cmd max] * 1e12 >= $floor} {
+      break
+    }
+    set cells [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max $floor -group_path_count 10000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set name [get_full_name [get_property $point pin]]
+        set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        if {$inst ne "NULL"} {
+          dict set cells [$inst getName] $inst
+        }
+      }
+    }
+    set count 0
+    foreach candidate [vt_candidates R] {
+      set inst [lindex $candidate 0]
+      if {[dict exists $cells [$inst getName]]} {
+        $inst swapMaster [vt_master $inst R L]
+        dict unset cells [$inst getName]
+        incr count
+      }
+    }
+    foreach candidate [vt_candidates L] {
+      set inst [lindex $candidate 0]
+      if {[dict exists $cells [$inst getName]] && [vt_master $inst L SL] ne "NULL"} {
+        $inst swapMaster [vt_master $inst L SL]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      break
+    }
+    incr restored $count
+  }
+  utl::info FLW 976 [format "vt_restore: %d cells one flavor faster for the %.1f ps floor" $restored $floor]
+  return $restored
+}
