@@ -184,11 +184,12 @@ def repair_figures(work):
             match = re.match(r"Total number of vias = (\d+)\.", line)
             if match:
                 vias = match.group(1)
-            match = re.search(r"FLW-0991\] eco: after +setup +(-?[\d.]+) ps, TNS +(-?[\d.]+) ps, "
+            # The setup floor's session (restored) follows the route's (after)
+            match = re.search(r"FLW-0991\] eco: (?:after|restored) +setup +(-?[\d.]+) ps, TNS +(-?[\d.]+) ps, "
                               r"hold +(-?[\d.]+) ps", line)
             if match:
                 after = (match.group(1), match.group(3))
-            elif "FLW-0991] eco: after" in line:
+            elif "FLW-0991] eco: after" in line or "FLW-0991] eco: restored" in line:
                 raise Unreadable("unparsed line in %s: %s" % (log_path, line.strip()))
     if wire is None or vias is None or after is None:
         raise Unreadable("%s has no wire length, via count or timing after repair" % log_path)
