@@ -39,6 +39,8 @@ Rebuild kind, repair (7)    c4a1d73   GDS, flow RC         +34.39   0        +13
 1.0.1 signing, routed       0c044a8   GDS, flow RC         +36.92   0        -0.25                0      75,069       closure.rst
 1.0.1 signing, repaired     c6a1d0e   GDS, flow RC         +43.84   0        +14.63               0                   closure.rst
 1.0.1 clean run, sign-off   c4a1d73   GDS, sign-off        +43.84   0        +13.59   0           0 (4)  77,961       closure.rst
+1.1 signing, repaired (8)   8528040   GDS, flow RC         +18.35   0        +10.45               0      75,376       power_recovery.rst
+1.1 signing, sign-off       8528040   GDS, sign-off        +18.35   0        +9.70    0           0 (4)  75,376       power_recovery.rst
 ==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================
 
 Cells count the synthesized netlist at synthesis and the placed standard
@@ -68,3 +70,10 @@ at FF), and its database is not here.
 (7) The repair stage of the release on the routed database of a build of
 the rebuild's kind made here (commit 3206c21's flow, whose scan stitching
 gave the rebuild's checksums). Sign-off was not run on it.
+
+(8) The repair stage of release 1.1, with the setup floor of commit
+8528040, on the routed database of the clean run of release 1.0.1. The
+figures are the stage's own after the setup floor, on its extraction of
+the routed database. The power of release 1.0.1 broken down by unit,
+component and threshold class is in ``power_breakdown.rst``, and the
+layout digest of the stage fingerprints in ``fingerprint_digest.rst``.

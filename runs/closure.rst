@@ -644,6 +644,13 @@ placement on, and must see the comparison fail and name
    fingerprints: first departure at 3_5_place_dp: odb checksum only (cells, wire, vias and slack equal)
    fingerprints_fault: the comparison named 3_5_place_dp on the changed database
 
+The rule above failed a rebuild of commit 05add03 on another machine of
+the same kind, whose layout and views were equal, at 5_1_grt on the
+checksum alone. Since release 1.1 a digest of a canonical dump of each
+stage database decides, and the checksum is kept beside it as a note.
+The varying list is pin access data of the global route database (Run
+Record: Stage Fingerprints by Layout Digest).
+
 11.4 Routing of the Repair Stage
 --------------------------------
 
