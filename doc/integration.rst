@@ -15,11 +15,14 @@ copies. The outline is 177.984 um by 179.28 um, as given in the LEF.
 Ports and record formats are specified in "Cooper-MTM Sector Matcher:
 Interface".
 
-The figures in this document come from the clean run of release 1.0.1: ``make signoff``
-on a fresh clone of commit c4a1d73 with an empty build folder (on
-2026-12-25), which rebuilt the block, wrote the views, ran the sign-off
-(SIGNOFF PASS) and the project's own scripts. The scripts that give each
-figure are named with it.
+The figures in this document come from the clean run of release 1.1:
+``make signoff`` on a fresh clone of commit e8c8b31 with an empty build
+folder (on 2026-12-25), which rebuilt the block, wrote the views, ran the
+sign-off (SIGNOFF PASS) and the project's own scripts, and passed all 19
+of its steps. The scripts that give each figure are named with it.
+Release 1.1 differs from release 1.0.1 only in the repair stage on the
+routed database, and its timing, clock and power figures differ from
+those of release 1.0.1 for that reason.
 
 2. Hand-off Views
 =================
@@ -76,6 +79,15 @@ Forty bits of ``trk_data`` (88 to 127) and forty of ``mu_data`` (18 to
 netlist, so they have no timing arcs in the Liberty views and need no
 timing at chip level.
 
+The ten top bits of ``res_data`` (54 to 63) are zero in both beats of
+every record ("Cooper-MTM Sector Matcher: Interface", section 9). In the
+netlist each of them is driven by a tie-low cell of its own (TIELOx1 in
+``u_refit/u_result_select``), so no timing path ends at them. They have no
+timing arcs in the Liberty views either and need no timing at chip level.
+The sign-off configuration lists the same ten bits as constant outputs.
+``scan_en`` has no arc in either view, because the views are written in
+func mode, whose constraints hold it at 0.
+
 4. Power
 ========
 
@@ -83,23 +95,26 @@ timing at chip level.
 ------------------
 
 The standard-cell power at full load (four pairs per crossing) and idle
-(tracks streaming, no muons) is given below. Both come from the
-testbench's workload run on the final netlist with extracted parasitics,
-with ``make power-ratio``, which reads TT and SS in the clean run. No FF
-figure exists.
+(tracks streaming, no muons) is given below for TT (0.7 V, 25 C), SS
+(0.63 V, 100 C) and FF (0.77 V, 0 C). The figures come from
+``make power-ratio`` in the clean run, which runs the testbench's workload
+on the final netlist and reads both windows at each corner with
+parasitics extracted from the routed database. The SRAMs are left out.
 
 ======  ===========  ============  ==========  =========  ========
 Corner  Window       Sequential    Combin.     Clock      Total
 ======  ===========  ============  ==========  =========  ========
-TT      Full load    10.39 mW      17.91 mW    10.11 mW   38.41 mW
-TT      Idle         1.48 mW       0.75 mW     2.12 mW    4.35 mW
-SS      Full load    8.64 mW       16.20 mW    8.31 mW    33.15 mW
-SS      Idle         1.39 mW       2.33 mW     1.80 mW    5.52 mW
+TT      Full load    10.17 mW      16.30 mW    10.01 mW   36.48 mW
+TT      Idle         1.43 mW       0.45 mW     2.10 mW    3.98 mW
+SS      Full load    8.15 mW       13.03 mW    8.20 mW    29.38 mW
+SS      Idle         1.20 mW       0.63 mW     1.78 mW    3.60 mW
+FF      Full load    13.02 mW      21.73 mW    13.87 mW   48.62 mW
+FF      Idle         1.81 mW       0.56 mW     2.91 mW    5.28 mW
 ======  ===========  ============  ==========  =========  ========
 
-Idle power is 11.33% of full load at TT, against the specification's
-limit of 15%, which is judged at TT. At SS (0.63 V, 100 C) leakage raises
-it to 16.66%.
+Idle power is 10.92% of full load at TT, 12.27% at SS and 10.86% at FF.
+The specification's limit of 15% holds at TT, SS and FF, and
+``make power-ratio`` fails when any corner exceeds it.
 
 4.2 SRAMs
 ---------
@@ -148,13 +163,13 @@ the specification's 2 mW.
 =====  ========  =======  ==============================  ====================
 Rail   Drop      Share    Worst point                     Run
 =====  ========  =======  ==============================  ====================
-VDD    9.6 mV    1.37%    clock_sram_4 (24.9, 174.2 um)   clean run, c4a1d73
-VSS    9.6 mV    1.36%    clock_sram_8 (25.7, 174.4 um)   clean run, c4a1d73
+VDD    9.6 mV    1.37%    clock_sram_4 (24.9, 174.2 um)   clean run, e8c8b31
+VSS    9.6 mV    1.36%    clock_sram_8 (25.7, 174.4 um)   clean run, e8c8b31
 =====  ========  =======  ==============================  ====================
 
-The specification's limit for the block is 3% per rail. The drop of the chip's grid up to the M9 straps adds to
-the block's own, so the chip's IR budget must leave the block its 3% on
-each rail.
+The specification's limit for the block is 3% per rail. The drop of the
+chip's grid up to the M9 straps adds to the block's own, so the chip's IR
+budget must leave the block its 3% on each rail.
 
 6. Clocks
 =========
@@ -170,17 +185,17 @@ arrival on sign-off's extraction in func mode, without derates, from
 ==========  ======  =========  =====  ========  ========  ========  ========
 Clock       Corner  Sinks      Count  Mean      Minimum   Maximum   Skew
 ==========  ======  =========  =====  ========  ========  ========  ========
-core_clk    SS      registers  6947   298.7 ps  268.5 ps  335.9 ps  67.4 ps
-core_clk    SS      SRAMs      12     280.0 ps  268.2 ps  312.3 ps  44.1 ps
-ring_clk    SS      registers  479    100.8 ps  97.1 ps   106.1 ps  9.0 ps
-core_clk    FF      registers  6947   189.5 ps  169.7 ps  230.7 ps  61.0 ps
-core_clk    FF      SRAMs      12     186.7 ps  173.6 ps  207.8 ps  34.2 ps
-ring_clk    FF      registers  479    66.1 ps   61.8 ps   71.3 ps   9.5 ps
+core_clk    SS      registers  6947   303.0 ps  274.2 ps  342.0 ps  67.9 ps
+core_clk    SS      SRAMs      12     285.1 ps  273.8 ps  315.4 ps  41.6 ps
+ring_clk    SS      registers  479    100.7 ps  96.6 ps   105.8 ps  9.3 ps
+core_clk    FF      registers  6947   192.8 ps  173.1 ps  235.9 ps  62.8 ps
+core_clk    FF      SRAMs      12     190.9 ps  177.7 ps  210.1 ps  32.3 ps
+ring_clk    FF      registers  479    66.0 ps   61.6 ps   71.0 ps   9.4 ps
 ==========  ======  =========  =====  ========  ========  ========  ========
 
-The core_clk skew over all sinks with the 5% derates is 71.1 ps at SS and
-64.1 ps at FF in both modes (``make check-skew``), and the sign-off run
-gives 61.5 ps, against the specification's limit of 80 ps. The latest
+The core_clk skew over all sinks with the 5% derates is 71.6 ps at SS and
+65.9 ps at FF in both modes (``make check-skew``), and the sign-off run
+gives 63.3 ps, against the specification's limit of 80 ps. The latest
 sinks are the port registers of ``u_track_input`` at the west edge.
 
 6.2 Clock Tree at Chip Level
@@ -190,8 +205,8 @@ The port budgets of section 7 count from the mean arrival at the block's
 registers. To leave the full outside budget, the chip's registers that
 exchange data with a sector are clocked one mean insertion delay after
 that sector's core_clk pin. Sign-off's mean core_clk arrival at the
-block's registers is 297.2 ps at SS and 188.3 ps at FF (clean run), so the
-chip's branch to those registers must follow the 108.9 ps between the
+block's registers is 301.5 ps at SS and 191.6 ps at FF (clean run), so the
+chip's branch to those registers must follow the 109.9 ps between the
 corners, or the difference is lost at one of them. The
 twelve sectors are identical, and the chip's tree balances them by
 delivering core_clk to the twelve core_clk pins at one arrival. Any skew
@@ -254,10 +269,10 @@ a delay of the SDC is seen at the block's pins shifted by that arrival
 ==========  ======  ================  ================
 Clock       Corner  Early arrival     Late arrival
 ==========  ======  ================  ================
-core_clk    SS      265.8 ps          312.7 ps
-ring_clk    SS      89.4 ps           105.7 ps
-core_clk    FF      170.2 ps          198.5 ps
-ring_clk    FF      59.0 ps           69.5 ps
+core_clk    SS      268.4 ps          318.7 ps
+ring_clk    SS      89.1 ps           105.9 ps
+core_clk    FF      173.4 ps          201.9 ps
+ring_clk    FF      59.0 ps           69.2 ps
 ==========  ======  ================  ================
 
 7.2 Slack at the Ports
@@ -274,18 +289,18 @@ adders of section 2 in the clean run.
 Ports           SS setup,    SS setup,    Gap      FF hold,  FF hold,  Gap
                 view         flat                  view      flat
 ==============  ===========  ===========  =======  ========  ========  =======
-trk\_\*         80.1 ps      80.1 ps      0.0 ps   12.8 ps   12.8 ps   0.0 ps
-mu\_\*          130.7 ps     130.7 ps     0.0 ps   11.3 ps   11.3 ps   0.0 ps
-res\_\*         195.7 ps     195.4 ps     0.3 ps   51.4 ps   51.8 ps   -0.4 ps
-ring_in\_\*     14,463.7 ps  14,463.7 ps  0.0 ps   14.2 ps   14.2 ps   0.0 ps
-ring_out\_\*    14,814.0 ps  14,813.7 ps  0.3 ps   42.5 ps   42.8 ps   -0.3 ps
+trk\_\*         46.4 ps      46.4 ps      0.0 ps   15.1 ps   15.1 ps   0.0 ps
+mu\_\*          82.7 ps      82.7 ps      0.0 ps   8.7 ps    8.7 ps    0.0 ps
+res\_\*         167.2 ps     166.8 ps     0.3 ps   61.2 ps   61.4 ps   -0.2 ps
+ring_in\_\*     14,334.3 ps  14,334.3 ps  0.0 ps   12.4 ps   12.4 ps   0.0 ps
+ring_out\_\*    14,773.5 ps  14,773.2 ps  0.3 ps   52.8 ps   53.1 ps   -0.3 ps
 ==============  ===========  ===========  =======  ========  ========  =======
 
 The check passes, with a limit of 5 ps for each group and port. The
-largest gap at one port is 1.1 ps, in setup at SS and in hold at FF, both
-on ``ring_out_*``. The adders of the inputs come from the same flat
-slacks that the check reads, so there the check shows that the written
-arcs give the flat figure at every port.
+largest gap at one port is 1.1 ps in setup at SS and 1.2 ps in hold at
+FF, both on ``ring_out_*``. The adders of the inputs come from the same
+flat slacks that the check reads, so there the check shows that the
+written arcs give the flat figure at every port.
 
 7.3 Hold Margin
 ---------------
@@ -294,7 +309,7 @@ The flat FF hold slacks of the table above are the margin that the block
 leaves to the chip with an outside minimum delay of 0 ps. The chip's
 data may reach the input pins that much before the mean clock arrival at
 the block's registers, and its capture on the result and ring outputs may
-be that much late, before hold fails. The smallest margin is 11.3 ps on
+be that much late, before hold fails. The smallest margin is 8.7 ps on
 ``mu_*``. Hold at chip level can be judged on the FF view, whose slack
 at each port is within 5 ps of the flat block's.
 
@@ -308,9 +323,9 @@ outline, so the chip routes nothing over the block and reaches it only at
 the signal pins on its edges and at the M9 straps.
 
 The flow places filler cells but inserts no metal fill. The block passes
-DRC without fill (sign-off ``drc``, clean run, commit c4a1d73), so metal
-fill is the chip's, and the chip's fill must stay off
-the block's outline on every layer that the LEF obstructs.
+DRC without fill (sign-off ``drc``, clean run, commit e8c8b31), so metal
+fill is the chip's, and the chip's fill must stay off the block's outline
+on every layer that the LEF obstructs.
 
 9. Parasitics
 =============
