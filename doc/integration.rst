@@ -99,15 +99,16 @@ The standard-cell power at full load (four pairs per crossing) and idle
 (0.63 V, 100 C) and FF (0.77 V, 0 C). The figures come from
 ``make power-ratio`` in the clean run, which runs the testbench's workload
 on the final netlist and reads both windows at each corner with
-parasitics extracted from the routed database. The SRAMs are left out.
+parasitics extracted from the routed database. The SRAMs are left out,
+and the total includes the two clock nets that the clock ports drive.
 
 ======  ===========  ============  ==========  =========  ========
 Corner  Window       Sequential    Combin.     Clock      Total
 ======  ===========  ============  ==========  =========  ========
 TT      Full load    10.17 mW      16.30 mW    10.01 mW   36.48 mW
 TT      Idle         1.43 mW       0.45 mW     2.10 mW    3.98 mW
-SS      Full load    8.15 mW       13.03 mW    8.20 mW    29.38 mW
-SS      Idle         1.20 mW       0.63 mW     1.78 mW    3.60 mW
+SS      Full load    8.15 mW       13.03 mW    8.20 mW    29.39 mW
+SS      Idle         1.20 mW       0.63 mW     1.78 mW    3.61 mW
 FF      Full load    13.02 mW      21.73 mW    13.87 mW   48.62 mW
 FF      Idle         1.81 mW       0.56 mW     2.91 mW    5.28 mW
 ======  ===========  ============  ==========  =========  ========

@@ -519,7 +519,7 @@ SRAMs is 84 um tall plus its channel, so both fit the core.
 
 The cells of the synthesized netlist are given below by unit, without the
 eight macros. The figures come from the synthesis of commit 47afc98,
-whose netlist the clean runs of commits 336bfc1 and c4a1d73 rebuilt unchanged, and whose
+whose netlist the clean runs of commits 336bfc1, c4a1d73 and e8c8b31 rebuilt unchanged, and whose
 cell area is 9,932 um2 with the scan flops.
 
 ==========================================  ==========
@@ -547,7 +547,8 @@ one. Timing repair, hold buffers, the clock tree and scan add to the
 synthesized count. In the clean run of release 1.0 the block held 71,260
 cells after detailed placement, 74,585 after the clock tree, 75,069 after
 routing and 77,974 after the repair stage, without taps and fill. In that
-of release 1.0.1 it held 77,961 after the repair stage.
+of release 1.0.1 it held 77,961 after the repair stage, and in that of
+release 1.1, whose repair stage inserts fewer hold buffers, 75,376.
 
 8.2 Pipeline timing
 -------------------

@@ -10,7 +10,7 @@ Run Record: Layout Picture
 ==========
 
 ``runs/layout.png`` is drawn by ``make picture`` from the final database
-of the clean run of release 1.0.1 (commit c4a1d73) (``flow/matcher/picture.tcl`` writes the boxes,
+of the clean run of release 1.1 (commit e8c8b31) (``flow/matcher/picture.tcl`` writes the boxes,
 ``flow/matcher/picture.py`` draws them). It shows the cells by unit, the
 macros, the M9 power straps and the signal pins. Filler and tap cells are
 left out.

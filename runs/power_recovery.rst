@@ -149,10 +149,31 @@ All standard cells   1.417 mW         2.242 mW         0.438 mW
 5. Not Done
 ===========
 
-The idle clock power was not changed. The clock network draws 2.12 of
-the 4.35 mW of idle power at TT, and a change of the gating is an RTL or
-clock structure change, with its own review and a full rebuild. With the
-SS ratio at 12.27% after the threshold recovery, that was left for a later
-release. Setup at SS is down to +18.35 ps and hold at FF to +9.70 ps, so
+The idle clock power was not changed. The clock cells of the signing run
+draw 2.11 mW of the 3.99 mW of idle power at TT (activity of 1.0.1's
+netlist), and their sum by branch, from the breakdown's instance figures,
+is given below. The gated branches
+stop in the idle window as intended, and nearly all of the idle clock
+power is in the free branch and in the SRAM clock buffers, which the
+track input, the track buffer and the port registers need in idle, apart
+from the coefficient SRAMs' clocks.
+
+==============================================  =======  ==========  ==========
+Clock cells at TT                               Cells    Idle        Full load
+==============================================  =======  ==========  ==========
+Free branch (``core_clk_free``)                 73       1.680 mW    1.680 mW
+SRAM clock buffers (``clock_sram_*``)           12       0.267 mW    0.267 mW
+Leaf loads (``clkload*``)                       412      0.066 mW    0.354 mW
+Trunk, tap, branch drivers and pads             45       0.059 mW    0.190 mW
+Gated branches (lanes, seeding, operands,       430      0.010 mW    7.493 mW
+reduction, coefficients, queue) and gates
+ring_clk                                        28       0.022 mW    0.022 mW
+==============================================  =======  ==========  ==========
+
+The registers on the free branch add their own clock pin power to the
+sequential group (1.43 mW idle at TT in the clean run). A change of the
+gating is an RTL or clock structure change, with its own review and a
+full rebuild. With the SS ratio at 12.27% after the threshold recovery,
+that was left for a later release. Setup at SS is down to +18.35 ps and hold at FF to +9.70 ps, so
 both margins are smaller than in 1.0.1, though within the release's
 targets (+10 ps and +8 ps).

@@ -16,18 +16,18 @@ The picture shows the final layout by unit, with the regfiles T0 to T3,
 the SRAMs C0 to C3, the M9 power straps and the pins on their edges. Its
 legend is in `runs/layout.rst`.
 
-The design is **signed off** as release 1.0.1. `make signoff` on a fresh
-clone of commit c4a1d73 with an empty build folder rebuilt the block from
+The design is **signed off** as release 1.1. `make signoff` on a fresh
+clone of commit e8c8b31 with an empty build folder rebuilt the block from
 RTL to GDS, repeated the stage fingerprints of the signing run, rebuilt
 the committed views, and ended SIGNOFF PASS with 30 checks passed,
 and every script of the project's own passed in the same run (the clean
-run of release 1.0.1, `runs/closure.rst`, section 11). The releases are
+run of release 1.1, `runs/power_recovery.rst`). The releases are
 described below.
 
 ## Targets
 
 The targets of the specification are listed against the measured figures.
-Every figure comes from the clean run of release 1.0.1 (commit c4a1d73,
+Every figure comes from the clean run of release 1.1 (commit e8c8b31,
 2026-12-25), the bench, coverage and mutant figures from its sign-off run.
 Sign-off times setup at SS and hold at FF with its own extraction.
 
@@ -35,19 +35,19 @@ Sign-off times setup at SS and hold at FF with its own extraction.
 |---|---|---|---|
 | Cycles per pair at full load (`bench_pair_cycles`) | at most 7 | 6.92 | met |
 | Muon latency, uncontended (`bench_muon_latency_cycles`) | at most 36 | 34 | met |
-| Setup at 891 ps, SS, 5% OCV | WNS >= 0 | +43.8 ps (sign-off `slack`) | met |
-| Hold at SS and FF | WNS >= 0, +8 ps kept for the top | +13.6 ps at FF, +30.6 ps at SS (sign-off `slack`) | met |
-| Setup and hold in shift mode, 10 ns | WNS >= 0 | +266.4 ps setup at SS, +13.6 ps hold at FF | met |
-| core_clk skew | at most 80 ps | 71.1 ps at SS and 64.1 ps at FF in both modes (`make check-skew`); 61.5 ps (sign-off `clocks`) | met |
-| Port register offset from the mean clock arrival | at most 44.6 ps | 39.4 ps at FF (sign-off `clocks`) | met |
-| Clock slew | at most 60 ps | 28.6 ps (sign-off `clocks`) | met |
-| Slew limits of the cells | none over | none over, worst 0.3049 ns at FF against 0.32 ns (sign-off `electrical`) | met |
-| Idle to full-load standard-cell power | at most 15% | 11.33% at TT (`make power-ratio`); 16.66% at SS, not held to the limit | met at TT |
-| SLVT share of cells | at most 25% | 22.07% (`make check-slvt`) | met |
+| Setup at 891 ps, SS, 5% OCV | WNS >= 0 | +18.3 ps (sign-off `slack`) | met |
+| Hold at SS and FF | WNS >= 0, +8 ps kept for the top | +9.7 ps at FF, +30.2 ps at SS (sign-off `slack`) | met |
+| Setup and hold in shift mode, 10 ns | WNS >= 0 | +159.7 ps setup at SS, +9.7 ps hold at FF | met |
+| core_clk skew | at most 80 ps | 71.6 ps at SS and 65.9 ps at FF in both modes (`make check-skew`); 63.3 ps (sign-off `clocks`) | met |
+| Port register offset from the mean clock arrival | at most 44.6 ps | 41.1 ps at FF (sign-off `clocks`) | met |
+| Clock slew | at most 60 ps | 29.0 ps (sign-off `clocks`) | met |
+| Slew limits of the cells | none over | none over, worst 0.3017 ns at SS against 0.32 ns (sign-off `electrical`) | met |
+| Idle to full-load standard-cell power | at most 15% at TT, SS and FF | 10.92% at TT, 12.27% at SS, 10.86% at FF (`make power-ratio`) | met |
+| SLVT share of cells | at most 25% | 0.25%, 192 of 75,376 cells (`make check-slvt`) | met |
 | Static IR drop per rail | at most 3% | 1.36% VSS, 1.37% VDD (sign-off `ir`) | met |
 | Die area | at most 31,910 um2 | 31,909 um2 (177.984 x 179.280 um) | met |
 | Utilization at the floorplan | 46% | 45.6% | met |
-| Cells as placed | about 48,000 (estimate) | 77,961 with repair, without taps and fill (synthesis 76,220) | above the estimate, see the specification's Cells and area section |
+| Cells as placed | about 48,000 (estimate) | 75,376 with repair, without taps and fill (synthesis 76,220) | above the estimate, see the specification's Cells and area section |
 | Testbench runs on RTL | all pass | 11 of 11, and the extra bench's `scan_open` | met |
 | Line and branch coverage | at least 90% | 99.8% lines, 99.5% branches | met |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 in the clean run, with the extra bench; 29 of 30 and 19 of 20 by the main bench alone (release run) | met |
@@ -72,7 +72,8 @@ against the signing run and their fault run, the repair stage's routing
 check and its fault run, the hand-off view check and its fault run, the
 clock latency report, the floorplan and scan check, the skew at SS and FF
 in both modes, the SLVT share, the four-state reset simulation, the scan
-shift simulation and its fault runs, and the idle power ratio at TT.
+shift simulation and its fault runs, and the idle power ratio at TT, SS
+and FF and its fault run.
 
 ## Closed and open
 
@@ -86,8 +87,9 @@ scan, the clock tree and the repair stage on the routed database, the
 outline fixed at the frozen netlist's figures, the power grid with macro
 straps, timing in both modes at every corner, DRC and LVS, the hand-off
 views with the block's OCV in their port arcs and their check, the
-integration notes, sign-off, and a flow that gives the same databases from
-the committed files at 8 threads, with its stage fingerprints.
+integration notes, sign-off, a flow that gives the same layout from the
+committed files at 8 threads, with its stage fingerprints, and the idle
+power limit at TT, SS and FF.
 
 Open and known weaknesses:
 
@@ -96,25 +98,41 @@ Open and known weaknesses:
 - The random start in the core then ring order checks only the port rules
   before a reset of both domains follows, and a missing ring reset or a
   lost drop-flag reset shows only for some seeds.
-- At SS (0.63 V, 100 C) the idle power is 16.66% of full load, because of
-  leakage. The limit is judged at TT, where sign-off reads power.
+- The idle clock power was not changed in 1.1. The clock group draws
+  about half of the idle power at TT and FF (2.10 of 3.98 mW at TT and
+  2.91 of 5.28 mW at FF in the clean run of 1.1).
+- Setup at SS (+18.35 ps) and hold at FF (+9.70 ps) keep less margin than
+  in 1.0.1 (+43.8 and +13.6 ps), since the threshold recovery spends setup
+  slack and the hold repair runs at a smaller margin. The hold margin left
+  to the chip at the `mu_*` inputs fell from 11.3 to 8.7 ps, and the port
+  register offset rose from 39.4 to 41.1 ps of 44.55 ps.
+- The repair's timer gives the nets that the repair creates no wire
+  (EST-0027). A placement estimate made before reading sign-off's SPEF
+  stopped the repair with EST-0104, so hold is repaired against new nets
+  without wire, and 5.3 ps of its margin (15.0 to 9.7 ps) was lost by
+  sign-off in 1.1.
+- Power activity comes from one zero-delay bench run of the final netlist
+  and is the same at every corner. 280 pins of the 140 lane clock buffers,
+  whose names hold brackets, are not matched to the VCD and take their
+  activity from their clock gates. Idle leakage reads higher than
+  full-load leakage at every corner, which the input states of the two
+  windows set, and this was not looked into further. The breakdown's sums
+  differ from the power report's groups by up to 0.015%, not explained.
 - SRAM timing and power rest on the kit's typical-only SRAM models and are
   estimates.
 - The SS and FF SPEF are equal, because the kit has one set of RC rules.
-- Reproduction was shown on machines of one kind only: the signing run,
-  the clean run and a second clone ran here. Another machine was not tried
-  with 1.0.1.
-- The global route stage's database can differ from run to run in one list
-  of object ids, with equal figures. Its structure was not found. Where the
-  difference stops there, the fingerprint comparison passes it as a note;
-  in the second clone it ran on to the final database, whose layout and
-  GDS were equal, and the comparison failed.
-- `make power-ratio` writes the detailed power reports of both windows
-  (`full.power.rpt`, `idle.power.rpt`) again at SS, so after a run they
-  hold SS, while the summary reports of each corner are right.
-- The ten constant bits `res_data[63:54]` have no timing arcs in the Liberty
-  views (the sign-off configuration lists them as constant outputs); the
-  integration notes' pin section does not name them.
+- Reproduction was shown on machines of one kind only. 1.0.1 was rebuilt
+  on another machine of that kind, and 1.1 only here.
+- The global route database carries pin access data (an access point's
+  list of pins) that varies from run to run. The layout digest leaves it
+  out, with the technology, the masters, the hierarchy and properties.
+  Which code fills that list was not found, since the OpenROAD source is
+  not on the machine. The digest's fault run moves a cell, and a change of
+  a wire alone was not tried.
+- Some message ids of the flow's scripts repeat between scripts (FLW
+  970 to 976 and 981), for example FLW-0976 in the clock tree repair and
+  in the repair stage's setup floor. The checks read each id only from the
+  log of the stage that writes it.
 - The router can stop with DRT-1231 on a net that the repair stage kept
   (seen on the layout of 1.0's rebuild, not on 1.0.1's). The stage then
   routes that cell's nets again in a new session. Why the router finds no
@@ -124,8 +142,83 @@ Open and known weaknesses:
 
 | Version | Builds from | Sign-off | Rebuilt from a fresh clone |
 |---|---|---|---|
+| 1.1 | commit e8c8b31 | clean run SIGNOFF PASS (30 passed); `--release` on its database: SIGNOFF PASS (31 passed) | yes, here: the clean run equalled the signing run's layout digests at every stage and all nine views byte for byte |
 | 1.0.1 | commit c4a1d73 | clean run SIGNOFF PASS (30 passed); `--release` of c4a1d73 on its database: SIGNOFF PASS (31 passed) | yes, here: the clean run equalled the signing run's fingerprints and views; a second clone gave the same figures at every stage and the same GDS, with other database checksums from the global route on |
 | 1.0 | commit 336bfc1 (views and figures of commit 0970daa) | clean run SIGNOFF PASS (30 passed); `--release` of 6377390: SIGNOFF PASS | no: a clean clone of 3206c21 on another machine ended SIGNOFF FAIL on `rebuilt` |
+
+## Release 1.1
+
+Release 1.0.1 met the idle power limit at TT (11.33%) but drew 16.66% at
+SS and had no FF figure. At SS leakage was the largest part of idle
+power (2.24 of 5.52 mW), 1.76 mW of it in 17,206 SLVT cells, most of them
+in the lanes, seeding and reduction, which are gated in the idle window
+(`runs/power_breakdown.rst`). The repair stage had also inserted 2,887
+LVT hold buffers at a margin of 18 ps.
+
+Changes in 1.1:
+
+- The repair stage moves every cell off the clock tree that keeps 20 ps
+  of setup at SS from SLVT to LVT, and then from LVT to RVT, before the
+  hold repair. A flavor swap keeps the footprint and the pins, so no wire
+  moves for it.
+- The hold repair uses RVT buffers at a margin of 15 ps.
+- After its route, the stage moves the cells of any path under 15 ps of
+  setup one flavor faster again (11 cells in the signing run).
+- `make power-ratio` reads TT, SS and FF, holds each to the 15% limit,
+  writes the reports of each corner under names of their own, and has a
+  fault run (`make power-ratio-fault`). `make power-breakdown` sums the
+  power by unit, component, threshold class and cell function.
+- The stage fingerprints compare a digest of a canonical dump of each
+  stage database, with the file checksum beside it as a note
+  (`runs/fingerprint_digest.rst`).
+
+The RTL, the constraints, the floorplan, the clock tree and the flow to
+the routed database did not change, so the stages before the repair
+equal 1.0.1's. The figures before and after are given below, from the
+clean runs of c4a1d73 and e8c8b31.
+
+| Figure | 1.0.1 (clean run of c4a1d73) | 1.1 (clean run of e8c8b31) | Target of 1.1 |
+|---|---|---|---|
+| Idle / full-load standard-cell power | 11.33% TT, 16.66% SS, 10.92% FF | 10.92% TT, 12.27% SS, 10.86% FF | at most 15% at each, 13% aimed at SS |
+| Standard-cell power at TT, full / idle | 38.41 / 4.35 mW | 36.48 / 3.98 mW (-1.94 mW, -5.0% / -0.37 mW, -8.4%) | lower |
+| Standard-cell power at SS, full / idle | 33.15 / 5.52 mW | 29.39 / 3.61 mW (-3.76 mW, -11.4% / -1.92 mW, -34.7%) | lower |
+| Standard-cell power at FF, full / idle | 51.29 / 5.60 mW | 48.62 / 5.28 mW (-2.67 mW, -5.2% / -0.32 mW, -5.8%) | lower |
+| Setup at SS, func / shift | +43.8 / +266.4 ps | +18.3 / +159.7 ps | at least +10 ps |
+| Hold at FF / SS, both modes | +13.6 / +30.6 ps | +9.7 / +30.2 ps | at least +8 ps |
+| core_clk skew, own script, SS / FF | 71.1 / 64.1 ps | 71.6 / 65.9 ps | at most 80 ps |
+| Port register offset, cell slew | 39.4 of 44.55 ps, 0.3049 of 0.32 ns | 41.1 of 44.55 ps, 0.3017 of 0.32 ns | within sign-off's limits |
+| SLVT share | 22.07% | 0.25% | at most 25% |
+| Repair stage: hold buffers, nets routed again | 2,887 LVT, 39,801 | 302 RVT, 10,602 | |
+| Static IR drop, DRC, LVS, die area | 1.36 / 1.37%, clean, 31,909 um2 | 1.36 / 1.37%, clean, 31,909 um2 | held, outline unchanged |
+| Throughput, latency | 6.92 cycles per pair, 34 cycles | 6.92, 34 | held |
+| Bench, coverage, mutants, equivalence, gate-level simulation | 11 of 11, 99.8 / 99.5%, 29 of 30 and 19 of 20, pass, pass | 11 of 11, 99.8 / 99.5%, 29 of 30 and 19 of 20 (release run), pass, pass | held on the locked bench |
+
+The FF figure of 1.0.1 was read later on the same database with the
+activity of its own run (`runs/power_breakdown.rst`). The power of both
+releases comes from `make power-ratio` on each release's final netlist,
+with the workload run's activity and the routed database's extraction,
+and leaves out the SRAMs.
+
+The signing run of 1.1 is the repair stage of commit 8528040 on the
+routed database of 1.0.1's clean run. It wrote the views in `views/` and
+the fingerprints, and `runs/power_recovery.rst` records it. The clean run
+of e8c8b31 (`make signoff THREADS=8` as one command on a fresh clone with
+an empty build folder, 2 hours and 39 minutes, 19 of 19 steps passed)
+equalled every layout digest and figure of the signing run, with file
+checksums that differed from the global route on as a note, and wrote
+all nine views byte for byte as listed in `views/SHA256SUMS`. The release
+run, `signoff run signoff/matcher.toml --release` on the clean run's
+database, ended SIGNOFF PASS with 31 checks passed, `record` included, with
+the list of open items empty. It wrote its report into the clean run's
+sign-off folder, whose own report the clean run's log and
+`runs/signoff.csv` keep, and its figures equal the clean run's.
+
+Known to be missing: the idle clock power, about half of the idle power
+at TT and FF, was not changed (an RTL or clock structure change, left for
+a later release). Setup at SS and hold at FF keep less margin than in
+1.0.1. The repair's timer still gives the nets that the repair creates no
+wire (EST-0027), because a placement estimate made before reading the
+SPEF stopped the repair (EST-0104).
 
 ## Release 1.0.1
 
@@ -171,7 +264,19 @@ database, gave equal figures at every stage and the same GDS, but its
 database checksums differed from the global route on (a list of object
 ids, see the Open list), so its fingerprint comparison failed. The
 release run, `signoff run signoff/matcher.toml --release` on the clean
-run's database, ended SIGNOFF PASS with 31 checks passed, `record` included. Another machine was not tried.
+run's database, ended SIGNOFF PASS with 31 checks passed, `record` included.
+
+A later rebuild of commit 05add03 (`make signoff THREADS=8` as one
+command on a fresh clone with an empty build folder, on another machine
+of the same kind, 159 minutes) ended with 17 of 18 steps passed. Its
+sign-off ended SIGNOFF PASS with 30 passed, `rebuilt` included, with the
+clean run's figures (setup +43.836 ps, hold +13.586 ps, 403,630 um of
+wire, 2,892 repair cells, 39,801 nets routed again, no fall-back), and
+all nine views equalled `views/SHA256SUMS` byte for byte. Every stage
+checksum equalled the signing run's through `4_1_cts`, and the failed
+step was the stage fingerprints, at `5_1_grt` on the checksum alone. The
+varying part of that database is pin access data, not layout, and since
+1.1 the comparison judges a digest of the layout instead.
 
 
 ## Release 1.0
@@ -201,8 +306,8 @@ mutants), the four-state reset simulation, the proof of the operand set
 invariant (`make formal-sets`), the flow through global placement,
 `signoff run --early` on the placed database and the fault run of the
 floorplan check, and ends with a count of passed and failed steps.
-On a clean clone of commit 0b25a20 with an empty HOME it passed 8 of 8
-steps in 14.4 minutes on 6 threads, while the clean run of release 1.0.1
+On a clean clone of commit e8c8b31 with an empty HOME it passed 8 of 8
+steps in 16.2 minutes on 6 threads, while the clean run of release 1.1
 was running on the same machine. Later commits change only documents and
 recorded figures.
 
@@ -213,10 +318,10 @@ and runs that check's fault run, writes the hand-off views, runs the view
 check and its fault run, the clock latency report, `signoff run
 signoff/matcher.toml --record` and the project's own checks (floorplan
 and scan, skew at SS and FF in both modes, SLVT share, four-state reset,
-scan shift and its fault runs, idle power ratio), and draws
-`runs/layout.png`. `make signoff SIGNOFF_FLOW=eco` resumes it from the
-routed database of an earlier run. The clean run of release 1.0.1 took 2
-hours and 23 minutes on 8 threads.
+scan shift and its fault runs, idle power ratio at TT, SS and FF and its
+fault run), and draws `runs/layout.png`. `make signoff SIGNOFF_FLOW=eco`
+resumes it from the routed database of an earlier run. The clean run of
+release 1.1 took 2 hours and 39 minutes on 8 threads.
 
 Other targets: `make place` (synthesis to detailed placement, then the
 floorplan and scan check), `make signoff-flow` (through GDS, with the
@@ -225,10 +330,13 @@ sign-off extraction and the repair on the routed database, `make eco`),
 `build/handoff/`), `make checksums` (checksums of those views into
 `views/SHA256SUMS`), `make check-views`, `make check-latency`,
 `make check-skew`, `make check-slvt`, `make scan-sim`,
-`make scan-sim-fault`, `make power-ratio`, `make cases` (regenerates
+`make scan-sim-fault`, `make power-ratio`, `make power-ratio-fault`,
+`make power-breakdown` (power by unit, component, threshold class and
+cell function), `make cases` (regenerates
 `tests/cases` from the model), `make reset-xcheck`, `make early`,
 `make check-floorplan`, `make picture`, `make fingerprints` (writes
-`runs/fingerprints.csv` from a build), `make check-fingerprints`,
+`runs/fingerprints.csv` from a build, with a layout digest of each stage
+database), `make check-fingerprints`,
 `make check-eco-route`. The build folder is `build/`.
 
 ## Layout of the repository
