@@ -24,7 +24,7 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place cts grt route final gds eco-parasitics eco eco-again eco-base handoff handoff-views checksums signoff-flow ci-flow early \
         check-eco-route check-eco-route-fault fingerprints check-fingerprints check-fingerprints-fault \
-        check-floorplan check-floorplan-fault check-skew check-skew-fault check-slvt \
+        check-floorplan check-floorplan-fault check-spares check-spares-fault spare-ties check-skew check-skew-fault check-slvt \
         check-views check-views-compare check-views-fault check-latency \
         picture routed-picture clean
 
@@ -216,11 +216,12 @@ checksums:
 	    matcher_ss.spef matcher_ff.spef matcher_func.sdc matcher_shift.sdc ) > views/SHA256SUMS
 
 # CI stops after global placement. The placement hooks stitch the scan
-# chains and run the constraint, macro and supply checks.
+# chains, add the spare cells and run the constraint, macro and supply checks.
 ci-flow: floorplan
 	$(ORFS) $(abspath $(RESULTS))/3_3_place_gp.odb
 	cp $(RESULTS)/3_3_place_gp.odb $(WORK)/global_placed.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(WORK)/global_placed.odb
+	$(MAKE) --no-print-directory check-spares SPARE_DB=$(WORK)/global_placed.odb
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -245,6 +246,25 @@ check-floorplan-fault:
 	  > $(WORK)/fault/check.log 2>&1
 	grep -q "orientation" $(WORK)/fault/check.log
 	@echo "check-floorplan rejected the rotated macro"
+
+# Spare cells: count, mix, ties and the reach of every register
+SPARE_DB ?= $(WORK)/final.odb
+
+check-spares:
+	CHECK_DB=$(SPARE_DB) PROJECT_DIR=$(CURDIR) $(OPENROAD) -no_init -exit tests/flow/check_spares.tcl
+
+# The check must reject a database whose even clusters lack their NAND2 cells.
+check-spares-fault:
+	mkdir -p $(WORK)/fault
+	SOURCE_DB=$(SPARE_DB) FAULT_DB=$(WORK)/fault/stripped.odb \
+	  $(OPENROAD) -no_init -exit tests/flow/strip_spares.tcl
+	! $(MAKE) --no-print-directory check-spares SPARE_DB=$(WORK)/fault/stripped.odb \
+	  > $(WORK)/fault/spares.log 2>&1
+	grep -q "lacks NAND2x1" $(WORK)/fault/spares.log
+	@echo "check-spares rejected the clusters without NAND2 cells"
+
+spare-ties:
+	$(PYTHON_EXE) flow/matcher/spare_ties.py $(FLOW_HOME)/platforms/asap7/lib/NLDM flow/matcher/spare_ties.tcl
 
 # Skew is taken on the final layout with extracted parasitics. After the
 # clock tree alone, pass SKEW_DB=$(WORK)/cts.odb SKEW_PARASITICS=placement.

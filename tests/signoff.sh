@@ -20,6 +20,8 @@ step "view timing fault"  make --no-print-directory check-views-fault
 step "clock latency"      make --no-print-directory check-latency
 step "signoff run"        signoff run signoff/matcher.toml -j "$threads" --record
 step "floorplan check"    make --no-print-directory check-floorplan CHECK_DB=build/matcher/final.odb
+step "spare cells"        make --no-print-directory check-spares
+step "spare cells fault"  make --no-print-directory check-spares-fault
 step "clock skew"         make --no-print-directory check-skew
 step "SLVT share"         make --no-print-directory check-slvt
 step "reset xcheck"       make --no-print-directory reset-xcheck

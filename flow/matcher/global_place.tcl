@@ -1,6 +1,8 @@
 # ============================================================================
-# global_place.tcl  Checks and timing after global placement
+# global_place.tcl  Spare cells, checks and timing after global placement
 # ============================================================================
+
+source $::env(BLOCK_DIR)/spares.tcl
 
 set ::place_stage global_place
 source $::env(BLOCK_DIR)/place_check.tcl

@@ -12,10 +12,23 @@ set failures {}
 
 # Every endpoint is constrained, every register is clocked, and no clock or
 # loop is left ambiguous. Unmatched SDC objects already stopped the flow when
-# the constraints were read.
-if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock \
+# the constraints were read. Spare flops have their clock pins tied, so the
+# unclocked list may hold them and nothing else.
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock \
         -loops -generated_clocks]} {
-  lappend failures "check_setup reports unconstrained or unclocked logic"
+  lappend failures "check_setup reports unconstrained logic"
+}
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set unclocked [sta::redirect_string_end]
+foreach line [split $unclocked \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string match "Warning: There * unclocked register*" $line]} {
+    continue
+  }
+  if {![regexp {^spare_c\d+_sdfhx1_\d+/CLK$} $line]} {
+    lappend failures "unclocked: $line"
+  }
 }
 
 # ----------------------------------------------------------------------------

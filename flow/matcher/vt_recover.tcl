@@ -5,13 +5,14 @@
 # A swap between flavors keeps the footprint and every pin shape (only the
 # threshold layer of the cell's obstruction differs), so a swapped cell needs
 # no new wire. Clock buffers, clock gates and the SRAM clock pads stay as
-# they are, so that the tree's arrivals do not move.
+# they are, so that the tree's arrivals do not move. Spare cells are
+# dont_touch and stay RVT.
 proc vt_candidates {from} {
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![string match "*_ASAP7_75t_$from" [$master getName]]
-        || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set pins {}

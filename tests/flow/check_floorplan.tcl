@@ -246,10 +246,13 @@ foreach bterm [$block getBTerms] {
 # ----------------------------------------------------------------------------
 
 # Every flop is a scan flop except the reset synchronizers, which have an
-# asynchronous reset and no scan twin.
+# asynchronous reset and no scan twin. Spare flops stay off the chains.
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDFH* $master]} {
     dict set scan_flops [$inst getName] 0
   } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {

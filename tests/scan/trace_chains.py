@@ -213,8 +213,10 @@ def main():
         rows.append((chain, ",".join(clocks), len(flops), inverters, invert, problem))
         chain_flops.append(flops)
 
-    # Every scan flop on exactly one chain
-    scan_flops = [name for name, (master, _) in netlist.instances.items() if is_scan_flop(master)]
+    # Every scan flop on exactly one chain, spare flops on none
+    scan_flops = [name for name, (master, _) in netlist.instances.items()
+                  if is_scan_flop(master) and not name.startswith("spare_")]
+    errors += [f"spare flop {name} lies on chain {placed[name]}" for name in placed if name.startswith("spare_")]
     missing = [name for name in scan_flops if name not in placed]
     if missing:
         errors.append(f"{len(missing)} scan flops lie on no chain, first {missing[0]}")
