@@ -24,7 +24,7 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place cts grt route final gds eco-parasitics eco eco-again eco-base handoff handoff-views checksums signoff-flow ci-flow early \
         check-eco-route check-eco-route-fault fingerprints check-fingerprints check-fingerprints-fault \
-        check-floorplan check-floorplan-fault check-spares check-spares-fault spare-ties check-skew check-skew-fault check-slvt \
+        check-floorplan check-floorplan-fault check-spares check-spares-fault check-message-ids check-message-ids-fault spare-ties check-skew check-skew-fault check-slvt \
         check-views check-views-compare check-views-fault check-latency \
         picture routed-picture clean
 
@@ -262,6 +262,18 @@ check-spares-fault:
 	  > $(WORK)/fault/spares.log 2>&1
 	grep -q "lacks NAND2x1" $(WORK)/fault/spares.log
 	@echo "check-spares rejected the clusters without NAND2 cells"
+
+# Message ids of the flow and check scripts, and a copy with one repeated
+check-message-ids:
+	bash tests/flow/check_message_ids.sh .
+
+check-message-ids-fault:
+	rm -rf $(WORK)/fault/ids && mkdir -p $(WORK)/fault/ids
+	cp -r flow tests $(WORK)/fault/ids/
+	echo 'utl::info FLW 801 "spares: repeated"' >> $(WORK)/fault/ids/tests/flow/check_spares.tcl
+	! bash tests/flow/check_message_ids.sh $(WORK)/fault/ids > $(WORK)/fault/ids.log 2>&1
+	grep -q "FLW 801 is used by" $(WORK)/fault/ids.log
+	@echo "check-message-ids rejected the repeated id"
 
 spare-ties:
 	$(PYTHON_EXE) flow/matcher/spare_ties.py $(FLOW_HOME)/platforms/asap7/lib/NLDM flow/matcher/spare_ties.tcl

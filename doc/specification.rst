@@ -511,6 +511,99 @@ die and core to them and the utilization at the floorplan between 45% and
 47%. The regfile stacks are 67.2 um tall and each pair of coefficient
 SRAMs is 84 um tall plus its channel, so both fit the core.
 
+7.4 Spare cells
+---------------
+
+The block carries spare cells in the base layers, so that a change of
+function found after the base masks are made can be made in metal only.
+They are grouped in 40 clusters of 25 cells. Each cluster holds the cells
+given below, all RVT.
+
+==========  =======  ==========================================================
+Cell        Number   Use
+==========  =======  ==========================================================
+INVx1       2        Polarity of a signal or of a flop's QN
+INVx2       1        Polarity on a net with more load
+NAND2x1     4        Two-input logic, and AND trees over a field
+NOR2x1      3        Two-input logic, and the second level of such trees
+AND2x2      2        An enable or a clear on a flop's next state
+OR2x2       2        A set or a merge of two conditions
+XOR2x1      1        A compare or a conditional inversion of one bit
+XNOR2x1     1        The same with the other polarity
+AOI21x1     1        Two-level logic in one cell
+OAI21x1     1        Two-level logic in one cell
+AOI22x1     1        A 2:1 select, with an inverter
+OAI22x1     1        A 2:1 select of the other polarity
+BUFx4       1        A long net or a split load
+SDFHx1      2        A state bit or a pipeline stage, with the block's flop type
+TIEHIx1     1        High level of the cluster's inputs
+TIELOx1     1        Low level of the cluster's inputs
+==========  =======  ==========================================================
+
+Changes of the expected kind add a condition to a register's next state.
+A test of an 8-bit field in one compare slot of the seeding (all ones,
+say) takes five NAND2, two NOR2 and one AND2, so the four slots of one
+scan cycle take 20, 8 and 4. The NAND2 and NOR2 cells are therefore the
+largest share of each cluster, and the seeding holds the most clusters
+after the lanes.
+
+The count follows from the placed size. The clean run of release 1.1 held
+75,376 cells after the repair stage, of which 1% is 754. The 40 clusters
+hold 1,000 cells (920 without tie cells), 1.3% of the cells as placed.
+They add 116.1 um2 to the 9,507.9 um2 of cells after detailed placement,
+so the utilization at the floorplan (cells and macros over the core) goes
+from 45.6% to 46.0%, and the cells' share of the core outside the macros
+from 35.9% to 36.4%.
+
+The clusters are placed by weighted k-means over the logic after global
+placement, on 5 um bins of cell count, so they are densest where the cells
+are. The 40 clusters share 26,452 um2 of core outside the macros, about
+660 um2 each, a spacing of about 26 um and a mean reach of about 13 um.
+Clusters are added until every register lies within 20 um of a cluster
+centre, which leaves 5 um for legalization and the extent of a cluster.
+Every register must lie within 25 um of every cell of a full cluster on
+the final layout. The clusters by unit and the largest reach are recorded
+in the run record of the spare placement.
+
+Each input is tied to the level at which the cell leaks least, taken from
+the RVT Liberty at SS as the mean over the cell's internal states. The
+levels are given below, with the leakage at that level.
+
+==========  ============================  ============
+Cell        Levels                        Leakage (nW)
+==========  ============================  ============
+INVx1       A 0                           0.453
+INVx2       A 0                           0.906
+NAND2x1     A 0, B 0                      0.361
+NOR2x1      A 1, B 1                      0.718
+AND2x2      A 0, B 0                      2.103
+OR2x2       A 1, B 1                      1.266
+XOR2x1      A 1, B 0                      2.749
+XNOR2x1     A 0, B 0                      1.929
+AOI21x1     A1 0, A2 0, B 0               0.967
+OAI21x1     A1 0, A2 0, B 0               0.516
+AOI22x1     all 0                         0.725
+OAI22x1     all 0                         0.725
+BUFx4       A 1                           2.454
+SDFHx1      CLK 1, D 1, SE 0, SI 0        3.084
+==========  ============================  ============
+
+A cluster therefore leaks about 28 nW at SS and the 40 clusters about
+1.1 uW, before the tie cells' own leakage. Outputs are left open. The
+spare flops' clock pins are tied high with the rest of their inputs. They
+are never clocked, so they are not clock tree sinks, draw no clock power
+and are off the scan chains. A change that uses one connects its CLK to
+the nearest leaf net of the tree. Timing lists them as unclocked
+registers, and the flow's own constraint check admits only these.
+
+The cells are created after global placement, set in four rows at the
+cluster centre, and legalized with the rest by detailed placement. They
+and their tie nets are dont_touch, so that sizing, buffering, hold repair
+and threshold recovery in the flow and the repair stage leave them alone.
+The project's spare check counts them, checks the mix, the ties, the open
+outputs and the reach, and is run on the final layout by the sign-off
+flow and on the global placement by CI.
+
 8. Budgets
 ==========
 

@@ -35,5 +35,8 @@ step "operand sets"     make --no-print-directory formal-sets
 step "flow to global placement" make --no-print-directory ci-flow THREADS="$threads"
 step "signoff early"    make --no-print-directory early EARLY_DB=build/matcher/global_placed.odb
 step "floorplan check fault" make --no-print-directory check-floorplan-fault CHECK_DB=build/matcher/global_placed.odb
+step "spare cells fault" make --no-print-directory check-spares-fault SPARE_DB=build/matcher/global_placed.odb
+step "message ids"      make --no-print-directory check-message-ids
+step "message ids fault" make --no-print-directory check-message-ids-fault
 
 summary ci

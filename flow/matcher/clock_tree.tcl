@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $gates] != $::env(CLOCK_GATES)} {
-  utl::error FLW 970 "clock_tree: expected $::env(CLOCK_GATES) clock gates, found [llength $gates]"
+  utl::error FLW 942 "clock_tree: expected $::env(CLOCK_GATES) clock gates, found [llength $gates]"
 }
 
 set gate_flops {}
@@ -58,7 +58,7 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
   if {$driver eq "" || [$driver findITerm CLK] eq "NULL"
       || [[[$driver findITerm CLK] getNet] getName] ne "core_clk"} {
-    utl::error FLW 971 "clock_tree: no enable flop on core_clk behind [$gate getName]"
+    utl::error FLW 943 "clock_tree: no enable flop on core_clk behind [$gate getName]"
   }
   lappend enable_cells $driver
   lappend gate_flops $driver
@@ -89,7 +89,7 @@ foreach iterm [$core_net getITerms] {
 foreach iterm $sram_pins {
   $iterm disconnect
 }
-utl::info FLW 972 "clock_tree: [llength $sram_pins] SRAM clock pins taken off core_clk"
+utl::info FLW 944 "clock_tree: [llength $sram_pins] SRAM clock pins taken off core_clk"
 
 # ----------------------------------------------------------------------------
 # Trunk
@@ -144,7 +144,7 @@ foreach iterm [$core_net getITerms] {
 global_connect
 
 foreach net [list $core_net $trunk_net $tap_net $free_net] {
-  utl::info FLW 973 [format "clock_tree: %-16s %5d loads" [$net getName] \
+  utl::info FLW 945 [format "clock_tree: %-16s %5d loads" [$net getName] \
     [expr {[llength [$net getITerms]] - ([$net getName] ne "core_clk")}]]
 }
 
@@ -169,4 +169,4 @@ foreach gate $gates {
 }
 set ::env(CTS_ARGS) [list -clk_nets [join $roots " "] -sink_clustering_enable -repair_clock_nets \
   -apply_ndr none]
-utl::info FLW 974 "clock_tree: tree roots [join $roots {, }]"
+utl::info FLW 946 "clock_tree: tree roots [join $roots {, }]"

@@ -127,7 +127,7 @@ foreach inst [$block getInsts] {
     [$buffer findITerm A] connect $parent_net
     [$buffer findITerm Y] connect $sram_net
     $iterm connect $sram_net
-    utl::info FLW 975 [format "cts_repair: %s/%s on clock_sram_%d from %s" \
+    utl::info FLW 982 [format "cts_repair: %s/%s on clock_sram_%d from %s" \
       [$inst getName] [[$iterm getMTerm] getName] $sram_pins [$parent_net getName]]
     incr sram_pins
   }
@@ -198,7 +198,7 @@ for {set round 0} {$round < 4} {incr round} {
   foreach root $roots mean $means {
     set gap   [expr {$longest - $mean}]
     set count [expr {int(floor($gap / $pad_delay))}]
-    utl::info FLW 976 [format "cts_repair: round %d, %-44s mean arrival %6.1f ps, %5.1f ps short, %d pads" \
+    utl::info FLW 983 [format "cts_repair: round %d, %-44s mean arrival %6.1f ps, %5.1f ps short, %d pads" \
       $round [[$root getInst] getName] $mean $gap $count]
     for {set i 0} {$i < $count} {incr i} {
       insert_after $root $pad_master "clock_pad_$pads"
@@ -226,7 +226,7 @@ global_connect
 utl::info FLW 977 [format "cts_repair: %d pads, branch means within %.1f ps, %.1f ps a pad" \
   $pads $spread $pad_delay]
 if {$spread > 40.0} {
-  utl::error FLW 981 [format "cts_repair: branch means %.1f ps apart, over 40 ps" $spread]
+  utl::error FLW 984 [format "cts_repair: branch means %.1f ps apart, over 40 ps" $spread]
 }
 
 # ----------------------------------------------------------------------------

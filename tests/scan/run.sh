@@ -19,7 +19,7 @@ mkdir -p "$out"
 # Netlist and cell models
 NETLIST_DB=$SCAN_DB NETLIST_OUT=$out/matcher.v \
   openroad -no_init -exit -threads "$threads" tests/scan/write_netlist.tcl 2>&1 | tee "$out/netlist.log" | grep FLW
-grep -q "FLW-0961" "$out/netlist.log" || { echo "SCAN FAIL (netlist)"; exit 1; }
+grep -q "FLW-0965" "$out/netlist.log" || { echo "SCAN FAIL (netlist)"; exit 1; }
 bash tests/scan/cell_models.sh "$out/cells.v"
 
 # Chains traced from scan_out back to scan_in

@@ -5,7 +5,7 @@
 set source_db $::env(NETLIST_DB)
 set netlist   $::env(NETLIST_OUT)
 if {![file exists $source_db]} {
-  utl::error FLW 960 "write_netlist: database $source_db not found"
+  utl::error FLW 964 "write_netlist: database $source_db not found"
 }
 read_db $source_db
 set block [ord::get_db_block]
@@ -29,4 +29,4 @@ foreach inst [$block getInsts] {
 }
 
 write_verilog $netlist
-utl::info FLW 961 "write_netlist: $netlist from $source_db, $removed physical-only cells left out"
+utl::info FLW 965 "write_netlist: $netlist from $source_db, $removed physical-only cells left out"
