@@ -428,9 +428,14 @@ power-breakdown:
 # Full sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff
+.PHONY: signoff release
 
 # Rebuilds every stage to GDS, runs the sign-off command and the project's
 # own checks, and fails where any of them fails.
 signoff:
 	THREADS=$(THREADS) bash tests/signoff.sh
+
+# The release bars on the database of a make signoff run, in a folder of
+# their own so that the run's report is kept
+release:
+	signoff run signoff/matcher.toml -j $(THREADS) --release --out build/signoff/release
