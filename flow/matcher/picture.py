@@ -21,6 +21,7 @@ colors = {
     "ring":      0xe377c2,
     "control":   0x17becf,
     "sram":      0x303030,
+    "spare":     0xffd400,
     "vdd":       0xc00000,
     "vss":       0x0000c0,
     "pin_trk":   0x1f77b4,
@@ -75,7 +76,7 @@ for group, color in colors.items():
     properties = lay.LayerPropertiesNode()
     properties.source = f"{list(colors).index(group)}/0@1"
     properties.fill_color = color
-    properties.frame_color = color
+    properties.frame_color = 0x000000 if group == "spare" else color
     properties.dither_pattern = 1 if group in strokes else 0
     properties.transparent = group in strokes
     view.insert_layer(view.end_layers(), properties)

@@ -35,12 +35,24 @@ set die [$block getDieArea]
 puts $out [box_line die $die]
 
 # Cells and macros
+set clusters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
     continue
   }
   set group other
+  if {[regexp {^spare_c(\d+)_} [$inst getName] -> cluster]} {
+    set box [$inst getBBox]
+    if {[dict exists $clusters $cluster]} {
+      lassign [dict get $clusters $cluster] x0 y0 x1 y1
+      dict set clusters $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    continue
+  }
   if {[$master isBlock]} {
     set group sram
   } else {
@@ -59,6 +71,13 @@ foreach inst [$block getInsts] {
     puts $out [format "label %s %.3f %.3f" $label \
       [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
+}
+
+# Spare clusters, drawn 1.5 um larger than their cells so that they show
+dict for {cluster box} $clusters {
+  lassign $box x0 y0 x1 y1
+  puts $out [format "spare %.3f %.3f %.3f %.3f" [expr {[microns $x0] - 1.5}] [expr {[microns $y0] - 1.5}] \
+    [expr {[microns $x1] + 1.5}] [expr {[microns $y1] + 1.5}]]
 }
 
 # Supply pins on M9
