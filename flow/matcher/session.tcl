@@ -16,3 +16,7 @@ if {[info commands ::sta::sta_warn_lenient] eq ""} {
     ::sta::sta_warn_lenient $id $message
   }
 }
+
+# Spare cells are dont_touch and get their supplies when they are created, so
+# global connection skipping them (ODB-0383) is expected at every stage.
+suppress_message ODB 383

@@ -127,7 +127,9 @@ while 1 {
 }
 set centers [lsort -real -index 0 [lsort -real -index 1 $centers]]
 
-# Cells, ties and places
+# Cells, ties and places. Global connection skips dont_touch cells, so the
+# supply pins are connected here.
+set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set cluster 0
@@ -162,6 +164,12 @@ foreach center $centers {
   set y  [expr {round($cy * $dbu) - 2 * $row_height}]
   set x  $x0
   foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {[dict exists $supplies $type]} {
+        $iterm connect [dict get $supplies $type]
+      }
+    }
     if {$x - $x0 >= $row_length} {
       set x $x0
       incr y $row_height
