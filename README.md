@@ -142,7 +142,7 @@ Open and known weaknesses:
 
 | Version | Builds from | Sign-off | Rebuilt from a fresh clone |
 |---|---|---|---|
-| 1.1 | commit e8c8b31 | clean run SIGNOFF PASS (30 passed); `--release` on its database: SIGNOFF PASS (31 passed) | yes, here: the clean run equalled the signing run's layout digests at every stage and all nine views byte for byte |
+| 1.1 | commit e8c8b31 | clean run SIGNOFF PASS (30 passed); `--release` on its database: SIGNOFF PASS (31 passed) | yes, here and on another machine of the same kind: both clean runs equalled the signing run's layout digests at every stage and all nine views byte for byte |
 | 1.0.1 | commit c4a1d73 | clean run SIGNOFF PASS (30 passed); `--release` of c4a1d73 on its database: SIGNOFF PASS (31 passed) | yes, here: the clean run equalled the signing run's fingerprints and views; a second clone gave the same figures at every stage and the same GDS, with other database checksums from the global route on |
 | 1.0 | commit 336bfc1 (views and figures of commit 0970daa) | clean run SIGNOFF PASS (30 passed); `--release` of 6377390: SIGNOFF PASS | no: a clean clone of 3206c21 on another machine ended SIGNOFF FAIL on `rebuilt` |
 
@@ -212,6 +212,17 @@ database, ended SIGNOFF PASS with 31 checks passed, `record` included, with
 the list of open items empty. It wrote its report into the clean run's
 sign-off folder, whose own report the clean run's log and
 `runs/signoff.csv` keep, and its figures equal the clean run's.
+
+A later clean run on another machine of the same kind (15 cores, 47 GiB),
+`make signoff THREADS=8` of commit 217f9de (whose flow and views are
+e8c8b31's) as one command on a fresh clone with an empty build folder,
+took 4 hours and 51 minutes on that shared machine and passed 19 of 19
+steps: SIGNOFF PASS with 30 checks passed, `rebuilt` included, every stage
+layout digest and figure equal to `runs/fingerprints.csv` (file checksums
+differed from 5_1_grt on, printed as a note), all nine views and
+`runs/layout.png` byte for byte equal to the committed files, and the
+figures above (setup +18.346 ps, hold +9.704 ps, 401,379 um of wire). The
+repair stage's log equalled the signing run's line for line.
 
 Known to be missing: the idle clock power, about half of the idle power
 at TT and FF, was not changed (an RTL or clock structure change, left for
