@@ -240,7 +240,43 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,
 # a BUFx10 with 97 loads in u_linearize drove a 327 ps slew at FF against
 # the 320 ps limit. Nets within the margin of a limit get a stronger driver
 # or a buffer now, before they are routed again.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+#
+# On the 1.2 database repair_design stopped with RSZ-0074 on a short net in
+# u_seed_match whose guides, as read back from the routed database, gave a
+# route to 2 of its 6 pins. Such a net is marked changed and routed again
+# globally (a sink pin is taken off and put back), and the repair is rerun.
+proc repair_design_rerouted {margin attempts} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {repair_design -slew_margin $margin -cap_margin $margin} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {RSZ-0074\] .* net '([^']+)'} $log -> name]} {
+      error $message
+    }
+    set net [$block findNet $name]
+    set sink {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set sink $iterm
+        break
+      }
+    }
+    if {$net eq "NULL" || $sink eq ""} {
+      error $message
+    }
+    utl::warn FLW 988 "eco: no global route to every pin of $name (RSZ-0074), routing it again"
+    $sink disconnect
+    $sink connect $net
+    global_route -end_incremental
+    global_route -start_incremental
+  }
+  utl::error FLW 989 "eco: repair_design still stops on global routes after $attempts nets were routed again"
+}
+repair_design_rerouted $::env(ECO_SLEW_MARGIN) 20
 
 # ----------------------------------------------------------------------------
 # Threshold recovery
