@@ -242,10 +242,12 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,
 # or a buffer now, before they are routed again.
 #
 # On the 1.2 database repair_design stopped with RSZ-0074 on a short net in
-# u_seed_match whose guides, as read back from the routed database, gave a
-# route to 2 of its 6 pins. Such a net is marked changed and routed again
-# globally (a sink pin is taken off and put back), and the repair is rerun.
-proc repair_design_rerouted {margin attempts} {
+# u_seed_match whose guides, as read back from the routed database, give a
+# route to 2 of its 6 pins, and routing it again globally gave the same.
+# Such a net is held dont_touch through the repairs, so that no buffer tree
+# is built on it, and released before the route.
+set held_nets {}
+proc repair_design_holding {margin attempts} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     utl::teeStringBegin
@@ -254,29 +256,16 @@ proc repair_design_rerouted {margin attempts} {
     if {!$failed} {
       return
     }
-    if {![regexp {RSZ-0074\] .* net '([^']+)'} $log -> name]} {
+    if {![regexp {RSZ-0074\] .* net '([^']+)'} $log -> name] || [$block findNet $name] eq "NULL"} {
       error $message
     }
-    set net [$block findNet $name]
-    set sink {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set sink $iterm
-        break
-      }
-    }
-    if {$net eq "NULL" || $sink eq ""} {
-      error $message
-    }
-    utl::warn FLW 988 "eco: no global route to every pin of $name (RSZ-0074), routing it again"
-    $sink disconnect
-    $sink connect $net
-    global_route -end_incremental
-    global_route -start_incremental
+    utl::warn FLW 988 "eco: no global route to every pin of $name (RSZ-0074), net held from the repairs"
+    [$block findNet $name] setDoNotTouch 1
+    lappend ::held_nets $name
   }
-  utl::error FLW 989 "eco: repair_design still stops on global routes after $attempts nets were routed again"
+  utl::error FLW 989 "eco: repair_design still stops on global routes after $attempts nets were held"
 }
-repair_design_rerouted $::env(ECO_SLEW_MARGIN) 20
+repair_design_holding $::env(ECO_SLEW_MARGIN) 20
 
 # ----------------------------------------------------------------------------
 # Threshold recovery
@@ -392,6 +381,9 @@ foreach net [dict values $nets] {
 }
 utl::info FLW 993 "eco: [dict size $nets] nets to route again, $neighbours cells beside the changed ones"
 
+foreach name $held_nets {
+  [$block findNet $name] setDoNotTouch 0
+}
 global_route -end_incremental
 
 # The database as the router gets it, for a look at a routing failure
