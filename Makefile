@@ -385,7 +385,8 @@ power-ratio:
 	THREADS=$(SIM_THREADS) bash tests/power/run.sh build/power_ratio
 
 # Needs the VCDs of a power-ratio run. The limit is lowered to 10%, below the
-# TT figure.
+# TT figure, and then one cell's scope is renamed in the idle VCD so that its
+# pins have no activity.
 power-ratio-fault:
 	THREADS=$(SIM_THREADS) bash tests/power/fault.sh build/power_ratio
 

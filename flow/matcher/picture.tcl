@@ -16,19 +16,8 @@ proc box_line {group box} {
 }
 
 # Units are grouped as in the floorplan regions of the specification.
-set groups {
-  u_track_*            track
-  u_muon_queue*        muon
-  u_seed_match*        seeding
-  u_linearize*         seeding
-  u_refit/u_operand_*  operands
-  u_refit/g_lane*      lanes
-  u_refit/u_reduction* reduction
-  u_refit/u_result_*   reduction
-  u_ring_*             ring
-  u_config_*           ring
-  u_refit/*            control
-}
+source flow/matcher/units.tcl
+set groups $unit_patterns
 
 set out [open $::env(PICTURE_BOXES) w]
 set die [$block getDieArea]

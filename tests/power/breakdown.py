@@ -15,7 +15,7 @@ parser.add_argument("corners", nargs="+")
 parser.add_argument("--windows", nargs="+", default=["full", "idle"])
 arguments = parser.parse_args()
 
-unit_order = ["track", "muon", "seeding", "operands", "lanes", "reduction", "ring", "control", "other",
+unit_order = ["track", "muon", "seeding", "operands", "lanes", "reduction", "ring", "control", "other", "spare",
               "clock_tree", "hold", "repair", "port_buffer", "physical"]
 function_order = ["clock_buffer_gate", "flop", "hold_buffer", "repair_port_buffer", "logic", "physical"]
 threshold_order = ["RVT", "LVT", "SLVT", "none", "physical"]

@@ -17,8 +17,15 @@ for window in full idle; do
   [ -f "$vcd_dir/$window.vcd" ] || { echo "breakdown: $vcd_dir/$window.vcd not found, run make power-ratio first"; echo "POWER BREAKDOWN FAIL"; exit 1; }
 done
 mkdir -p "$out"
-rm -f "$out"/instances_*.csv "$out"/*.power.rpt "$out/extracted.spef" "$out/breakdown.csv"
+rm -f "$out"/instances_*.csv "$out"/*.power.rpt "$out"/*.annotation.rpt "$out/extracted.spef" "$out/breakdown.csv"
 echo "breakdown: $POWER_DB with the activity in $vcd_dir"
+
+# Escaped instance scopes
+for window in full idle; do
+  bash tests/power/escape_scopes.sh "$vcd_dir/$window.vcd" "$out/$window.vcd" \
+    || { echo "POWER BREAKDOWN FAIL"; exit 1; }
+done
+vcd_dir=$out
 
 # One session a corner
 # The first corner extracts the routed database and the later ones read its

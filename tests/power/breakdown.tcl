@@ -35,20 +35,7 @@ set name_classes {
   output*      port_buffer
 }
 
-# Units as grouped in the layout picture, first match
-set unit_patterns {
-  u_track_*            track
-  u_muon_queue*        muon
-  u_seed_match*        seeding
-  u_linearize*         seeding
-  u_refit/u_operand_*  operands
-  u_refit/g_lane*      lanes
-  u_refit/u_reduction* reduction
-  u_refit/u_result_*   reduction
-  u_ring_*             ring
-  u_config_*           ring
-  u_refit/*            control
-}
+source flow/matcher/units.tcl
 
 # The clock tree names carry the clock's net name with its slash (for
 # example clkbuf_leaf_4_u_refit/coefficient_clk), so they are matched on the
@@ -65,15 +52,6 @@ proc name_class {name classes} {
     }
   }
   return ""
-}
-
-proc unit_of {name patterns} {
-  dict for {pattern unit} $patterns {
-    if {[string match $pattern $name]} {
-      return $unit
-    }
-  }
-  return other
 }
 
 # First level of the hierarchy, and the second one inside u_refit
@@ -192,8 +170,11 @@ foreach window $windows {
   if {![file exists $vcd]} {
     utl::error FLW 968 "breakdown: $vcd not found"
   }
-  read_vcd -scope $scope $vcd
-  report_activity_annotation > $report_dir/${window}_$suffix.annotation.rpt
+  set annotation $report_dir/${window}_$suffix.annotation.rpt
+  set unannotated [read_activity $vcd $scope $annotation]
+  if {$unannotated > 0} {
+    utl::error FLW 966 "breakdown: $unannotated pins have no activity from $vcd (listed in $annotation)"
+  }
   report_power -digits 6 > $report_dir/${window}_$suffix.power.rpt
 
   set file [open $report_dir/instances_${window}_$suffix.csv w]

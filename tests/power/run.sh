@@ -83,11 +83,18 @@ else
   done
 fi
 
+# Escaped instance scopes
+for window in full idle; do
+  bash tests/power/escape_scopes.sh "$vcd_dir/$window.vcd" "$out/$window.vcd" \
+    || { echo "POWER RATIO FAIL"; exit 1; }
+done
+vcd_dir=$out
+
 # Power at each corner
 # The first corner extracts the routed database and writes extracted.spef,
 # which the later corners read again.
-rm -f "$out"/power_ratio_*.rpt "$out/extracted.spef"
-corners="TT SS FF"
+rm -f "$out"/power_ratio_*.rpt "$out"/*.annotation.rpt "$out/extracted.spef"
+corners=${POWER_CORNERS:-TT SS FF}
 spef=""
 for corner in $corners; do
   suffix=$(echo $corner | tr A-Z a-z)
@@ -107,17 +114,20 @@ done
 # Summary of the corners
 status=0
 echo
-printf "%-6s %12s %12s %8s %7s  %s\n" corner "full (mW)" "idle (mW)" ratio limit verdict
+echo "(unannot. counts the pins of both windows without activity, spare full and idle are the spare cells' leakage in mW)"
+printf "%-6s %12s %12s %8s %7s %8s %7s %12s %12s  %s\n" \
+  corner "full (mW)" "idle (mW)" ratio limit unannot. spares "spare full" "spare idle" verdict
 for corner in $corners; do
   suffix=$(echo $corner | tr A-Z a-z)
   line=$(awk -v corner=$corner '$1 == "corner" && $2 == corner' "$out/power_ratio_$suffix.rpt" 2>/dev/null || true)
   if [ -z "$line" ]; then
-    printf "%-6s %12s %12s %8s %7s  %s\n" $corner - - - - "no figures (see $out/power_$suffix.log)"
+    printf "%-6s %12s %12s %8s %7s %8s %7s %12s %12s  %s\n" $corner - - - - - - - - "no figures (see $out/power_$suffix.log)"
     status=1
     continue
   fi
-  read -r _ _ full idle ratio limit verdict <<< "$line"
-  printf "%-6s %12s %12s %7s%% %6s%%  %s\n" $corner "$full" "$idle" "$ratio" "$limit" "$verdict"
+  read -r _ _ full idle ratio limit unannotated spares spare_full spare_idle verdict <<< "$line"
+  printf "%-6s %12s %12s %7s%% %6s%% %8s %7s %12s %12s  %s\n" \
+    $corner "$full" "$idle" "$ratio" "$limit" "$unannotated" "$spares" "$spare_full" "$spare_idle" "$verdict"
   [ "$verdict" = "PASS" ] || status=1
 done
 [ $status -eq 0 ] && echo "power_ratio: PASS at $corners" || echo "POWER RATIO FAIL"

@@ -83,3 +83,46 @@ if {$routed && [info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   estimate_parasitics -placement
   set parasitics "estimated from placement, no routing yet"
 }
+
+# ----------------------------------------------------------------------------
+# Activity
+# ----------------------------------------------------------------------------
+
+# Reads one window's VCD and writes the annotation report with the pins that
+# it left out. Returns the number of those pins.
+# read_vcd keeps the activity of a pin that the new file does not name, so a
+# pin missing from the idle VCD would keep its full-load activity and pass as
+# annotated. The activity of the earlier window is therefore cleared first.
+set activity_read 0
+proc read_activity {vcd scope report} {
+  if {$::activity_read} {
+    set ports {}
+    set iterator [[sta::top_instance] pin_iterator]
+    while {[$iterator has_next]} {
+      lappend ports [$iterator next]
+    }
+    $iterator finish
+    unset_power_activity -pins [concat [get_pins -of_objects [get_cells *]] $ports]
+    sta::redirect_string_begin
+    report_activity_annotation
+    set cleared [sta::redirect_string_end]
+    if {![regexp {unannotated\s+\d+} $cleared] || [regexp {vcd\s+[1-9]} $cleared]} {
+      utl::error FLW 967 "power: the activity of the earlier window was not cleared"
+    }
+  }
+  set ::activity_read 1
+  read_vcd -scope $scope $vcd
+  report_activity_annotation -report_unannotated > $report
+
+  set file [open $report]
+  set lines [split [string trimright [read $file]] "\n"]
+  close $file
+  if {![regexp {unannotated\s+(\d+)} [join $lines "\n"] -> count]} {
+    utl::error FLW 964 "power: no unannotated count in $report"
+  }
+  set start [lsearch $lines "Unannotated pins:"]
+  if {$start < 0 || [llength [lrange $lines [expr {$start + 1}] end]] != $count} {
+    utl::error FLW 965 "power: $report lists other than $count unannotated pins"
+  }
+  return $count
+}
