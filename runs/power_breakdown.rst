@@ -192,3 +192,104 @@ propagated from the lane clock gates, which was read for one buffer at TT
 (zero in the idle window, 2.22e9 transitions per second at full load). The
 0.015% gap between the instance sums and the report's combinational
 leakage was not traced.
+
+7. Lane Clock Buffer Activity
+=============================
+
+The 280 pins of section 6 were traced on the final database of the clean
+run of release 1.1 and the full-load and idle VCDs of its
+``make power-ratio``, copied into ``build/rel11_db`` and
+``build/rel11_vcd``. Every one of them is an input or output of a lane
+clock buffer, and the annotation report listed them as below.
+
+.. code-block:: text
+
+   vcd         275139
+   unannotated   280
+   Unannotated pins:
+    clkbuf_0_u_refit/lane_clk[0]/A
+    clkbuf_0_u_refit/lane_clk[0]/Y
+
+The netlist holds each of these buffers under an escaped name
+(``\clkbuf_0_u_refit/lane_clk[0]``). Verilator writes it into the VCD as
+the scope ``clkbuf_0_u_refit/lane_clk[0]``, without the backslash, and
+``read_vcd`` finds no instance for that scope. Scopes with a bracket inside
+the name (``u_config_registers/address_q[0]$_DFFE_PP_``) are matched, so
+the trailing index is read as something other than part of the name. The
+OpenSTA source is not on the machine, and how it parses the scope was not
+read. A trial session on a copy of the idle VCD with the brackets of those
+140 scope lines escaped (``lane_clk\[0\]``, as the database stores the
+name) left no pin unannotated.
+
+Both power scripts now copy each VCD into their own folder with those
+scopes escaped (``tests/power/escape_scopes.sh``), and they fail when any
+pin of either window has no activity from its VCD. Note that ``read_vcd``
+keeps the activity of a pin that a later file does not name, so a pin
+missing from the idle VCD would have kept its full-load activity and
+counted as annotated. The scripts therefore clear every pin's activity
+before the second window is read. In release 1.1 the 280 pins were missing
+from both windows, so its figures were not affected by this.
+
+The figures before and after the change were read from the same database
+and VCDs with ``make power-ratio`` (mW, standard cells with the port clock
+nets, SRAMs left out).
+
+======  ==============  ==============  ======  ==============  ==============  ======
+Corner  Full, before    Idle, before    Ratio   Full, after     Idle, after     Ratio
+======  ==============  ==============  ======  ==============  ==============  ======
+TT      36.4792         3.9845          10.92%  36.4792         3.9845          10.92%
+SS      29.3854         3.6052          12.27%  29.3854         3.6052          12.27%
+FF      48.6210         5.2795          10.86%  48.6210         5.2795          10.86%
+======  ==============  ==============  ======  ==============  ==============  ======
+
+The unannotated count went from 280 to 0 pins in each window and at each
+corner, and the twelve power reports are the same to the last digit.
+``make power-breakdown`` passed on the same database, with its sums within
+0.0071% of the report's groups, and the power of every instance at every
+corner and window is the same as before the change (the lane clock
+buffers draw 3.012 mW at full load and 0.0019 mW idle at TT). The activity that the buffers took from their clock gates
+was therefore the one that the zero-delay run gives them, because a buffer
+passes every edge of its gate.
+
+The summary of the run after the change reads as follows.
+
+.. code-block:: text
+
+   corner    full (mW)    idle (mW)    ratio   limit unannot.  spares   spare full   spare idle  verdict
+   TT          36.4792       3.9845   10.92%     15%        0       0     0.000000     0.000000  PASS
+   SS          29.3854       3.6052   12.27%     15%        0       0     0.000000     0.000000  PASS
+   FF          48.6210       5.2795   10.86%     15%        0       0     0.000000     0.000000  PASS
+   power_ratio: PASS at TT SS FF
+
+``make power-ratio-fault`` now also renames the first cell's scope
+(``_01_``) in a copy of the idle VCD and reads it at TT. The ratio passed
+its limit there, and the run failed on the three pins alone, as below.
+On the same VCDs, ``tests/power/breakdown.sh`` stopped at TT with FLW-0966.
+
+.. code-block:: text
+
+   corner    full (mW)    idle (mW)    ratio   limit unannot.  spares   spare full   spare idle  verdict
+   TT          36.4792       3.9845   10.92%     15%        3       0     0.000000     0.000000  FAIL
+   POWER RATIO FAIL
+   Unannotated pins:
+    _01_/A
+    _01_/B
+    _01_/Y
+
+Before the activity was cleared between the windows, the same fault passed
+with no unannotated pin and an idle figure of 3.9847 mW, because the
+renamed cell kept its full-load activity.
+
+The spare cells (instance names ``spare_*``) form a unit of their own in
+the breakdown and the layout picture, and the ratio's summary gives their
+count and leakage. The database of release 1.1 has none. To exercise the
+count, two cells of a copy of that database were renamed (``_04__1``, a
+TIELO cell, and ``_02_``, an OR4 gate) with their VCD scopes, and read at
+TT. The summary gave 2 spare cells and 0.000000 mW of leakage, since the
+two cells leak 0.08 nW at full load and 0.26 nW idle. The breakdown showed
+them as the ``spare`` unit, and its sums stayed within 0.0017% of the
+report's groups.
+
+The picture script has no colour for the ``spare`` unit yet. Given a box
+list with one spare box, it stopped with ``KeyError: 'spare'``, so
+``make picture`` will stop on a database that holds spare cells.
