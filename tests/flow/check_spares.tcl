@@ -10,28 +10,7 @@ set reach_limit [expr {[info exists ::env(SPARE_REACH)] ? $::env(SPARE_REACH) : 
 set share_limit 1.0
 set failures {}
 
-set groups {
-  u_track_*            track
-  u_muon_queue*        muon
-  u_seed_match*        seeding
-  u_linearize*         seeding
-  u_refit/u_operand_*  operands
-  u_refit/g_lane*      lanes
-  u_refit/u_reduction* reduction
-  u_refit/u_result_*   reduction
-  u_ring_*             ring
-  u_config_*           ring
-  u_refit/*            control
-}
-
-proc unit_of {name} {
-  foreach {pattern unit} $::groups {
-    if {[string match $pattern $name]} {
-      return $unit
-    }
-  }
-  return top
-}
+source $::env(PROJECT_DIR)/flow/matcher/units.tcl
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -60,7 +39,7 @@ foreach inst [$block getInsts] {
     lappend failures "$name is named as a spare but belongs to no cluster"
     continue
   }
-  lappend logic [list {*}[centre $inst] [unit_of $name]]
+  lappend logic [list {*}[centre $inst] [unit_of $name $unit_patterns]]
   if {[$master isSequential]} {
     lappend registers [list $name {*}[centre $inst]]
   }
