@@ -64,6 +64,16 @@ set_routing_layers -clock M4-M7
 set_routing_layers -signal M2-M7
 global_route -start_incremental
 
+# Slew and capacitance with room. The routing of this stage changes the
+# wires of nets beside the changed cells: after the signing run's repair,
+# a BUFx10 with 97 loads in u_linearize drove a 327 ps slew at FF against
+# the 320 ps limit. Nets within the margin of a limit get a stronger driver
+# or a buffer now, before they are routed again. It runs ahead of the clock
+# pin moves below: on the 1.2 database, where 59 port registers move,
+# repair_design after the moves stopped with RSZ-0074 (a global route read
+# back with a route to 2 of 6 pins) on net after net.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
 # ----------------------------------------------------------------------------
 # SRAM clock pads
 # ----------------------------------------------------------------------------
@@ -235,37 +245,6 @@ utl::info FLW 997 [format "eco: mean core_clk arrival %.1f ps, %d port registers
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,buffer"
 
-# Slew and capacitance with room. The routing of this stage changes the
-# wires of nets beside the changed cells: after the signing run's repair,
-# a BUFx10 with 97 loads in u_linearize drove a 327 ps slew at FF against
-# the 320 ps limit. Nets within the margin of a limit get a stronger driver
-# or a buffer now, before they are routed again.
-#
-# On the 1.2 database repair_design stopped with RSZ-0074 on a short net in
-# u_seed_match whose guides, as read back from the routed database, give a
-# route to 2 of its 6 pins, and routing it again globally gave the same.
-# Such a net is held dont_touch through the repairs, so that no buffer tree
-# is built on it, and released before the route.
-set held_nets {}
-proc repair_design_holding {margin attempts} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {repair_design -slew_margin $margin -cap_margin $margin} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![regexp {RSZ-0074\] .* net '([^']+)'} $log -> name] || [$block findNet $name] eq "NULL"} {
-      error $message
-    }
-    utl::warn FLW 988 "eco: no global route to every pin of $name (RSZ-0074), net held from the repairs"
-    [$block findNet $name] setDoNotTouch 1
-    lappend ::held_nets $name
-  }
-  utl::error FLW 989 "eco: repair_design still stops on global routes after $attempts nets were held"
-}
-repair_design_holding $::env(ECO_SLEW_MARGIN) 20
 
 # ----------------------------------------------------------------------------
 # Threshold recovery
@@ -381,9 +360,6 @@ foreach net [dict values $nets] {
 }
 utl::info FLW 993 "eco: [dict size $nets] nets to route again, $neighbours cells beside the changed ones"
 
-foreach name $held_nets {
-  [$block findNet $name] setDoNotTouch 0
-}
 global_route -end_incremental
 
 # The database as the router gets it, for a look at a routing failure

@@ -118,11 +118,11 @@ proc read_activity {vcd scope report} {
   set lines [split [string trimright [read $file]] "\n"]
   close $file
   if {![regexp {unannotated\s+(\d+)} [join $lines "\n"] -> count]} {
-    utl::error FLW 964 "power: no unannotated count in $report"
+    utl::error FLW 903 "power: no unannotated count in $report"
   }
   set start [lsearch $lines "Unannotated pins:"]
   if {$start < 0 || [llength [lrange $lines [expr {$start + 1}] end]] != $count} {
-    utl::error FLW 965 "power: $report lists other than $count unannotated pins"
+    utl::error FLW 904 "power: $report lists other than $count unannotated pins"
   }
   return $count
 }
