@@ -113,12 +113,44 @@ eco:
 	set -o pipefail; $(ECO_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/matcher/eco_restore.tcl \
 	  2>&1 | tee -a $(WORK)/reports/eco/eco.log
 	grep -q 'FLW-0991\] eco: restored' $(WORK)/reports/eco/eco.log
+	if [ "$(ECO_HOLD_ROUTED)" = 1 ]; then $(MAKE) --no-print-directory eco-hold; fi
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(WORK)/final.odb
 	cp $(ECO_RESULTS)/6_final.gds $(WORK)/final.gds
 	$(PYTHON_EXE) flow/matcher/gds_clear_dates.py $(WORK)/final.gds
+
+# The route of the repair moves wires of nets that it kept, clock nets too,
+# so hold is repaired once more on sign-off's extraction of the routed
+# result, and the setup floor is restored after that route. A session that
+# stops on a script error can leave the first route's database in place, so
+# the log must show the second route and its extraction.
+ECO_HOLD_ROUTED  ?= 1
+ECO_HOLD_REPORTS  = $(WORK)/reports/eco_hold
+ECO_HOLD_ENV      = ECO_REPORTS=$(ECO_HOLD_REPORTS) ECO_HOLD_DB_IN=$(WORK)/eco_routed.odb \
+                    ECO_HOLD_SPEF_DIR=build/signoff/eco_routed/parasitics
+
+eco-hold:
+	mkdir -p $(ECO_HOLD_REPORTS)
+	rm -f $(ECO_HOLD_REPORTS)/route_fallback.txt $(ECO_HOLD_REPORTS)/route_attempts.txt \
+	  $(ECO_HOLD_REPORTS)/route_retry.odb
+	cp $(ECO_RESULTS)/6_1_fill.odb $(WORK)/eco_routed.odb
+	cp $(ECO_RESULTS)/6_1_fill.odb $(WORK)/final.odb
+	signoff run signoff/matcher.toml -j $(THREADS) --only parasitics --out build/signoff/eco_routed
+	set -o pipefail; $(ECO_ENV) $(ECO_HOLD_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	  flow/matcher/eco_hold.tcl 2>&1 | tee $(ECO_HOLD_REPORTS)/eco.log; status=$$?; attempt=1; \
+	while [ $$status -eq 3 ]; do \
+	  attempt=$$((attempt + 1)); \
+	  $(ECO_ENV) $(ECO_HOLD_ENV) ECO_ROUTE_ATTEMPT=$$attempt $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	    flow/matcher/eco_retry.tcl 2>&1 | tee -a $(ECO_HOLD_REPORTS)/eco.log; status=$$?; \
+	done; exit $$status
+	grep -q 'FLW-0984\]' $(ECO_HOLD_REPORTS)/eco.log
+	grep -q 'FLW-0991\] eco: after' $(ECO_HOLD_REPORTS)/eco.log
+	set -o pipefail; $(ECO_ENV) $(ECO_HOLD_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	  flow/matcher/eco_restore.tcl 2>&1 | tee -a $(ECO_HOLD_REPORTS)/eco.log
+	grep -q 'FLW-0991\] eco: restored' $(ECO_HOLD_REPORTS)/eco.log
+	cat $(ECO_HOLD_REPORTS)/eco.log >> $(WORK)/reports/eco/eco.log
 
 # A second round reads sign-off's extraction of the first round's result
 # and moves no port register.
