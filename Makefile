@@ -125,8 +125,10 @@ eco:
 # so hold is repaired once more on sign-off's extraction of the routed
 # result, and the setup floor is restored after that route. A session that
 # stops on a script error can leave the first route's database in place, so
-# the log must show the second route and its extraction.
-ECO_HOLD_ROUTED  ?= 1
+# the log must show the second route and its extraction. The step is off
+# in the signed flow of release 1.2, whose signing run was made without it,
+# and is run on its own with ECO_HOLD_ROUTED=1 or make eco-hold.
+ECO_HOLD_ROUTED  ?= 0
 ECO_HOLD_REPORTS  = $(WORK)/reports/eco_hold
 ECO_HOLD_ENV      = ECO_REPORTS=$(ECO_HOLD_REPORTS) ECO_HOLD_DB_IN=$(WORK)/eco_routed.odb \
                     ECO_HOLD_SPEF_DIR=build/signoff/eco_routed/parasitics
@@ -145,7 +147,7 @@ eco-hold:
 	  $(ECO_ENV) $(ECO_HOLD_ENV) ECO_ROUTE_ATTEMPT=$$attempt $(OPENROAD) -no_init -exit -threads $(THREADS) \
 	    flow/matcher/eco_retry.tcl 2>&1 | tee -a $(ECO_HOLD_REPORTS)/eco.log; status=$$?; \
 	done; exit $$status
-	grep -q 'FLW-0984\]' $(ECO_HOLD_REPORTS)/eco.log
+	grep -q 'FLW-0907\]' $(ECO_HOLD_REPORTS)/eco.log
 	grep -q 'FLW-0991\] eco: after' $(ECO_HOLD_REPORTS)/eco.log
 	set -o pipefail; $(ECO_ENV) $(ECO_HOLD_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS) \
 	  flow/matcher/eco_restore.tcl 2>&1 | tee -a $(ECO_HOLD_REPORTS)/eco.log

@@ -31,7 +31,7 @@ report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 -sort_
 
 set short [llength [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
   -group_path_count 100000 -endpoint_path_count 1]]
-utl::info FLW 982 "eco_hold: $short endpoints under the $::env(ECO_HOLD_MARGIN) ps hold margin"
+utl::info FLW 905 "eco_hold: $short endpoints under the $::env(ECO_HOLD_MARGIN) ps hold margin"
 
 proc spare_state {} {
   set state {}
@@ -74,7 +74,7 @@ foreach before $spares_before after [spare_state] {
     incr changed_spares
   }
 }
-utl::info FLW 983 "eco_hold: [llength $spares_before] spare cells, $changed_spares of them changed"
+utl::info FLW 906 "eco_hold: [llength $spares_before] spare cells, $changed_spares of them changed"
 
 # ----------------------------------------------------------------------------
 # Legalization and routing
@@ -159,7 +159,7 @@ foreach net [dict values $nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 984 "eco_hold: [llength $added] hold buffers, [dict size $nets] nets to route again, $neighbours cells beside them"
+utl::info FLW 907 "eco_hold: [llength $added] hold buffers, [dict size $nets] nets to route again, $neighbours cells beside them"
 
 global_route -end_incremental
 write_db $report_dir/pre_route.odb
