@@ -402,3 +402,47 @@ power-breakdown:
 # own checks, and fails where any of them fails.
 signoff:
 	THREADS=$(THREADS) bash tests/signoff.sh
+
+# ----------------------------------------------------------------------------
+# Duplicate-seeding ECO: patched copy and its function checks
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-source eco-cases eco-cases-fault eco-function eco-ci eco-faults
+
+ECO_SOURCE  = build/eco/src
+ECO_PATCHES = rtl model bench cases documents
+ECO_OUT    ?= build/signoff/eco_function
+
+# The checkout's files as they stand, with every patch of the new rule. The
+# copy's build/matcher is a link to the base build, which holds the ECO's
+# start database.
+eco-source:
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/build
+	git ls-files -z --cached --others --exclude-standard | tar --null -T - -cf - | tar -xf - -C $(ECO_SOURCE)
+	cd $(ECO_SOURCE) && for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -F0 --no-backup-if-mismatch -i $(CURDIR)/eco/$$patch.patch || exit 1; \
+	done
+	ln -sfn ../../../matcher $(ECO_SOURCE)/build/matcher
+
+eco-cases: eco-source
+	bash eco/cases_current.sh $(ECO_SOURCE) build/eco/cases
+
+# One expected record of the duplicate case is changed after the patches.
+eco-cases-fault: eco-source
+	sed -i '2s/^./f/' $(ECO_SOURCE)/tests/cases/duplicates/expect.hex
+	! bash eco/cases_current.sh $(ECO_SOURCE) build/eco/cases_fault > build/eco/cases_fault.log 2>&1
+	grep -q "eco cases: FAIL" build/eco/cases_fault.log
+	@echo "eco-cases rejected the changed record"
+
+# Sign-off runs from the root of the patched copy, so that the bench reads
+# the patched cases.
+eco-function: eco-cases
+	cd $(ECO_SOURCE) && signoff run signoff/matcher_eco.toml -j $(THREADS) \
+	  --only design,bench,coverage,mutants --out $(CURDIR)/$(ECO_OUT)
+
+eco-faults: eco-source
+	cd $(ECO_SOURCE) && signoff run signoff/matcher_eco.toml -j $(THREADS) \
+	  --only faults --out $(CURDIR)/build/signoff/eco_faults
+
+eco-ci:
+	THREADS=$(THREADS) bash tests/eco_ci.sh

@@ -1,0 +1,15 @@
+deliberate test bug: duplicates are seeded while QUALITY_MIN is 255
+
+diff --git a/rtl/seed_match.sv b/rtl/seed_match.sv
+index bca0b72..6bfcef8 100644
+--- a/rtl/seed_match.sv
++++ b/rtl/seed_match.sv
+@@ -306,7 +306,7 @@ module seed_match (
+     assign in_window = phi_above[19] && phi_below[19]
+                     && cot_above[19] && cot_below[19]
+                     && (quality >= quality_min)
+-                    && !duplicate
++                    && !(duplicate && quality_min != 8'hff)
+                     && ({1'b0, compare_row, 2'(j)} < seed_count);
+ 
+     always_ff @(posedge clk) begin
