@@ -407,7 +407,7 @@ signoff:
 # Duplicate-seeding ECO: patched copy and its function checks
 # ----------------------------------------------------------------------------
 
-.PHONY: eco-source eco-cases eco-cases-fault eco-function eco-ci eco-faults
+.PHONY: eco-source eco-cases eco-cases-fault eco-function eco-ci eco-faults eco-cut-points
 
 ECO_SOURCE  = build/eco/src
 ECO_PATCHES = rtl model bench cases documents
@@ -446,3 +446,16 @@ eco-faults: eco-source
 
 eco-ci:
 	THREADS=$(THREADS) bash tests/eco_ci.sh
+
+# Cut points of the rule on a final database, with sign-off's extraction.
+# The release 1.1 rehearsal used CUT_DB and CUT_SPEF_DIR of its own build.
+CUT_DB       ?= build/matcher/final.odb
+CUT_SPEF_DIR ?= build/signoff/handoff/parasitics
+
+eco-cut-points:
+	mkdir -p build/eco
+	for corner in SS FF; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) CUT_CORNER=$$corner \
+	    CUT_DB=$(CUT_DB) CUT_SPEF_DIR=$(CUT_SPEF_DIR) CUT_REPORT=build/eco/cut_points_$$corner.txt \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) eco/cut_points.tcl || exit 1; \
+	done
