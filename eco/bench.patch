@@ -15,10 +15,10 @@ index 2faf0c0..ce0af2d 100644
        "+test=ring",
        "+test=reset_core +start=ring_core +verilator+rand+reset+2 +verilator+seed+2",
 diff --git a/tb/matcher_tb.sv b/tb/matcher_tb.sv
-index 0c2ddd7..ec615c9 100644
+index 0c2ddd7..b241e81 100644
 --- a/tb/matcher_tb.sv
 +++ b/tb/matcher_tb.sv
-@@ -1740,6 +1740,12 @@ module matcher_tb;
+@@ -1740,6 +1740,13 @@ module matcher_tb;
          run_case("thresholds_a", 1'b1);
          run_case("thresholds_b", 1'b1);
        end
@@ -27,6 +27,7 @@ index 0c2ddd7..ec615c9 100644
 +        run_case("duplicates_late", 1'b1);
 +        run_case("quality_min_254", 1'b1);
 +        run_case("quality_min_255", 1'b1);
++        run_case("compare_edges", 1'b1);
 +      end
        "ring":         test_ring();
        "reset_core":   test_reset_core();

@@ -3,7 +3,7 @@
 # ============================================================================
 
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 18bc7e7..1349791 100644
+index 18bc7e7..47f22bd 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -9,10 +9,10 @@ import sys
@@ -53,7 +53,7 @@ index 18bc7e7..1349791 100644
                   if quality is None else quality,
                   crossing=crossing, reserved=rng.bits(40))
      case.add_track(cycle, encode_track(track))
-@@ -1504,6 +1511,175 @@ STATION_BINS = [5 * eta + eta % 5 for eta in range(8)]
+@@ -1504,6 +1511,247 @@ STATION_BINS = [5 * eta + eta % 5 for eta in range(8)]
  RANDOM_BINS = [b for b in range(BINS) if b not in STATION_BINS]
  
  
@@ -106,6 +106,68 @@ index 18bc7e7..1349791 100644
 +        layout[(5 * j + 11) % 16] = (900, 121)
 +        layouts.append((layout, 5 * j))
 +    return layouts
++
++
++def compare_edges(case, cycle, crossing):
++    """Window and quality edges in each compare slot.
++
++    Each edge track is the best fit. A track just inside its window has at
++    most one nearer candidate, and one just outside has one, so that the
++    record changes if the edge is misjudged. Returns the next cycle and
++    crossing.
++    """
++    rng = case.rng
++    phi_window, cot_window, quality_min = case.config[0:3]
++    # (bound, inside, phi offset, cot offset, quality, widening that takes
++    # the track in). The offsets 3072 and 6144 are outside by half a window
++    # and have the two bits above the window's bit set.
++    edges = [("phi", 1, phi_window, 0, quality_min, 0),
++             ("phi", 0, phi_window + 1, 0, quality_min, 1),
++             ("phi", 1, -phi_window, 0, quality_min, 0),
++             ("phi", 0, -phi_window - 1, 0, quality_min, 1),
++             ("phi", 0, 3072, 0, quality_min, 1024),
++             ("phi", 0, -3072, 0, quality_min, 1024),
++             ("cot", 1, 300, cot_window, quality_min, 0),
++             ("cot", 0, 300, cot_window + 1, quality_min, 1),
++             ("cot", 1, -300, -cot_window, quality_min, 0),
++             ("cot", 0, -300, -cot_window - 1, quality_min, 1),
++             ("cot", 0, 300, 6144, quality_min, 2048),
++             ("cot", 0, -300, -6144, quality_min, 2048),
++             ("quality", 1, 300, 0, quality_min, 0),
++             ("quality", 0, 300, 0, quality_min - 1, -1)]
++    for j in range(4):
++        for number, (kind, inside, dphi, dcot, quality, widening) \
++                in enumerate(edges):
++            row = (j + number) % 4
++            slot = 4 * row + j
++            other = (slot + 1) if slot % 2 == 0 else (slot - 1)
++            layout = [(FAR, rng.uniform(0, 254), 0)
++                      for _ in range(max(slot, other) + 1)]
++            layout[slot] = (dphi, quality, dcot)
++            layout[other] = (100 if dphi > 0 else -100, 254, 0)
++            bin_number = DUPLICATE_BINS[number % 2]
++            pv = rng.uniform(-80000, 80000)
++            cot = rng.uniform(*eta_range(bin_number // 5, case.config[3:10]))
++            # A small q/pT keeps the edge track's station phi unclamped, so
++            # that its chi-square stays below the saturation
++            tracks = []
++            for at, (offset, track_quality, cot_offset) in enumerate(layout):
++                qpt = rng.magnitude(500, 8000 if at == slot else 60000)
++                if offset is FAR:
++                    offset = far_offset(rng)
++                    cot_offset = rng.uniform(-2000, 2000)
++                tracks.append(put_track(case, cycle + at, crossing, qpt,
++                                        clamp18(pv + offset),
++                                        clamp18(cot + cot_offset),
++                                        quality=track_quality))
++            muon_cycle = cycle + len(layout) + 2
++            case.add_muon(muon_cycle, make_muon(case, crossing, bin_number,
++                                                pv, cot,
++                                                reference=tracks[slot]))
++            case.edges.append((len(case.muons) - 1, kind, widening, slot))
++            cycle = muon_cycle + 41
++            crossing = next_crossing(crossing)
++    return cycle, crossing
 +
 +
 +def case_duplicates():
@@ -164,6 +226,16 @@ index 18bc7e7..1349791 100644
 +    case.sensitive = sensitive
 +    case.kept = {len(sensitive) + bit: bit % 4 + 4 * (bit // 4)
 +                 for bit in range(8)}
++    return case
++
++
++def case_compare_edges():
++    case = Case("compare_edges", 28, 1028)
++    for bin_number in DUPLICATE_BINS:
++        case.load_bin(bin_number)
++    case.write_config(2, 170)
++    case.edges = []
++    compare_edges(case, 10, 0x40)
 +    return case
 +
 +
@@ -229,7 +301,7 @@ index 18bc7e7..1349791 100644
  # ----------------------------------------------------------------------------
  # Checks of intent
  # ----------------------------------------------------------------------------
-@@ -1583,6 +1759,24 @@ def check_restore_b(details):
+@@ -1583,6 +1831,41 @@ def check_restore_b(details):
          raise AssertionError("reset_restore_b: first or stale record")
  
  
@@ -250,11 +322,28 @@ index 18bc7e7..1349791 100644
 +            raise AssertionError("%s: muon %d chose slot %d, not %d"
 +                                 % (case.name, index, record.slot, slot))
 +
++    # An edge track inside its window is chosen, and one outside changes the
++    # record once the window is widened to take it in
++    for index, kind, widening, slot in getattr(case, "edges", []):
++        record = details[index]["record"]
++        if not widening:
++            if not record.matched or record.slot != slot:
++                raise AssertionError("%s: edge muon %d chose slot %d, not %d"
++                                     % (case.name, index, record.slot, slot))
++            continue
++        wider = Matcher(LANES)
++        wider.ring(case.ring)
++        wider.config[{"phi": 0, "cot": 1, "quality": 2}[kind]] += widening
++        widened, _ = wider.traffic(tracks, muons, strict=False)
++        if widened[index].value() == record.value():
++            raise AssertionError("%s: edge muon %d does not depend on its "
++                                 "%s edge" % (case.name, index, kind))
++
 +
  def build_cases():
      """Cases in the order in which they are needed."""
      restore_a = case_reset_restore_a()
-@@ -1611,6 +1805,12 @@ def build_cases():
+@@ -1611,6 +1894,13 @@ def build_cases():
          (case_ring_frames(), None),
          (restore_a, None),
          (case_reset_restore_b(restore_a), check_restore_b),
@@ -264,10 +353,11 @@ index 18bc7e7..1349791 100644
 +         check_duplicates),
 +        (case_quality_min("quality_min_255", 27, 1027, 255, 0xE0),
 +         check_duplicates),
++        (case_compare_edges(), check_duplicates),
      ]
  
  
-@@ -1630,7 +1830,9 @@ def main():
+@@ -1630,7 +1920,9 @@ def main():
              alternatives = None
          if case.name != "reset_restore_b":
              check_matrix_form(case, old_details)
