@@ -474,3 +474,60 @@ signoff:
 # their own so that the run's report is kept
 release:
 	signoff run signoff/matcher.toml -j $(THREADS) --release --out build/signoff/release
+
+# ----------------------------------------------------------------------------
+# Duplicate-seeding ECO: patched copy and its function checks
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-source eco-cases eco-cases-fault eco-function eco-ci eco-faults eco-cut-points
+
+ECO_SOURCE  = build/eco/src
+ECO_PATCHES = rtl model bench cases documents
+ECO_OUT    ?= build/signoff/eco_function
+
+# The checkout's files as they stand, with every patch of the new rule. The
+# copy's build/matcher is a link to the base build, which holds the ECO's
+# start database.
+eco-source:
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/build
+	git ls-files -z --cached --others --exclude-standard | tar --null -T - -cf - | tar -xf - -C $(ECO_SOURCE)
+	cd $(ECO_SOURCE) && for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -F0 --no-backup-if-mismatch -i $(CURDIR)/eco/$$patch.patch || exit 1; \
+	done
+	ln -sfn ../../../matcher $(ECO_SOURCE)/build/matcher
+
+eco-cases: eco-source
+	bash eco/cases_current.sh $(ECO_SOURCE) build/eco/cases
+
+# One expected record of the duplicate case is changed after the patches.
+eco-cases-fault: eco-source
+	sed -i '2s/^./f/' $(ECO_SOURCE)/tests/cases/duplicates/expect.hex
+	! bash eco/cases_current.sh $(ECO_SOURCE) build/eco/cases_fault > build/eco/cases_fault.log 2>&1
+	grep -q "eco cases: FAIL" build/eco/cases_fault.log
+	@echo "eco-cases rejected the changed record"
+
+# Sign-off runs from the root of the patched copy, so that the bench reads
+# the patched cases.
+eco-function: eco-cases
+	cd $(ECO_SOURCE) && signoff run signoff/matcher_eco.toml -j $(THREADS) \
+	  --only design,bench,coverage,mutants --out $(CURDIR)/$(ECO_OUT)
+
+eco-faults: eco-source
+	cd $(ECO_SOURCE) && signoff run signoff/matcher_eco.toml -j $(THREADS) \
+	  --only faults --out $(CURDIR)/build/signoff/eco_faults
+
+eco-ci:
+	THREADS=$(THREADS) bash tests/eco_ci.sh
+
+# Cut points of the rule on a final database, with sign-off's extraction.
+# The release 1.1 rehearsal used CUT_DB and CUT_SPEF_DIR of its own build.
+CUT_DB       ?= build/matcher/final.odb
+CUT_SPEF_DIR ?= build/signoff/handoff/parasitics
+
+eco-cut-points:
+	mkdir -p build/eco
+	for corner in SS FF; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) CUT_CORNER=$$corner \
+	    CUT_DB=$(CUT_DB) CUT_SPEF_DIR=$(CUT_SPEF_DIR) CUT_REPORT=build/eco/cut_points_$$corner.txt \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS) eco/cut_points.tcl || exit 1; \
+	done
