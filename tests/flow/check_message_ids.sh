@@ -5,7 +5,9 @@
 set -uo pipefail
 
 root=${1:-.}
-found=$(grep -rnoE --include='*.tcl' 'utl::(info|warn|error) FLW [0-9]+' "$root/flow" "$root/tests")
+folders=("$root/flow" "$root/tests")
+[ -d "$root/eco" ] && folders+=("$root/eco")
+found=$(grep -rnoE --include='*.tcl' 'utl::(info|warn|error) FLW [0-9]+' "${folders[@]}")
 if [ -z "$found" ]; then
   echo "check_message_ids: FAIL no message found under $root"
   exit 1
