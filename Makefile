@@ -125,10 +125,10 @@ eco:
 # so hold is repaired once more on sign-off's extraction of the routed
 # result, and the setup floor is restored after that route. A session that
 # stops on a script error can leave the first route's database in place, so
-# the log must show the second route and its extraction. The step is off
-# in the signed flow of release 1.2, whose signing run was made without it,
-# and is run on its own with ECO_HOLD_ROUTED=1 or make eco-hold.
-ECO_HOLD_ROUTED  ?= 0
+# the log must show the second route and its extraction. On the 1.2
+# database the first route alone left -21.4 ps of hold on port registers
+# whose clock pins had moved to a leaf that the route made 41 ps longer.
+ECO_HOLD_ROUTED  ?= 1
 ECO_HOLD_REPORTS  = $(WORK)/reports/eco_hold
 ECO_HOLD_ENV      = ECO_REPORTS=$(ECO_HOLD_REPORTS) ECO_HOLD_DB_IN=$(WORK)/eco_routed.odb \
                     ECO_HOLD_SPEF_DIR=build/signoff/eco_routed/parasitics
