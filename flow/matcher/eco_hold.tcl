@@ -66,6 +66,44 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_FLOOR)
 timing_summary held
 
+# repair_timing can leave endpoints under the margin (RSZ-0064). On the 1.2
+# database they were port registers on a clock leaf that the first route
+# lengthened, 4 ps short after the repair. Each such endpoint gets an RVT
+# buffer (about 11 ps at FF and 25 ps at SS) at its data pin, while its
+# setup keeps 25 ps over the floor.
+set data_buffers 0
+for {set round 0} {$round < 4} {incr round} {
+  set short [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+    -group_path_count 500 -endpoint_path_count 1]
+  if {![llength $short]} {
+    break
+  }
+  # Paths go stale once a buffer is in, so the pins are taken first
+  set pins {}
+  foreach path $short {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin slack_max] >= $::env(ECO_SETUP_FLOOR) + 25} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    break
+  }
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name hold_data_$data_buffers -net_name hold_data_net_$data_buffers
+    incr data_buffers
+  }
+  timing_summary padded
+}
+utl::info FLW 908 "eco_hold: $data_buffers buffers at data pins under the margin"
+
 # Spare cells are dont_touch in the database, so the repair must leave them
 # as they were
 set changed_spares 0
