@@ -148,8 +148,7 @@ utl::info FLW 987 "eco: $sram_pads SRAM clock pads"
 # Sign-off holds each port register within 44.6 ps of the mean clock arrival
 # at the core_clk registers. The leaves at the block's edges arrive late, so
 # a port register more than ECO_PORT_SKEW from the mean moves to the leaf of
-# the free branch within 45 um whose registers arrive closest to the mean,
-# or, if it is late and no leaf serves, to the net above its own leaf.
+# the free branch within 45 um whose registers arrive closest to the mean.
 # A moved register gets a new clock wire that this session does not see, so
 # the bound is kept just under sign-off's.
 proc is_clock_buffer {inst} {
@@ -219,26 +218,7 @@ foreach cell $port_cells {
   lassign [$inst getLocation] inst_x inst_y
   set best_net ""
   set best_gap [expr {abs($offset)}]
-  # A late register hangs from the net above its own leaf buffer, whose
-  # arrival is the buffer's input, when that lands well inside the bound.
-  # On the 1.2 database the only leaf within reach of 58 late track port
-  # registers lay up to 45 um away, and its wire after the route made them
-  # later still, which cost 44 ps of hold at FF.
-  if {$offset > 0} {
-    set leaf_driver [$old_net getFirstOutput]
-    if {$leaf_driver ne "NULL" && [is_clock_buffer [$leaf_driver getInst]]} {
-      set leaf_input [[$leaf_driver getInst] findITerm A]
-      set upper_gap [expr {abs([clock_arrival $leaf_input] - $core_mean)}]
-      if {[$leaf_input getNet] ne "NULL" && $upper_gap < $::env(ECO_PORT_SKEW) - 10.0} {
-        set best_net [$leaf_input getNet]
-        set best_gap $upper_gap
-      }
-    }
-  }
   dict for {name leaf} $free_leaves {
-    if {$best_net ne ""} {
-      break
-    }
     lassign $leaf net mean leaf_x leaf_y
     if {abs($leaf_x - $inst_x) + abs($leaf_y - $inst_y) > $radius} {
       continue
