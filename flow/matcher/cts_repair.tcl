@@ -230,6 +230,73 @@ if {$spread > 40.0} {
 }
 
 # ----------------------------------------------------------------------------
+# Late port registers
+# ----------------------------------------------------------------------------
+
+# On the 1.2 layout the tree clocked 58 track port registers about 51 ps
+# after the mean arrival, over the 44.55 ps bound, and no leaf within 25 um
+# arrived nearer. Moving them in the repair stage lengthened another leaf
+# and cost 29 ps of hold. Port registers more than 35 ps late now get a
+# leaf buffer of their own, driven from the net above their leaf and
+# placed among them, before timing repair and routing.
+set all_sinks [all_registers -clock core_clk -clock_pins]
+set sum 0.0
+foreach pin $all_sinks {
+  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+}
+set core_mean [expr {$sum / [llength $all_sinks]}]
+set port_cells [concat \
+  [get_fanout -from [get_ports {trk_* mu_*}] -endpoints_only -only_cells -flat] \
+  [get_fanin -to [get_ports res_*] -startpoints_only -only_cells -flat]]
+set late [dict create]
+foreach cell $port_cells {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  if {[get_property $pin arrival_max_rise] - $core_mean > 35.0} {
+    dict lappend late [[$clock_pin getNet] getName] $clock_pin
+  }
+}
+set port_leaves 0
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+dict for {leaf_name pins} $late {
+  set leaf_driver [net_driver_inst [$block findNet $leaf_name]]
+  if {$leaf_driver eq "" || ![is_clock_buffer $leaf_driver]} {
+    continue
+  }
+  set upper [[$leaf_driver findITerm A] getNet]
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set name clock_port_$port_leaves
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $upper
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  utl::info FLW 909 [format "cts_repair: %d port registers from %s onto %s" [llength $pins] $leaf_name $name]
+  incr port_leaves
+}
+if {$port_leaves} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Constraints with the built tree
 # ----------------------------------------------------------------------------
 
