@@ -642,6 +642,8 @@ cells after detailed placement, 74,585 after the clock tree, 75,069 after
 routing and 77,974 after the repair stage, without taps and fill. In that
 of release 1.0.1 it held 77,961 after the repair stage, and in that of
 release 1.1, whose repair stage inserts fewer hold buffers, 75,376.
+Release 1.2 adds the 1,000 spare cells of section 7.4 after global
+placement.
 
 8.2 Pipeline timing
 -------------------

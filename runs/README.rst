@@ -41,6 +41,10 @@ Rebuild kind, repair (7)    c4a1d73   GDS, flow RC         +34.39   0        +13
 1.0.1 clean run, sign-off   c4a1d73   GDS, sign-off        +43.84   0        +13.59   0           0 (4)  77,961       closure.rst
 1.1 signing, repaired (8)   8528040   GDS, flow RC         +18.35   0        +10.45               0      75,376       power_recovery.rst
 1.1 signing, sign-off       8528040   GDS, sign-off        +18.35   0        +9.70    0           0 (4)  75,376       power_recovery.rst
+1.2 trial, placement (9)    9615fe5   detailed placement   +16.71   0                                    72,260       spares.rst
+1.2 trial, clock tree (9)   9615fe5   clock tree           +17.42   0        +6.17                           75,597       spares.rst
+1.2 trial, repaired (9)     c89558e   GDS, flow RC         +15.45   0        -21.40               0                   spares.rst
+1.2 trial, hold step (9)    38dde71   routed, flow RC      +15.11   0        -11.04                                   hold_parasitics.rst
 ==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================
 
 Cells count the synthesized netlist at synthesis and the placed standard
@@ -77,3 +81,7 @@ figures are the stage's own after the setup floor, on its extraction of
 the routed database. The power of release 1.0.1 broken down by unit,
 component and threshold class is in ``power_breakdown.rst``, and the
 layout digest of the stage fingerprints in ``fingerprint_digest.rst``.
+
+(9) Trial flow of release 1.2 from the global placement of the clean run
+of 1.1, in one build. Its cell counts hold the 1,000 spare cells. The repair stage was run again on the same routed
+layout with the change of each later commit. No row of it was signed off.

@@ -203,3 +203,18 @@ global route ended without overflow. A GRT-0116 stop there would end
 
 The spare cells of release 1.2 were not in the database, and the kit's
 DRC and LVS decks, power and IR drop were not run on either result.
+
+5. On the 1.2 Layout
+====================
+
+The step became the default of ``make eco`` for release 1.2, whose repair
+stage moved 59 track port registers to another clock leaf (``runs/spares.rst``).
+Sign-off's extraction of the first route read -29.39 ps of hold at FF on
+those registers, against +15.01 ps that the repair had reported. The hold
+session repaired 116 endpoints to -4.04 ps and stopped with RSZ-0064, since
+the same input paths keep little setup at SS. An RVT buffer at the data pin
+of each endpoint still short, while its setup kept 25 ps over the floor,
+took it to -0.93 ps with 6 buffers, and the flow's extraction after that
+step's route read -11.04 ps. The loss there came from the moved clock pins,
+whose new wire the repair's timer did not see, and not from new data nets.
+That layout was not signed off.

@@ -1,0 +1,109 @@
+.. ===========================================================================
+.. spares.rst  Spare cell placement of release 1.2
+.. ===========================================================================
+
+======================================
+Run Record: Spare Cells of Release 1.2
+======================================
+
+1. Change
+=========
+
+Release 1.1 had no spare cells, so any change of function after the base
+masks would have needed new base masks for the whole chip. Release 1.2
+places 40 clusters of 25 RVT cells after global placement, as the
+specification's section on spare cells gives them, and keeps the RTL,
+ports, outline, SRAMs, regions and clock structure of 1.1. The cells are
+created by ``flow/matcher/spares.tcl`` in the hook after global placement,
+with their inputs on the cluster's own tie cells at the levels that
+``flow/matcher/spare_ties.py`` takes from the SS Liberty, and are
+legalized by the flow's detailed placement.
+
+2. Trials Before the Signing Run
+================================
+
+The first trial placed the clusters on the global placement of the clean
+run of 1.1 and legalized them in a session of its own: 1,000 cells, a
+largest register reach of 21.1 um and a maximum displacement of 14.7 um
+over all cells. The sign-off command's early run (constraints, exceptions,
+taps) passed on that database with the spare flops' clock pins tied, and
+its logic checks (equivalence, RTL match, structure, crossings) passed on
+the final database of 1.1 with the spares added.
+
+Three faults were found and fixed before the signing run:
+
+- Global connection skips dont_touch cells (ODB-0383), so the spares had
+  no supplies and the placement check stopped the flow. They now get their
+  supply pins when they are created.
+- The flow's constraint check counts the tied spare flops as unclocked.
+  It now admits unclocked clock pins of spare flops only, and rejected a
+  copy with one real register's clock pin taken off.
+- In the repair stage, where 59 port registers moved to other clock
+  leaves, ``repair_design`` after those moves stopped with RSZ-0074 (a
+  global route read back with a route to 2 of 6 pins) on one net after
+  another, 20 in a row. Routing such a net again, and holding it out of
+  the repair, both failed. ``repair_design`` now runs right after the
+  incremental global route starts, where a session of its own on the same
+  database ran clean (5 slew repairs).
+- The clock tree of 1.2 clocks 58 track port registers about 51 ps after
+  the mean arrival, over the 44.55 ps bound (1.1: 41.1 ps at most). The
+  repair stage moved 59 of them to the only leaf within 45 um that
+  arrived nearer the mean (41.2 ps off). Its route lengthened that leaf
+  by 41 ps of wire, and sign-off's extraction of the result read -29.4 ps
+  of hold at FF on those registers. The second hold repair on that
+  extraction (``make eco-hold``) reached -4.0 ps, and -0.9 ps with a
+  buffer at the data pin of each endpoint left short, before its own
+  route, whose result read -11.0 ps in the flow's extraction. Only leaves
+  in the 45 um reach were tried: within 25 um there was none.
+- Hanging a late port register from the net above its own leaf buffer,
+  whose arrival lay 4.4 ps from the mean, moved 45 registers, and the
+  flow's extraction after the route read -110.6 ps of setup and -79.3 ps
+  of hold at FF, since the 45 registers loaded that net. The change was
+  taken out again.
+- A leaf buffer of their own for port registers more than 35 ps late, set
+  in the clock tree repair, never acted: with placement parasitics the
+  latest of them lay 22.8 ps after the mean at the clock tree stage
+  (``clknet_leaf_1_core_clk_free``), against about 51 ps on sign-off's
+  extraction after the route. It was taken out again.
+
+3. State
+========
+
+No signing run was made. The trial flow of section 2 ran at 8 threads
+from the global placement of the clean run of 1.1 (synthesis, floorplan
+and the first placement steps, which 1.2 does not change, were copied from
+that build). Its figures are given below against the clean run of 1.1.
+The spare check passed on its detailed placement.
+
+=============================================  ==============  ===================
+Figure                                         1.1 clean run   1.2 trial flow
+=============================================  ==============  ===================
+Cells after detailed placement                 71,260          72,260 (1,000 spare)
+Largest register reach to a full cluster                       21.4 um
+Setup after detailed placement (flow)          +18.19 ps       +16.71 ps
+Setup / hold after the clock tree (flow)       +13.00 / +2.71  +17.42 / +6.17 ps
+Global route wire length                       522,911 um      525,855 um
+Hold buffers of the tree repair                2,336           2,351
+Port registers moved by the repair stage       0               59
+=============================================  ==============  ===================
+
+The routed layout before the repair stage had no routing violation. What
+stops the release is the clock arrival at the track port registers after
+the route, which section 2 gives. The spare cells took part in no repair:
+the second hold repair counted 1,000 spare cells with none changed.
+
+4. Checks
+=========
+
+``make check-spares`` (``tests/flow/check_spares.tcl``) counts the spares,
+checks each cluster's mix, the ties of every input, the open outputs, the
+threshold and dont_touch, and measures the reach from every register to
+the farthest cell of the nearest full cluster. It fails over 25 um or
+under 1% of the cells. ``make check-spares-fault`` strips the NAND2 cells
+of every second cluster from a copy of the database, and the check
+rejected it (20 clusters without NAND2, a register 62.9 um from a full
+cluster, in the trial of section 2). CI runs the check and its fault on the
+global placement, and ``make signoff`` on the final database.
+
+The scan chain checks (the floorplan check and the scan shift test) leave
+the spare flops off the chains and fail if one is on a chain.

@@ -16,7 +16,12 @@ The picture shows the final layout by unit, with the regfiles T0 to T3,
 the SRAMs C0 to C3, the M9 power straps and the pins on their edges. Its
 legend is in `runs/layout.rst`.
 
-The design is **signed off** as release 1.1. `make signoff` on a fresh
+The design is **signed off** as release 1.1. Release 1.2, which adds
+spare cells to the base layers, is **not signed off**: its flow, checks
+and specification have landed, and its trial runs are described in the
+Release 1.2 section below.
+
+Release 1.1 is the signed-off build. `make signoff` on a fresh
 clone of commit e8c8b31 with an empty build folder rebuilt the block from
 RTL to GDS, repeated the stage fingerprints of the signing run, rebuilt
 the committed views, and ended SIGNOFF PASS with 30 checks passed,
@@ -106,33 +111,29 @@ Open and known weaknesses:
   slack and the hold repair runs at a smaller margin. The hold margin left
   to the chip at the `mu_*` inputs fell from 11.3 to 8.7 ps, and the port
   register offset rose from 39.4 to 41.1 ps of 44.55 ps.
-- The repair's timer gives the nets that the repair creates no wire
-  (EST-0027). A placement estimate made before reading sign-off's SPEF
-  stopped the repair with EST-0104, so hold is repaired against new nets
-  without wire, and 5.3 ps of its margin (15.0 to 9.7 ps) was lost by
-  sign-off in 1.1.
+- In 1.1, 5.3 ps of the hold margin (15.0 to 9.7 ps) was lost between
+  the repair and sign-off. Timing 1.1's final database in the repair's own
+  session showed that the repair's route moving wires that it had already
+  timed caused it, not the new nets without wire (EST-0027). The second
+  hold repair on sign-off's extraction after the route (`make eco-hold`)
+  left 3.28 ps of loss on that database, 3.0 ps of it on the `mu_*`
+  inputs, whose cause is open.
 - Power activity comes from one zero-delay bench run of the final netlist
-  and is the same at every corner. 280 pins of the 140 lane clock buffers,
-  whose names hold brackets, are not matched to the VCD and take their
-  activity from their clock gates. Idle leakage reads higher than
+  and is the same at every corner. Idle leakage reads higher than
   full-load leakage at every corner, which the input states of the two
   windows set, and this was not looked into further. The breakdown's sums
   differ from the power report's groups by up to 0.015%, not explained.
 - SRAM timing and power rest on the kit's typical-only SRAM models and are
   estimates.
 - The SS and FF SPEF are equal, because the kit has one set of RC rules.
-- Reproduction was shown on machines of one kind only. 1.0.1 was rebuilt
-  on another machine of that kind, and 1.1 only here.
+- Reproduction was shown on machines of one kind only. 1.0.1 and 1.1
+  were rebuilt on another machine of that kind.
 - The global route database carries pin access data (an access point's
   list of pins) that varies from run to run. The layout digest leaves it
   out, with the technology, the masters, the hierarchy and properties.
   Which code fills that list was not found, since the OpenROAD source is
   not on the machine. The digest's fault run moves a cell, and a change of
   a wire alone was not tried.
-- Some message ids of the flow's scripts repeat between scripts (FLW
-  970 to 976 and 981), for example FLW-0976 in the clock tree repair and
-  in the repair stage's setup floor. The checks read each id only from the
-  log of the stage that writes it.
 - The router can stop with DRT-1231 on a net that the repair stage kept
   (seen on the layout of 1.0's rebuild, not on 1.0.1's). The stage then
   routes that cell's nets again in a new session. Why the router finds no
@@ -142,9 +143,73 @@ Open and known weaknesses:
 
 | Version | Builds from | Sign-off | Rebuilt from a fresh clone |
 |---|---|---|---|
+| 1.2 | not yet: trial runs only, no signing run | not run | no |
 | 1.1 | commit e8c8b31 | clean run SIGNOFF PASS (30 passed); `--release` on its database: SIGNOFF PASS (31 passed) | yes, here and on another machine of the same kind: both clean runs equalled the signing run's layout digests at every stage and all nine views byte for byte |
 | 1.0.1 | commit c4a1d73 | clean run SIGNOFF PASS (30 passed); `--release` of c4a1d73 on its database: SIGNOFF PASS (31 passed) | yes, here: the clean run equalled the signing run's fingerprints and views; a second clone gave the same figures at every stage and the same GDS, with other database checksums from the global route on |
 | 1.0 | commit 336bfc1 (views and figures of commit 0970daa) | clean run SIGNOFF PASS (30 passed); `--release` of 6377390: SIGNOFF PASS | no: a clean clone of 3206c21 on another machine ended SIGNOFF FAIL on `rebuilt` |
+
+## Release 1.2 (not signed off)
+
+Release 1.2 adds spare cells to the base layers, so that a change of
+function found after the base masks are made can be made in metal only.
+The RTL, the ports, the outline, the SRAMs, the regions and the clock
+structure of 1.1 stay. What has landed:
+
+- 40 clusters of 25 RVT spare cells (inverters, NAND2, NOR2, AND2, OR2,
+  XOR2, XNOR2, AOI and OAI gates, a BUFx4, two SDFHx1 flops and a tie
+  cell of each level), 1,000 cells or 1.38% of the placed cells, placed
+  after global placement by weighted k-means over the logic and legalized
+  with the rest. Their inputs sit at the level that leaks least
+  (`flow/matcher/spare_ties.py` from the SS Liberty), their outputs are
+  open, and they are dont_touch. The plan, with the mix, the count and
+  the spacing, is the specification's section 7.4.
+- `make check-spares` measures the count, the mix, the ties and the reach
+  of every register to a full cluster, and rejects a copy whose even
+  clusters lack their NAND2 cells (`make check-spares-fault`). CI runs
+  both on the global placement, and `make signoff` on the final layout.
+- Message ids are used once across the flow and check scripts, and
+  `make check-message-ids` (in CI, with a fault run) holds them so.
+- `make release` runs the release bars into `build/signoff/release`, so
+  that a sign-off run's own report is kept.
+- Power activity now reaches the 280 lane clock buffer pins whose names
+  hold brackets, and a pin without activity fails the power checks. The
+  1.1 figures did not move (`runs/power_breakdown.rst`, section 7).
+- A second hold repair on sign-off's extraction of the routed result
+  (`make eco-hold`, on by default in `make eco`) lost 3.28 ps of margin
+  against 1.1's 5.31 ps on the 1.1 database (`runs/hold_parasitics.rst`).
+- The repair stage runs `repair_design` before its clock pin moves, which
+  stopped it with RSZ-0074 on the 1.2 layout.
+
+The trial runs are recorded in `runs/spares.rst`. On the global placement
+of 1.1's netlist the spares reached every register within 21.4 um (limit
+25 um), and the sign-off command's early run and its logic checks passed
+with them. The trial flow to the routed layout placed the cells, built the
+tree and routed clean, but the tree clocked 58 track port registers about
+51 ps after the mean arrival (1.1: 41.1 ps at most, against 44.55 ps). The
+repair stage's two ways of moving them both failed hold after the route
+(-29.4 ps and, with the second hold repair, -11.0 ps at FF in the flow's
+extraction; -79.3 ps with the second way), and both ways were taken out
+or left as they were in 1.1. A leaf buffer of their own, set in the clock
+tree repair before routing, never acted: with placement parasitics the
+same registers lay at most 22.8 ps late at the clock tree stage, so the
+route adds about 28 ps to those leaves that the estimate does not show.
+Why, and how the tree can meet the bound after the route, is open.
+
+The next change of function, that a track of quality 255 (a duplicate
+marked by the track finder) is never a seeding candidate, is prepared as
+a metal-only change on 1.2's database: its plan is `doc/eco_seeding.rst`,
+its RTL, model, bench, case and document changes are patches in `eco/`,
+and `make eco-function` builds the patched copy and runs the sign-off
+command's design, bench, coverage and mutant checks on it (all passed on
+the patched copy, with five faults of the new rule caught). The change
+itself, its review and its layout checks wait for 1.2's database.
+
+Open for 1.2: a signing run that meets every target, its views and
+fingerprints, the clean run from a fresh clone, the release run and the
+integration notes. Until then `views/`, `runs/fingerprints.csv`,
+`runs/signoff.csv`, the layout picture and the targets above are release
+1.1's, and `make signoff` of this tree does not reproduce them, since the
+flow now places spare cells. Release 1.1 builds from commit e8c8b31.
 
 ## Release 1.1
 
