@@ -43,7 +43,7 @@ Rebuild kind, repair (7)    c4a1d73   GDS, flow RC         +34.39   0        +13
 1.1 signing, sign-off       8528040   GDS, sign-off        +18.35   0        +9.70    0           0 (4)  75,376       power_recovery.rst
 1.2 trial, placement (9)    9615fe5   detailed placement   +16.71   0                                    72,260       spares.rst
 1.2 trial, clock tree (9)   9615fe5   clock tree           +17.42   0        +6.17                           75,597       spares.rst
-1.2 trial, repaired (9)     c89558e   GDS, flow RC         +15.45   0        -21.40               0                   spares.rst
+1.2 trial, repaired (9)     c89558e   GDS, flow RC         +15.45   0        -21.40                                   spares.rst
 1.2 trial, hold step (9)    38dde71   routed, flow RC      +15.11   0        -11.04                                   hold_parasitics.rst
 ==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================
 

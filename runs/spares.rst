@@ -87,6 +87,11 @@ Hold buffers of the tree repair                2,336           2,351
 Port registers moved by the repair stage       0               59
 =============================================  ==============  ===================
 
+The picture ``spares_placed.png`` (``make picture`` on the trial's
+detailed placement) shows the 40 clusters as gold boxes, drawn 1.5 um
+larger than their cells, over the units in the colors of the layout
+picture's legend.
+
 The routed layout before the repair stage had no routing violation. What
 stops the release is the clock arrival at the track port registers after
 the route, which section 2 gives. The spare cells took part in no repair:
