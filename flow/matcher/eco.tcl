@@ -196,58 +196,11 @@ foreach pin $register_pins {
 }
 set core_mean [expr {$sum / [llength $register_pins]}]
 
-set moved_nets {}
 set port_cells [concat \
   [get_fanout -from [get_ports {trk_* mu_*}] -endpoints_only -only_cells -flat] \
   [get_fanin -to [get_ports res_*] -startpoints_only -only_cells -flat]]
-
-# A leaf whose port registers arrive late moves its buffer's input one
-# level up the tree, when the arrival there puts its sinks 10 ps inside
-# the bound. On the 1.2 layout the leaves of 58 track port registers took
-# their input 16 ps later than in 1.1, which clocked those registers about
-# 51 ps after the mean, and moving the registers themselves to other nets
-# lengthened those nets and broke hold after the route.
-set port_names [dict create]
-foreach cell $port_cells {
-  set inst [sta::sta_to_db_inst $cell]
-  if {$inst ne "NULL"} {
-    dict set port_names [$inst getName] 1
-  }
-}
-set lifted 0
-dict for {name leaf} $free_leaves {
-  lassign $leaf net mean leaf_x leaf_y
-  if {$mean - $core_mean <= $::env(ECO_PORT_SKEW)} {
-    continue
-  }
-  set has_port 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [dict exists $port_names [[$iterm getInst] getName]]} {
-      set has_port 1
-      break
-    }
-  }
-  set leaf_buffer [[$net getFirstOutput] getInst]
-  set leaf_input [$leaf_buffer findITerm A]
-  set upper_driver [[$leaf_input getNet] getFirstOutput]
-  if {!$has_port || $upper_driver eq "NULL" || ![is_clock_buffer [$upper_driver getInst]]} {
-    continue
-  }
-  set upper_input [[$upper_driver getInst] findITerm A]
-  set lifted_mean [expr {$mean - [clock_arrival $leaf_input] + [clock_arrival $upper_input]}]
-  if {abs($lifted_mean - $core_mean) >= $::env(ECO_PORT_SKEW) - 10.0} {
-    continue
-  }
-  set old_net [$leaf_input getNet]
-  $leaf_input disconnect
-  $leaf_input connect [$upper_input getNet]
-  lappend moved_nets $old_net [$upper_input getNet]
-  incr lifted
-  utl::info FLW 909 [format "eco: leaf %s %.1f ps after the mean, its buffer from %s to %s (%.1f ps)" \
-    $name [expr {$mean - $core_mean}] [$old_net getName] [[$upper_input getNet] getName] \
-    [expr {$lifted_mean - $core_mean}]]
-}
 set radius [expr {45 * [$block getDbUnitsPerMicron]}]
+set moved_nets {}
 foreach cell $port_cells {
   set inst [sta::sta_to_db_inst $cell]
   if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
