@@ -65,6 +65,18 @@ Three faults were found and fixed before the signing run:
   latest of them lay 22.8 ps after the mean at the clock tree stage
   (``clknet_leaf_1_core_clk_free``), against about 51 ps on sign-off's
   extraction after the route. It was taken out again.
+- Sign-off's extraction of the routed layouts showed where the lateness
+  comes from. The three leaf buffers of the track port registers
+  (``clkbuf_leaf_0``, ``_1`` and ``_60``) take their input at 331 ps at
+  SS against a mean arrival of 327 ps, where 1.1's took it at 315 ps
+  against 322 ps. The leaf itself adds about 49 ps in both. So 1.1 clocked
+  them 41.6 ps late, 3 ps inside the bound, and the upper tree of 1.2
+  adds 11 ps relative to the mean.
+- Moving those three leaf buffers' inputs one level up the tree
+  (``clknet_3_4_0`` to ``clknet_1_1_0``) was estimated to put their
+  registers 20 to 27 ps early, but the repair's timer then read them 67 ps
+  early, and the register moves that followed put them back on a late
+  leaf. The run was stopped before its route and the change taken out.
 
 3. State
 ========

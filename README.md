@@ -193,7 +193,13 @@ or left as they were in 1.1. A leaf buffer of their own, set in the clock
 tree repair before routing, never acted: with placement parasitics the
 same registers lay at most 22.8 ps late at the clock tree stage, so the
 route adds about 28 ps to those leaves that the estimate does not show.
-Why, and how the tree can meet the bound after the route, is open.
+Sign-off's extraction shows that the upper tree feeds those three leaves
+16 ps later than in 1.1 (11 ps more than the mean moved), and 1.1 itself
+clocked them only 3 ps inside the bound. A fourth attempt, moving the
+three leaf buffers one level up the tree, overshot to 67 ps early in the
+repair's timer and was stopped before its route. The fix belongs in the
+clock tree stage, with the routed clock wire taken into account, and is
+open.
 
 The next change of function, that a track of quality 255 (a duplicate
 marked by the track finder) is never a seeding candidate, is prepared as
