@@ -71,7 +71,11 @@ Three faults were found and fixed before the signing run:
   SS against a mean arrival of 327 ps, where 1.1's took it at 315 ps
   against 322 ps. The leaf itself adds about 49 ps in both. So 1.1 clocked
   them 41.6 ps late, 3 ps inside the bound, and the upper tree of 1.2
-  adds 11 ps relative to the mean.
+  adds 11 ps relative to the mean. On the clock path of
+  ``u_track_input/port_data[56]`` at SS, the trunk net's load grew from
+  12.73 to 16.39 fF in the route, which slowed ``clock_tap`` from 41.93 to
+  49.67 ps, and ``clkbuf_3_4_0`` went from 59.16 to 66.37 ps. The other
+  stages of that path moved by less than 1 ps.
 - Moving those three leaf buffers' inputs one level up the tree
   (``clknet_3_4_0`` to ``clknet_1_1_0``) was estimated to put their
   registers 20 to 27 ps early, but the repair's timer then read them 67 ps

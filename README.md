@@ -210,6 +210,10 @@ command's design, bench, coverage and mutant checks on it (all passed on
 the patched copy, with five faults of the new rule caught). The change
 itself, its review and its layout checks wait for 1.2's database.
 
+CI (`make ci`, 11 steps including the spare check and its fault run on the
+global placement and the message id check) passed in 15.3 minutes at 6
+threads on a clean clone of b56b9d2, whose code this tree keeps.
+
 Open for 1.2: a signing run that meets every target, its views and
 fingerprints, the clean run from a fresh clone, the release run and the
 integration notes. Until then `views/`, `runs/fingerprints.csv`,
