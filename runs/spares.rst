@@ -75,7 +75,11 @@ Three faults were found and fixed before the signing run:
   ``u_track_input/port_data[56]`` at SS, the trunk net's load grew from
   12.73 to 16.39 fF in the route, which slowed ``clock_tap`` from 41.93 to
   49.67 ps, and ``clkbuf_3_4_0`` went from 59.16 to 66.37 ps. The other
-  stages of that path moved by less than 1 ps.
+  stages of that path moved by less than 1 ps. The trunk buffer and the
+  tap stand where they stood in 1.1 and the trunk net's pins span the same
+  92.9 um, so the extra load is the route of that one net. Fixing the
+  trunk's route (its layer or a route made before the rest) is the next
+  step that these figures point to, and it was not tried.
 - Moving those three leaf buffers' inputs one level up the tree
   (``clknet_3_4_0`` to ``clknet_1_1_0``) was estimated to put their
   registers 20 to 27 ps early, but the repair's timer then read them 67 ps
