@@ -89,7 +89,10 @@ one net of the free branch, and the track port registers below that net
 became the latest sinks (382.6 ps, skew 81.5 ps). The global-route hook
 ``clock_trim.tcl`` now moves SRAM clock buffers that share a net with more
 than two others to the net above it. On the run 5 database that gave 74.9
-ps at SS and 66.7 ps at FF.
+ps at SS and 66.7 ps at FF. From release 1.2 on, the moved buffers get a
+BUFx24 of their own beside the driver of the net above, because hung on
+that net directly they slowed its other sinks by about 15 ps and put the
+track port registers over their bound (the spare cell record).
 
 2.5 Padding rounds
 ------------------

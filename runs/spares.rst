@@ -85,6 +85,38 @@ Three faults were found and fixed before the signing run:
   registers 20 to 27 ps early, but the repair's timer then read them 67 ps
   early, and the register moves that followed put them back on a late
   leaf. The run was stopped before its route and the change taken out.
+- The trunk's extra load is coupling to ``config_clk``, whose route runs
+  beside the trunk on M5 in 1.2 (7.41 fF of the trunk's 14.66 fF on
+  sign-off's extraction at SS, against at most 1.7 fF to any one net in 1.1). The
+  trunk's wire itself is the same in both layouts (87.2 um of M5 and
+  5.3 um of M4). The trunk and ``clock_tap`` feed every register, so they
+  move the mean arrival as much as the port registers and cannot explain
+  the offset. The part that does is the wire from ``clkbuf_1_1_0`` to
+  ``clkbuf_3_4_0``, 17.5 ps in 1.1 and 22.7 ps in 1.2 at 83 ps of slew,
+  with ``clkbuf_3_4_0`` 2 ps slower behind it. At the clock tree stage
+  that net drives 4 sinks (17.1 fF with placement parasitics, 7.4 ps of
+  wire to ``clkbuf_3_4_0``). The global-route hook ``clock_trim.tcl`` then
+  hangs the eight regfile clock buffers on it, whose branches run 45 to
+  80 um to the regfile pins on the west side, and the net grows to 12 sinks and
+  38.7 fF. The tree builder balanced the net without that load, so every
+  register below it lost about 15 ps against the mean, and the track port
+  registers, the latest of them, crossed the bound.
+- The hook now gives the regfile clock buffers a driver of their own
+  (``clock_regfile_root_0``, a BUFx24) beside ``clkbuf_1_1_0`` and hangs
+  that on the net above, so the net keeps one short stub. On the trial's
+  clock tree database the global route stage then gave the figures below
+  (placement parasitics, read with the same script on both).
+
+  =============================================  ==============  ==============
+  Figure                                         Hung on net     Own driver
+  =============================================  ==============  ==============
+  Latest track port register after the mean      46.2 ps         14.6 ps
+  ``clknet_1_1_0`` sinks                         12              5
+  Regfile pins against the mean                  -18.8 to -5.6   +0.2 to +13.7
+  Setup WNS before repair (margin 10 ps)         -40.7 ps        -19.8 ps
+  Hold endpoints before repair                   541             271
+  Hold buffers inserted                          681             269
+  =============================================  ==============  ==============
 
 3. State
 ========
