@@ -387,7 +387,10 @@ high, so synchronous resets reach the gated flops. In shift mode
 ``scan_en`` drives the test enable of the gates.
 
 The tree is built by script with the gated nets listed and the SRAM clock
-pins moved onto the register tree. The shorter subtrees are padded at the
+pins moved onto the register tree. Each SRAM clock pin has a buffer of its
+own beside the macro. Where more than three of these buffers share a tree
+net, they move to a BUFx24 beside the driver of the net above, so that the
+balanced net keeps its load. The shorter subtrees are padded at the
 gate outputs to within 40 ps of the longest, and the skew limit over all
 core_clk sinks is 80 ps. Port registers must stay within the sign-off
 bound of the mean clock arrival (on ASAP7, 5% of the period or 30 ps),
