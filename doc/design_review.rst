@@ -1,13 +1,13 @@
 .. ===========================================================================
-.. design_review.rst  Review findings of the architecture and their fixes
+.. design_review.rst  Review findings and their fixes
 .. ===========================================================================
 
 ==============================================
 Cooper-MTM Sector Matcher: Design Review
 ==============================================
 
-1. Findings
-===========
+1. Architecture
+===============
 
 The architecture was reviewed against the requirements before design
 work, by working concrete cases through it and recomputing its budgets.
@@ -196,3 +196,253 @@ name.
      - medium
      - The age counts to 32, and an entry expires only there.
      - ``hazards/dr7_age``, age-phase part
+
+2. Duplicate-Track Change
+=========================
+
+The change of release 1.3, that a track of quality 255 is never a seeding
+candidate, and its plan ("Cooper-MTM Sector Matcher: Duplicate-Track
+ECO") were reviewed apart from their design, against the requirements,
+the specification and the interface. The review ran cases of its own on
+the patched RTL and model, a SAT proof (Yosys ``sat -prove``) of the
+merge sets on each slot's candidate cone of the release 1.1 netlist, a
+timing session of release 1.1 at SS with its hand-off extraction, and a
+query of the spare clusters on a global-routed database of the 1.2 trial
+flow. Cases named ``review_*`` were run in a scratch copy and are not in
+the repository. The findings are given below. Where the fix column names
+a change, the row says whether it has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR18
+     - QUALITY_MIN 0. Crossing 0x22 has three tracks at edges 100 to 102,
+       slot 1 the best fit. Its muon is captured at edge 105 with the
+       queue and seeding empty. A duplicate of crossing 0x32 (count entry
+       2, as 0x22) is captured at edge 107. The new sentence of
+       "Cooper-MTM Sector Matcher: Interface", section 5.1, expects the
+       record without the duplicate (matched, slot 1). The RTL gives an
+       unmatched record, as the restart rule of the same section demands
+       for a restart two edges after the capture. Found by a run
+       (``review_restart`` record 1 equals the model's unmatched record,
+       reason restart, and the model gives slot 1 with the duplicate
+       removed).
+     - medium
+     - The sentence now says that a duplicate captured after the muon's
+       capture edge is never seeded, and that it can still change the
+       record through the restart, age and overflow rules (sections 3.2,
+       5.1 and 9.3). Made in the change's interface text.
+     - none yet (a restart by a duplicate within four edges of an
+       uncontended muon)
+   * - DR19
+     - Crossing 0x50 has 16 tracks at edges 10 to 25, slot 3 the best
+       fit. Its muon is captured at edge 28 and a duplicate of 0x50 at
+       edge 30 is the seventeenth track, so it is dropped. By section
+       9.3 of the interface the flag goes to the first record whose first
+       beat is driven at edge 33 or later, which is this muon's record,
+       while the new sentence says its record never changes. The RTL
+       record has ``track_overflow`` set (matched, slot 3). Found by a
+       run (``review_overflow`` record 0, ``track_overflow expected 0
+       received 1``). The model places the flag on the next captured muon
+       instead and refuses such stimulus under its drop-quiet rule, which
+       is older than this change.
+     - medium
+     - The wording of DR18 covers it (made).
+     - none yet
+   * - DR20
+     - Crossing 0x60 has three tracks at edges 10 to 12, slot 1 the best
+       fit, and no track word follows, so its entry has expired (age 32)
+       when a muon of 0x5F is captured at edge 945 and the muon of 0x60
+       at edge 946, waiting behind it. A duplicate of 0x60 at edge 948
+       takes slot 3 and clears the entry's age before the seeding starts.
+       Expected by the new sentence: unmatched, as for the same timing
+       without a duplicate (crossing 0x61 in the same case). The RTL gives
+       matched, slot 1, chi-square 1779. Found by a run
+       (``review_age`` record 1). The model answers "expired" and refuses
+       such stimulus only through its track-lead rule, which the interface
+       does not state.
+     - low
+     - The wording of DR18 covers it (made). Nearly 900 cycles without a track
+       word are not expected in operation.
+     - none yet
+   * - DR21
+     - The plan merges at the cut pins with the least slack (``_13451_/C``
+       at 68.8 ps, 14 ps left for the detour, ``_12971_/A`` at 75.3 ps,
+       ``_14311_/A`` at 89.2 ps), although they are not needed. On the
+       release 1.1 netlist, two OR merges with ``duplicate`` at the gate
+       where the top quality bit meets QUALITY_MIN bit 7 give exactly the
+       old next state AND NOT duplicate in every slot: ``_12944_/A`` and
+       ``/B`` (446.1 and 329.3 ps), ``_13430_/A1`` and ``/A2`` (372.5,
+       287.0 ps), ``_13835_/A1`` and ``/A2`` (340.7, 240.3 ps),
+       ``_14286_/A1`` and ``/A2`` (327.8, 232.4 ps), setup slack at SS,
+       the lower of the pin slack and the worst path through the pin.
+       Found by a run (SAT proof of each slot's candidate cone, 789 to 890
+       gates, and the timing session at SS). The tight pins alone
+       also prove, so each slot carries two sufficient merge sets and the
+       plan builds both. The redundancy also hides a merge of the wrong
+       polarity at ``_13451_/C``, which still proves.
+     - medium
+     - The search also reports, inside the compare cone, the gate whose
+       top-bit inputs fix its output, and the ECO takes those eight
+       merges once the equivalence check passes on them. The tree path
+       into these pins then sets the budget. At ``_13835_/A2`` the
+       required time is about 761 ps and the quality QN of slot 2 switches
+       at 464.6 ps, so with four cells of 45 ps about 106 ps are left for
+       wires after the 10 ps target (estimate).
+     - Equivalence check of the ECO configuration; the proof of this
+       review is not in the repository
+   * - DR22
+     - Section 5 of the plan names the output merges of its section 3.2 as
+       the second choice when the spares near the cut gates of slots 0
+       and 1 are too far. In slot 1 the output merge on ``_06355_``
+       (59.1 ps, 4 ps left after a 45 ps cell and the 10 ps target)
+       replaces the merges on ``_13430_/A1`` and ``/A2`` (372.5 and
+       315.7 ps in the plan's table), while
+       ``_13451_/C`` keeps its own merge, so the fallback tightens slot 1
+       and leaves slot 0 as it was. Slot 3 is the same (``_07206_`` at
+       58.3 ps against 327.8 and 261.2 ps). Found by reasoning on the
+       slacks of section 3.2, reproduced by the timing session.
+     - low
+     - The sentence is removed. The output merges only save two cells.
+       The fallback for a far spare is the set of DR21.
+     - none yet
+   * - DR23
+     - Section 4 assumes that a cluster holds one cell of each kind and
+       derives at least twelve clusters. A cluster holds 4 ``NAND2x1``,
+       3 ``NOR2x1``, 2 ``AND2x2`` and 2 ``OR2x2`` ("Cooper-MTM Sector
+       Matcher: Specification", section 7.4). The rehearsal mix of
+       33 ``OR2x2`` then needs 17 clusters and the shifted mix
+       (19 ``NOR2x1``) needs 7. Under the plan's own premise the bound is
+       15, not 12, because its mapping uses at most 8 ``NAND2x1``. In the
+       global-routed layout of the 1.2 trial flow, 4 clusters lie within 10.2 um of
+       the region of the quality registers and cut gates (24.7 to 55.5 by
+       148.2 to 162.0 um), the seventh at 31.1 um and the seventeenth at
+       82.0 um. Found by a run (cluster query) and by counting. The
+       statement of section 9 that the mix was unknown is out of date.
+     - medium
+     - The tree is mapped to the mix. The QN outputs make the first level
+       ``NOR2x1`` (or ``OR2x2``), the levels above ``AND2x2`` or
+       ``NAND2x1``, and a merge ``OR2x2``, or an inverter and a
+       ``NAND2x1`` where slack allows. By count, the ten merges of the plan
+       or the eight of DR21 then fit in 4 clusters. The sizing note of the
+       specification (five ``NAND2``, two ``NOR2``, one ``AND2``) assumes
+       Q outputs and should say that QN outputs swap the two kinds.
+     - ECO steps 3 and 4 on the release 1.2 database
+   * - DR24
+     - ``eco/cut_points.tcl`` and the plan take every quality and
+       QUALITY_MIN register's QN as the complement of its bit and do not
+       check it. If synthesis held one quality bit inverted (slot 1 bit 7
+       stored as its complement, QN equal to the bit), ``keep`` would
+       read 1 at quality 255 and 0 at quality 127, so the duplicate would
+       be seeded and a track of quality 127 dropped. Release 1.1 holds all
+       32 quality registers in true form (``D = load ? read bit : not
+       QN``, found by a run over the netlist), and the synthesized
+       netlist of release 1.2 is byte-identical to that of release 1.1.
+       Found by reasoning.
+     - low
+     - The search checks the form of each register's D input and stops
+       on an inverted one.
+     - Equivalence check of the ECO configuration
+   * - DR25
+     - The project's cases place a duplicate that decides a record in 10
+       of the 16 slots, none in slot 2 (row 0, compare slot 2), slots 8,
+       9 and 11 (row 2, compare slots 0, 1 and 3), or slots 12 and 13
+       (row 3, compare slots 0 and 1). No case has a duplicate that makes
+       a later track the seventeenth, although the interface now states
+       it. Found by replaying the cases on the model with the old rule.
+       Both are gaps, not faults. ``review_every_slot`` (a nearest
+       duplicate in each slot, 16 muons) and ``review_seventeenth``
+       passed on the patched RTL.
+     - low
+     - Both layouts are added to the case ``duplicates``.
+     - none yet in the repository
+   * - DR26
+     - The hold column of slot 2 in the plan's budget table (section 5) gives
+       158.4 ps, the hold slack of ``_13835_/A1``, which is not among the
+       chosen cuts. The chosen pins ``_13838_/A1`` and ``/A2`` have
+       124.2 and 126.4 ps in the table of section 3.2 (found by reading).
+       The 430 ps of section 5 is the QN of the QUALITY_MIN bit 1 register
+       on the slot 1 path, not a quality register (442.8 ps for slot 0
+       bit 7, found by the timing session at SS).
+     - low
+     - The figures are corrected. The conclusions do not change.
+     - none needed
+
+The checks below found no fault in the change or the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 48
+
+   * - Check
+     - Result
+     - How
+   * - The RTL patch adds ``duplicate = &quality`` on seed word bits
+       [61:54] and ``!duplicate`` to ``in_window`` in each compare slot,
+       and nothing else
+     - no fault
+     - Read. The patched copy's twelve runs and the extra bench passed
+       (16 of 16 items) in a bench run
+   * - The cut search of the plan's section 3.1, repeated outside OpenROAD on the
+       release 1.1 netlist, finds the same eleven pins, nets and failing
+       values as section 3.2. Each output net of the three fixed gates
+       has one load
+     - no fault
+     - Run (netlist and Liberty functions)
+   * - Forcing each cut pin to its value at quality 0 and QUALITY_MIN 255
+       (AND with ``keep`` where it fails at 0, OR with ``duplicate``
+       where it fails at 1) keeps the old next state for every quality
+       but 255, at every QUALITY_MIN (0, 254 and 255 included). This
+       holds for the plan's ten merges, for all eleven input merges and
+       with output merges in slots 1 to 3
+     - no fault
+     - Run (SAT proof per slot). Sets with a merge left out or of the
+       wrong polarity where no other merge covers it fail
+   * - ``keep``, the OR of the eight QN outputs, is exactly "quality is
+       not 255" on release 1.1
+     - no fault
+     - Run (form of the D input of all 32 quality registers)
+   * - Cut pin slacks of section 3.2 and the worst slacks of that session
+       (+18.35 ps setup, +30.23 ps hold at SS)
+     - no fault
+     - Run (timing session with the inputs of ``make eco-cut-points``),
+       equal to 0.1 ps. FF was not run
+   * - The tree path into a cut pin has room. At ``_12971_/A`` the
+       required time is about 1,003 ps after the launch edge and the
+       quality QN switches at about 443 ps, which leaves about 550 ps for
+       three levels, the merge and wires
+     - no fault
+     - Run (timing session), with the cell delays of the plan as an
+       estimate
+   * - Cell and net counts of section 4 (39 cells, 33 ``OR2x2``,
+       3 ``NOR2x1``, 3 ``AND2x2``, 37 with output merges, 39 nets added
+       and 39 changed)
+     - no fault
+     - Recounted from the merge choice
+   * - The generator change alters 8 track words of 6 old cases and no
+       expected record, and the committed cases equal the generator's
+       output
+     - no fault
+     - Read (case patch) and run (``make eco-cases``, 28 cases)
+   * - The late-track waiver of the model is right for a duplicate of
+       the muon's own crossing that neither restarts, overflows nor
+       refreshes the entry. Restarts are resolved by the model itself,
+       and the other two are refused by its drop-quiet and track-lead
+       rules
+     - no fault
+     - Reasoning on the model, and ``duplicates_late`` in the bench run
+
+Not checked by the review: FF and hold timing, the faults, mutant,
+coverage and gate-level checks of the change, and any figure of release
+1.2's final database, which did not exist yet. Two timing differences of
+release 1.1 were not traced: a session reading sign-off's copy of the
+layout gave +9.68 ps of worst setup at SS against +18.35 ps from the
+build's copy, with equal cut pin slacks, and for the QUALITY_MIN bit 7
+pins the worst path reported through the pin lies up to 29 ps below the
+pin slack that the plan quotes.

@@ -3,7 +3,7 @@
 # ============================================================================
 
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 566a50f..0e2ffcb 100644
+index 566a50f..ab8c328 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -75,7 +75,7 @@ Bits         Field      Type    Use
@@ -37,21 +37,24 @@ index 566a50f..0e2ffcb 100644
  
  The two candidates with the smallest ``|phi0 - phi_vertex|`` are selected,
  and of equal differences the lower slot wins. The best candidate forms
-@@ -207,6 +215,9 @@ unmatched record. A restart captured ten or more edges after the muon's
+@@ -207,6 +215,12 @@ unmatched record. A restart captured ten or more edges after the muon's
  capture edge does not change the record. Between those, either outcome can
  occur.
  
-+A duplicate captured after the muon's capture edge never changes the
-+muon's record, whether or not the scan sees it.
++A duplicate captured after the muon's capture edge is never seeded,
++whether or not the scan sees it. It still acts like any other track
++through the restart, age and overflow rules (sections 3.2, 5.1 and 9.3).
++It can restart the muon's count entry, clear the entry's age or be dropped
++as the seventeenth track, and each of these can change the muon's record.
 +
  6. Residuals
  ============
  
 diff --git a/doc/specification.rst b/doc/specification.rst
-index ee9cfca..08f84b9 100644
+index d45f850..0971d8d 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -715,7 +715,7 @@ Result records are compared with the reference model's, through cases
+@@ -810,7 +810,7 @@ Result records are compared with the reference model's, through cases
  that the model's case generator writes, or with records that the
  testbench builds for its own stimulus. The ring output is compared word by
  word with the forwarding rule. The sign-off command runs the
