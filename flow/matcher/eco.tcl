@@ -13,9 +13,6 @@ source $project_dir/flow/matcher/vt_recover.tcl
 read_db $::env(ECO_DB_IN)
 set block [ord::get_db_block]
 
-# The flow's own constraints, scan_en free, with the tree built
-set ::clock_tree_built 1
-read_sdc $project_dir/constraints/func.sdc
 source $project_dir/flow/matcher/rc.tcl
 
 # ----------------------------------------------------------------------------
@@ -33,6 +30,22 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
   write_spef $report_dir/before.spef
   read_spef $report_dir/before.spef
   set parasitics "extracted here"
+}
+
+# The flow's own constraints, scan_en free, with the tree built. They come
+# after the parasitics, because the port budgets take as reference the
+# register nearest the mean clock arrival when the SDC is read. Read first,
+# they took one whose extracted arrival lay 11 ps after the right one at
+# FF, so the repair saw the mu_* input hold 11 ps better than sign-off.
+# The SPEF is read again after them, because OpenSTA leaves a port load set
+# after the parasitics out of the net until then.
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/func.sdc
+if {$parasitics eq "sign-off SPEF"} {
+  read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
+  read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+} else {
+  read_spef $report_dir/before.spef
 }
 
 timing_summary before

@@ -11,13 +11,17 @@ source $project_dir/flow/matcher/eco_session.tcl
 
 read_db $::env(ECO_HOLD_DB_IN)
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $project_dir/constraints/func.sdc
 source $project_dir/flow/matcher/rc.tcl
 
 # The repair's own route moves wires that its timer had from the extraction
 # before the repair, clock wires included, so hold is timed again here on
-# sign-off's extraction of the routed result.
+# sign-off's extraction of the routed result. The constraints follow the
+# parasitics, so that the port budgets' reference register is chosen on
+# the extracted clock arrivals.
+read_spef -corner slow $::env(ECO_HOLD_SPEF_DIR)/SS.spef
+read_spef -corner fast $::env(ECO_HOLD_SPEF_DIR)/FF.spef
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/func.sdc
 read_spef -corner slow $::env(ECO_HOLD_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_HOLD_SPEF_DIR)/FF.spef
 set parasitics "sign-off SPEF of the routed repair"

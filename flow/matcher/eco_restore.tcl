@@ -10,12 +10,14 @@ source $project_dir/flow/matcher/eco_session.tcl
 source $project_dir/flow/matcher/vt_recover.tcl
 
 read_db $::env(ECO_DB_OUT)
-set ::clock_tree_built 1
-read_sdc $project_dir/constraints/func.sdc
 source $project_dir/flow/matcher/rc.tcl
 
 # The extraction of the routed database, from eco_finish.tcl. A change of
-# flavor moves no wire, so it stays valid.
+# flavor moves no wire, so it stays valid. The constraints follow it, as in
+# eco.tcl.
+read_spef $report_dir/after.spef
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/func.sdc
 read_spef $report_dir/after.spef
 timing_summary routed
 
