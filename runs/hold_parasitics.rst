@@ -58,7 +58,8 @@ extraction of the two databases shows the effect on load: 60,430 of the
 capacitance by more than 2% (quartiles -8.0% and +7.7%), and 393 of the
 589 clock nets did (the ``core_clk_trunk`` net from 11.0 to 13.1 fF).
 
-The input ports add a second loss whose cause was not found. On the
+The input ports add a second loss, whose cause was found later
+(section 6). On the
 ``mu_*`` inputs the stage's session setup, on sign-off's own SPEF, reads
 about 3 ps more hold than sign-off. In 1.1 the path from ``mu_data[108]``
 to ``port_cot[0]`` read +13.11 ps there and +10.33 ps at sign-off. After
@@ -218,3 +219,38 @@ took it to -0.93 ps with 6 buffers, and the flow's extraction after that
 step's route read -11.04 ps. The loss there came from the moved clock pins,
 whose new wire the repair's timer did not see, and not from new data nets.
 That layout was not signed off.
+
+6. Reference Register of the Port Budgets
+=========================================
+
+The signing run of release 1.2 (``make signoff`` at 8 threads on a fresh
+clone of df26cd2) ended with +6.55 ps of hold at FF, on the path from
+``mu_data[151]`` to ``u_muon_queue/port_crossing[7]``, while the repair
+stage had read +13.01 ps after its last route. The stage's sessions read
+the constraints before the parasitics. ``at_mean_arrival`` picks its
+reference register when the SDC is read, so it was chosen on clock
+arrivals without wire parasitics, and its extracted arrival then lay away
+from the mean. The same database and SPEF (the routed repair before the
+second hold step, sign-off's extraction) read as follows in two sessions
+that differ only in that order.
+
+=============================  ==========================================  ===============  ==========
+Order                          Reference register                          At FF (early)    Slack
+=============================  ==========================================  ===============  ==========
+SDC, then SPEF (the stage)     ``u_config_registers/cot_window[16]``       185.98 ps        +16.37 ps
+SPEF, then SDC                 ``u_muon_queue/entry[0][92]``               175.08 ps        +5.47 ps
+Sign-off, FF alone             ``u_refit/g_lane[10].u_mac_lane/            176.20 ps        +6.55 ps
+                               carry_save[23]`` (final database)
+=============================  ==========================================  ===============  ==========
+
+The input paths' launch is the reference register's early arrival, so
+the stage saw every input's hold about 11 ps better than sign-off, and its
+second hold step found only 34 endpoints under its 15 ps margin, none of
+them on an input. The 3.0 ps of section 1 is the same effect on the 1.1
+layout. The fix reads the SPEF first, the SDC after it, and the SPEF once
+more, because OpenSTA leaves the port loads that the SDC sets out of the
+nets until the SPEF is read again. It applies to the repair, the second
+hold step and the setup floor session. The session that routes again after
+DRT-1231 (``eco_retry.tcl``) has no extraction to read first, and it still
+reads the SDC on its own.
+
