@@ -45,6 +45,11 @@ Rebuild kind, repair (7)    c4a1d73   GDS, flow RC         +34.39   0        +13
 1.2 trial, clock tree (9)   9615fe5   clock tree           +17.42   0        +6.17                           75,597       spares.rst
 1.2 trial, repaired (9)     c89558e   GDS, flow RC         +15.45   0        -21.40                                   spares.rst
 1.2 trial, hold step (9)    38dde71   routed, flow RC      +15.11   0        -11.04                                   hold_parasitics.rst
+1.2 trial, own driver (10)  df26cd2   GDS, flow RC         +18.61   0        +13.01                                   spares.rst
+1.2 signing, placement      df26cd2   detailed placement   +16.71   0                                    76,493       spares.rst
+1.2 signing, global route   df26cd2   global route         +12.07   0        +9.06    0                      80,101       spares.rst
+1.2 signing, repaired       df26cd2   GDS, flow RC         +18.61   0        +13.01               0      80,459       spares.rst
+1.2 signing, sign-off       df26cd2   GDS, sign-off        +18.61   0        +6.55    0           0 (4)  76,226       hold_parasitics.rst
 ==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================
 
 Cells count the synthesized netlist at synthesis and the placed standard
@@ -85,3 +90,11 @@ layout digest of the stage fingerprints in ``fingerprint_digest.rst``.
 (9) Trial flow of release 1.2 from the global placement of the clean run
 of 1.1, in one build. Its cell counts hold the 1,000 spare cells. The repair stage was run again on the same routed
 layout with the change of each later commit. No row of it was signed off.
+
+(10) The clock tree stage of the trial's build with the regfile clock
+buffers on a driver of their own, then the flow to the repair stage at 6
+threads. Its repair stage gave the same figures as the signing run's.
+The signing run's rows give the flow's own figures at each stage
+(``runs/fingerprints.csv``, cells with taps and fill where the flow counts
+them), and sign-off's for the last.
+

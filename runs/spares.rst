@@ -121,33 +121,40 @@ Three faults were found and fixed before the signing run:
 3. State
 ========
 
-No signing run was made. The trial flow of section 2 ran at 8 threads
-from the global placement of the clean run of 1.1 (synthesis, floorplan
-and the first placement steps, which 1.2 does not change, were copied from
-that build). Its figures are given below against the clean run of 1.1.
-The spare check passed on its detailed placement.
+The trial flow of section 2 ran at 8 threads from the global placement of
+the clean run of 1.1 (synthesis, floorplan and the first placement steps,
+which 1.2 does not change, were copied from that build). The signing run
+is ``make signoff`` at 8 threads on a fresh clone of df26cd2, which holds
+the own driver of section 2. Their figures are given below against the
+clean run of 1.1, the flow's own up to the repair stage and sign-off's
+after it.
 
-=============================================  ==============  ===================
-Figure                                         1.1 clean run   1.2 trial flow
-=============================================  ==============  ===================
-Cells after detailed placement                 71,260          72,260 (1,000 spare)
-Largest register reach to a full cluster                       21.4 um
-Setup after detailed placement (flow)          +18.19 ps       +16.71 ps
-Setup / hold after the clock tree (flow)       +13.00 / +2.71  +17.42 / +6.17 ps
-Global route wire length                       522,911 um      525,855 um
-Hold buffers of the tree repair                2,336           2,351
-Port registers moved by the repair stage       0               59
-=============================================  ==============  ===================
+=============================================  ==============  ===================  ===================
+Figure                                         1.1 clean run   1.2 trial flow       1.2 signing run
+=============================================  ==============  ===================  ===================
+Cells after detailed placement                 71,260          72,260 (1,000 spare) 72,260
+Largest register reach to a full cluster                       21.4 um              21.4 um (final)
+Setup after detailed placement (flow)          +18.19 ps       +16.71 ps            +16.71 ps
+Setup / hold after global route (flow)         +14.06 / +8.42  n/a                  +12.07 / +9.06 ps
+Hold buffers of the global route repair                        681                  269
+Port registers moved by the repair stage       0               59                   0
+Port register offset at FF (sign-off)          41.1 ps         about 51 ps          25.8 ps
+core_clk skew, SS / FF (own script)            71.6 / 65.9 ps                       63.4 / 48.8 ps
+Setup at SS / hold at FF (sign-off)            +18.3 / +9.7                         +18.6 / +6.55 ps
+=============================================  ==============  ===================  ===================
 
 The picture ``spares_placed.png`` (``make picture`` on the trial's
 detailed placement) shows the 40 clusters as gold boxes, drawn 1.5 um
 larger than their cells, over the units in the colors of the layout
 picture's legend.
 
-The routed layout before the repair stage had no routing violation. What
-stops the release is the clock arrival at the track port registers after
-the route, which section 2 gives. The spare cells took part in no repair:
-the second hold repair counted 1,000 spare cells with none changed.
+The signing run passed every sign-off check but ``rebuilt``, whose
+committed views were still 1.1's, and every script of the project's own
+but the stage fingerprints, for the same reason. Its hold at FF missed the
+release target of +8 ps on the ``mu_*`` inputs, for a cause outside the
+spare cells (``hold_parasitics.rst``, section 6). The spare cells took
+part in no repair: the second hold repair counted 1,000 spare cells with
+none changed.
 
 4. Checks
 =========

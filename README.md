@@ -148,78 +148,89 @@ Open and known weaknesses:
 | 1.0.1 | commit c4a1d73 | clean run SIGNOFF PASS (30 passed); `--release` of c4a1d73 on its database: SIGNOFF PASS (31 passed) | yes, here: the clean run equalled the signing run's fingerprints and views; a second clone gave the same figures at every stage and the same GDS, with other database checksums from the global route on |
 | 1.0 | commit 336bfc1 (views and figures of commit 0970daa) | clean run SIGNOFF PASS (30 passed); `--release` of 6377390: SIGNOFF PASS | no: a clean clone of 3206c21 on another machine ended SIGNOFF FAIL on `rebuilt` |
 
-## Release 1.2 (not signed off)
+## Release 1.2 (not released)
 
 Release 1.2 adds spare cells to the base layers, so that a change of
 function found after the base masks are made can be made in metal only.
 The RTL, the ports, the outline, the SRAMs, the regions and the clock
-structure of 1.1 stay. What has landed:
+structure of 1.1 stay. Changes in 1.2:
 
 - 40 clusters of 25 RVT spare cells (inverters, NAND2, NOR2, AND2, OR2,
   XOR2, XNOR2, AOI and OAI gates, a BUFx4, two SDFHx1 flops and a tie
-  cell of each level), 1,000 cells or 1.38% of the placed cells, placed
-  after global placement by weighted k-means over the logic and legalized
-  with the rest. Their inputs sit at the level that leaks least
+  cell of each level), 1,000 cells or 1.31% of the 76,226 placed cells,
+  placed after global placement by weighted k-means over the logic and
+  legalized with the rest. Their inputs sit at the level that leaks least
   (`flow/matcher/spare_ties.py` from the SS Liberty), their outputs are
   open, and they are dont_touch. The plan, with the mix, the count and
-  the spacing, is the specification's section 7.4.
-- `make check-spares` measures the count, the mix, the ties and the reach
-  of every register to a full cluster, and rejects a copy whose even
-  clusters lack their NAND2 cells (`make check-spares-fault`). CI runs
-  both on the global placement, and `make signoff` on the final layout.
+  the spacing, is the specification's section 7.4. `make check-spares`
+  measures the count, the mix, the ties and the reach of every register
+  to a full cluster, and rejects a copy whose even clusters lack their
+  NAND2 cells (`make check-spares-fault`). CI runs both on the global
+  placement, and `make signoff` on the final layout.
+- The eight regfile clock buffers, which share tree nets, hang on a BUFx24
+  of their own beside the driver of the net above (`clock_trim.tcl`).
+  Hung on that net directly, as in 1.1, they slowed its other sinks by
+  about 15 ps after the tree had been balanced, and with the spares in
+  the layout the track port registers crossed the bound of 44.55 ps
+  (51 ps in the trial flow). With the own driver they lie 25.8 ps after
+  the mean at FF (sign-off `clocks`).
+- The repair stage reads sign-off's parasitics before the constraints,
+  so that the port budgets' reference register is chosen on the extracted
+  clock. Read the other way round, as in 1.1, it took a register whose
+  arrival lay 11 ps late at FF, and the repair saw the `mu_*` input hold
+  11 ps better than sign-off (`runs/hold_parasitics.rst`, section 6). This
+  was the open 3 ps loss of 1.1.
+- A second hold repair on sign-off's extraction of the routed result
+  (`make eco-hold`) is on by default. The repair stage runs
+  `repair_design` before its clock pin moves (RSZ-0074 on the trial
+  layout).
+- Power activity reaches the 280 lane clock buffer pins whose names hold
+  brackets, and a pin without activity fails the power checks. The 1.1
+  figures did not move (`runs/power_breakdown.rst`, section 7).
 - Message ids are used once across the flow and check scripts, and
   `make check-message-ids` (in CI, with a fault run) holds them so.
-- `make release` runs the release bars into `build/signoff/release`, so
-  that a sign-off run's own report is kept.
-- Power activity now reaches the 280 lane clock buffer pins whose names
-  hold brackets, and a pin without activity fails the power checks. The
-  1.1 figures did not move (`runs/power_breakdown.rst`, section 7).
-- A second hold repair on sign-off's extraction of the routed result
-  (`make eco-hold`, on by default in `make eco`) lost 3.28 ps of margin
-  against 1.1's 5.31 ps on the 1.1 database (`runs/hold_parasitics.rst`).
-- The repair stage runs `repair_design` before its clock pin moves, which
-  stopped it with RSZ-0074 on the 1.2 layout.
+  `make release` runs the release bars into `build/signoff/release`.
 
-The trial runs are recorded in `runs/spares.rst`. On the global placement
-of 1.1's netlist the spares reached every register within 21.4 um (limit
-25 um), and the sign-off command's early run and its logic checks passed
-with them. The trial flow to the routed layout placed the cells, built the
-tree and routed clean, but the tree clocked 58 track port registers about
-51 ps after the mean arrival (1.1: 41.1 ps at most, against 44.55 ps). The
-repair stage's two ways of moving them both failed hold after the route
-(-29.4 ps and, with the second hold repair, -11.0 ps at FF in the flow's
-extraction; -79.3 ps with the second way), and both ways were taken out
-or left as they were in 1.1. A leaf buffer of their own, set in the clock
-tree repair before routing, never acted: with placement parasitics the
-same registers lay at most 22.8 ps late at the clock tree stage, so the
-route adds about 28 ps to those leaves that the estimate does not show.
-Sign-off's extraction shows that the upper tree feeds those three leaves
-16 ps later than in 1.1 (11 ps more than the mean moved), and 1.1 itself
-clocked them only 3 ps inside the bound. A fourth attempt, moving the
-three leaf buffers one level up the tree, overshot to 67 ps early in the
-repair's timer and was stopped before its route. The fix belongs in the
-clock tree stage, with the routed clock wire taken into account, and is
-open.
+The runs of 1.2 are given below. Each `make signoff` ran at 8 threads.
+
+| Run | Commit | What ran | Result |
+|---|---|---|---|
+| Signing run | df26cd2 | `make signoff` on a fresh clone with an empty build folder, 2 hours 57 minutes | 21 steps, 19 passed. The stage fingerprints and the sign-off run failed as expected, because the committed fingerprints and views were 1.1's: sign-off failed `rebuilt` alone and passed 29 checks. Hold at FF +6.55 ps, under the release target of +8 ps |
+| Clean run | 90ef1c6 (the signing run's views and fingerprints) | `make signoff` on a fresh clone with an empty build folder | RESULT_CLEAN |
+| Repair stage of the fix | 9a35514 | `make eco-base` and the checks of `make signoff` on the signing run's routed database; the second hold step was killed once by the machine running out of memory and was run again by hand, with the checks after it | RESULT_FIX |
+
+The signing run's figures against 1.1 and the release targets are given
+below (sign-off and the project's scripts in that run).
+
+| Figure | 1.1 (clean run of e8c8b31) | 1.2 signing run (df26cd2) | Target of 1.2 |
+|---|---|---|---|
+| Spare cells | none | 1,000 of 76,226 cells (1.31%), 40 full clusters, every register within 21.4 um (`make check-spares`) | at least 1%, every register within 25 um |
+| Setup at SS, func / shift | +18.3 / +159.7 ps | +18.6 / +167.9 ps | at least +10 ps |
+| Hold at FF / SS, both modes | +9.7 / +30.2 ps | +6.55 / +22.0 ps | at least +8 ps |
+| Idle / full-load standard-cell power | 10.92% TT, 12.27% SS, 10.86% FF | 10.81% TT, 12.17% SS, 10.73% FF; spare leakage 0.0012 mW at SS | at most 15% at each |
+| core_clk skew, own script, SS / FF | 71.6 / 65.9 ps | 63.4 / 48.8 ps | at most 80 ps |
+| Port register offset, clock slew | 41.1 of 44.55 ps, 29.0 ps | 25.8 of 44.55 ps, 32.6 ps | within sign-off's limits |
+| SLVT share | 0.25% | 0.30% | at most 25% |
+| Static IR drop, DRC, LVS, die area | 1.36 / 1.37%, clean, 31,909 um2 | 1.37%, clean, 31,909 um2, outline and LEF unchanged | held |
+| Throughput, latency | 6.92 cycles per pair, 34 cycles | 6.92, 34 | held |
+| Bench, coverage, mutants, equivalence, gate-level simulation | 11 of 11, 99.8 / 99.5%, 29 of 30 and 19 of 20 | pass (15 of 15 items), 99.8 / 99.5%, 30 of 30 and 19 of 20 (29 of 30 by the main bench alone), pass, pass | held on the locked bench |
+| Wire length | 401,379 um | 402,880 um | |
+
+The hold target was missed on the `mu_*` inputs, which the repair stage
+timed against the wrong reference register (the third change above).
+FIX_PARAGRAPH
 
 The next change of function, that a track of quality 255 (a duplicate
 marked by the track finder) is never a seeding candidate, is prepared as
-a metal-only change on 1.2's database: its plan is `doc/eco_seeding.rst`,
-its RTL, model, bench, case and document changes are patches in `eco/`,
-and `make eco-function` builds the patched copy and runs the sign-off
-command's design, bench, coverage and mutant checks on it (all passed on
-the patched copy, with five faults of the new rule caught). The change
-itself, its review and its layout checks wait for 1.2's database.
+a metal-only change on 1.2's database (`doc/eco_seeding.rst`, patches in
+`eco/`, `make eco-function`). Its independent review is in
+`doc/design_review.rst`, section 2. ECO_PARAGRAPH
 
-CI (`make ci`, 11 steps including the spare check and its fault run on the
-global placement and the message id check) passed in 15.3 minutes at 6
-threads on a clean clone of b56b9d2, whose code this tree keeps.
-
-Open for 1.2: a signing run that meets every target, its views and
-fingerprints, the clean run from a fresh clone, the release run and the
-integration notes. Until then `views/`, `runs/fingerprints.csv`,
-`runs/signoff.csv`, the layout picture and the targets above are release
-1.1's, and `make signoff` of this tree does not reproduce them, since the
-flow now places spare cells. Release 1.1 builds from commit e8c8b31.
+Known to be missing for 1.2: a clean run of the tree with the fix, from
+a fresh clone as one command, and the release run on its database. Until
+then the release is not closed, and the integration notes keep 1.1's
+figures. `make signoff` of this tree rebuilds the committed views only if
+the flow repeats the runs named above.
 
 ## Release 1.1
 
