@@ -196,8 +196,8 @@ The runs of 1.2 are given below. Each `make signoff` ran at 8 threads.
 | Run | Commit | What ran | Result |
 |---|---|---|---|
 | Signing run | df26cd2 | `make signoff` on a fresh clone with an empty build folder, 2 hours 57 minutes | 21 steps, 19 passed. The stage fingerprints and the sign-off run failed as expected, because the committed fingerprints and views were 1.1's: sign-off failed `rebuilt` alone and passed 29 checks. Hold at FF +6.55 ps, under the release target of +8 ps |
-| Clean run | 90ef1c6 (the signing run's views and fingerprints) | `make signoff` on a fresh clone with an empty build folder | RESULT_CLEAN |
-| Repair stage of the fix | 9a35514 | `make eco-base` and the checks of `make signoff` on the signing run's routed database; the second hold step was killed once by the machine running out of memory and was run again by hand, with the checks after it | RESULT_FIX |
+| Clean run | 90ef1c6 (the signing run's views and fingerprints) | `make signoff` on a fresh clone with an empty build folder | started; no result recorded yet |
+| Repair stage of the fix | 9a35514 | `make eco-base` and the checks of `make signoff` on the signing run's routed database; the second hold step was killed once by the machine running out of memory and was run again by hand, with the checks after it | started; no result recorded yet |
 
 The signing run's figures against 1.1 and the release targets are given
 below (sign-off and the project's scripts in that run).
@@ -218,13 +218,16 @@ below (sign-off and the project's scripts in that run).
 
 The hold target was missed on the `mu_*` inputs, which the repair stage
 timed against the wrong reference register (the third change above).
-FIX_PARAGRAPH
+The fix (9a35514) changes only the repair stage, so its run starts from
+the signing run's routed database. Its repair read -9.73 ps of hold at FF
+on those inputs before the repair, where the first run had read them
+above its margin.
 
 The next change of function, that a track of quality 255 (a duplicate
 marked by the track finder) is never a seeding candidate, is prepared as
 a metal-only change on 1.2's database (`doc/eco_seeding.rst`, patches in
 `eco/`, `make eco-function`). Its independent review is in
-`doc/design_review.rst`, section 2. ECO_PARAGRAPH
+`doc/design_review.rst`, section 2.
 
 Known to be missing for 1.2: a clean run of the tree with the fix, from
 a fresh clone as one command, and the release run on its database. Until
