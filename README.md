@@ -17,9 +17,13 @@ the SRAMs C0 to C3, the M9 power straps and the pins on their edges. Its
 legend is in `runs/layout.rst`.
 
 The design is **signed off** as release 1.1. Release 1.2, which adds
-spare cells to the base layers, is **not signed off**: its flow, checks
-and specification have landed, and its trial runs are described in the
-Release 1.2 section below.
+spare cells to the base layers, is **not released**. Its signing run
+passed every sign-off check but the comparison with 1.1's views, and
+missed the release's hold target at FF (+6.55 ps against +8 ps). The
+cause is fixed in the repair stage, and the runs of the fix are given in
+the Release 1.2 section below. `views/` and `runs/fingerprints.csv` hold
+release 1.2's signing run, while the targets table below keeps release
+1.1's figures.
 
 Release 1.1 is the signed-off build. `make signoff` on a fresh
 clone of commit e8c8b31 with an empty build folder rebuilt the block from
@@ -143,7 +147,7 @@ Open and known weaknesses:
 
 | Version | Builds from | Sign-off | Rebuilt from a fresh clone |
 |---|---|---|---|
-| 1.2 | not yet: trial runs only, no signing run | not run | no |
+| 1.2 | not yet: signing run of df26cd2, fix in 9a35514 | signing run: every check but `rebuilt` (views of 1.1), hold +6.55 ps at FF under the +8 ps target | see the Release 1.2 section |
 | 1.1 | commit e8c8b31 | clean run SIGNOFF PASS (30 passed); `--release` on its database: SIGNOFF PASS (31 passed) | yes, here and on another machine of the same kind: both clean runs equalled the signing run's layout digests at every stage and all nine views byte for byte |
 | 1.0.1 | commit c4a1d73 | clean run SIGNOFF PASS (30 passed); `--release` of c4a1d73 on its database: SIGNOFF PASS (31 passed) | yes, here: the clean run equalled the signing run's fingerprints and views; a second clone gave the same figures at every stage and the same GDS, with other database checksums from the global route on |
 | 1.0 | commit 336bfc1 (views and figures of commit 0970daa) | clean run SIGNOFF PASS (30 passed); `--release` of 6377390: SIGNOFF PASS | no: a clean clone of 3206c21 on another machine ended SIGNOFF FAIL on `rebuilt` |
