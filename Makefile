@@ -479,7 +479,8 @@ release:
 # Duplicate-seeding ECO: patched copy and its function checks
 # ----------------------------------------------------------------------------
 
-.PHONY: eco-source eco-cases eco-cases-fault eco-function eco-ci eco-faults eco-cut-points
+.PHONY: eco-source eco-cases eco-cases-fault eco-function eco-ci eco-faults eco-cut-points \
+        eco-start-parasitics eco-layout eco-layout-route eco-synth eco-layout-timing eco-picture
 
 ECO_SOURCE  = build/eco/src
 ECO_PATCHES = rtl model bench cases documents
@@ -495,6 +496,8 @@ eco-source:
 	  patch -p1 -s -F0 --no-backup-if-mismatch -i $(CURDIR)/eco/$$patch.patch || exit 1; \
 	done
 	ln -sfn ../../../matcher $(ECO_SOURCE)/build/matcher
+	mkdir -p $(ECO_SOURCE)/build/eco
+	for file in synth.v final.odb final.gds; do ln -sfn ../../../$$file $(ECO_SOURCE)/build/eco/$$file; done
 
 eco-cases: eco-source
 	bash eco/cases_current.sh $(ECO_SOURCE) build/eco/cases
@@ -531,3 +534,74 @@ eco-cut-points:
 	    CUT_DB=$(CUT_DB) CUT_SPEF_DIR=$(CUT_SPEF_DIR) CUT_REPORT=build/eco/cut_points_$$corner.txt \
 	    $(OPENROAD) -no_init -exit -threads $(THREADS) eco/cut_points.tcl || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Duplicate-seeding ECO: layout on the spare cells
+# ----------------------------------------------------------------------------
+
+# The start is the final database in $(WORK), timed with sign-off's own
+# extraction of it. The changed database goes through the flow's final
+# report and GDS merge as the variant seeding.
+SEEDING_RESULTS   = $(WORK)/results/asap7/matcher/seeding
+SEEDING_REPORTS   = build/eco/reports
+SEEDING_START_DB ?= $(WORK)/final.odb
+SEEDING_SDC      ?= $(ECO_RESULTS)/6_1_fill.sdc
+SEEDING_SPEF_DIR ?= build/signoff/eco_start/parasitics
+SEEDING_OUTPUT_SLACK ?= 80
+SEEDING_TREE_REACH   ?= 30
+SEEDING_TIED_PENALTY ?= 5
+SEEDING_CUTS         ?= reduced
+
+eco-start-parasitics:
+	signoff run signoff/matcher.toml -j $(THREADS) --only parasitics --out build/signoff/eco_start
+
+SEEDING_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) \
+  ECO_DB_IN=$(SEEDING_START_DB) ECO_DB_OUT=$(SEEDING_RESULTS)/6_1_fill.odb \
+  ECO_SPEF_DIR=$(SEEDING_SPEF_DIR) ECO_REPORTS=$(SEEDING_REPORTS) \
+  ECO_OUTPUT_SLACK=$(SEEDING_OUTPUT_SLACK) ECO_TREE_REACH=$(SEEDING_TREE_REACH) \
+  ECO_TIED_PENALTY=$(SEEDING_TIED_PENALTY) ECO_CUTS=$(SEEDING_CUTS)
+
+eco-layout:
+	mkdir -p $(SEEDING_RESULTS) $(SEEDING_REPORTS)
+	set -o pipefail; $(SEEDING_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS) eco/seeding_eco.tcl \
+	  2>&1 | tee $(SEEDING_REPORTS)/eco.log
+	$(MAKE) --no-print-directory eco-layout-route
+
+# The route stage alone, from the pre-route database of the stage before
+eco-layout-route:
+	mkdir -p $(SEEDING_RESULTS)
+	set -o pipefail; $(SEEDING_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS) eco/seeding_route.tcl \
+	  2>&1 | tee $(SEEDING_REPORTS)/route.log
+	cp $(SEEDING_SDC) $(SEEDING_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=seeding do-6_report
+	$(ORFS) FLOW_VARIANT=seeding do-gds
+	cp $(SEEDING_RESULTS)/6_final.odb build/eco/final.odb
+	cp $(SEEDING_RESULTS)/6_final.gds build/eco/final.gds
+	$(PYTHON_EXE) flow/matcher/gds_clear_dates.py build/eco/final.gds
+
+# The patched RTL through the flow's synthesis, for sign-off's equivalence
+# check of the changed netlist
+eco-synth: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) synth WORK=$(CURDIR)/build/eco/synthesis THREADS=$(THREADS)
+	cp build/eco/synthesis/synth.v build/eco/synth.v
+
+# Sign-off's extraction of the changed database, then each mode at SS and FF
+# on the start and on the changed database
+eco-layout-timing:
+	cd $(ECO_SOURCE) && signoff run signoff/matcher_eco.toml -j $(THREADS) --only parasitics \
+	  --out $(CURDIR)/build/signoff/eco_layout
+	for mode in func shift; do \
+	  for side in start:$(SEEDING_START_DB):$(SEEDING_SPEF_DIR) eco:build/eco/final.odb:build/signoff/eco_layout/parasitics; do \
+	    IFS=: read label database spef <<< "$$side"; \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PROJECT_DIR=$(CURDIR) TIMING_MODE=$$mode \
+	      TIMING_DB=$$database TIMING_SPEF_DIR=$$spef TIMING_REPORT=$(SEEDING_REPORTS)/timing_$${label}_$$mode.rpt \
+	      $(OPENROAD) -no_init -exit -threads $(THREADS) eco/seeding_timing.tcl || exit 1; \
+	    head -4 $(SEEDING_REPORTS)/timing_$${label}_$$mode.rpt; \
+	  done; \
+	done
+
+# Picture of the changed nets and the cells they reach
+eco-picture:
+	PICTURE_DB=build/eco/final.odb PICTURE_NETS=$(SEEDING_REPORTS)/changed_nets.txt \
+	  PICTURE_BOXES=build/eco/changed_boxes.txt $(OPENROAD) -no_init -exit eco/changed_boxes.tcl
+	$(PYTHON_EXE) eco/changed_picture.py build/eco/changed_boxes.txt runs/eco_seeding.png
