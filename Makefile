@@ -542,12 +542,14 @@ eco-cut-points:
 # The start is the final database in $(WORK), timed with sign-off's own
 # extraction of it. The changed database goes through the flow's final
 # report and GDS merge as the variant seeding.
-SEEDING_RESULTS   = $(WORK)/results/asap7/matcher/seeding
-SEEDING_REPORTS   = build/eco/reports
+SEEDING_VARIANT  ?= seeding
+SEEDING_RESULTS   = $(WORK)/results/asap7/matcher/$(SEEDING_VARIANT)
+SEEDING_REPORTS  ?= build/eco/reports
+SEEDING_OUT      ?= build/eco
 SEEDING_START_DB ?= $(WORK)/final.odb
 SEEDING_SDC      ?= $(ECO_RESULTS)/6_1_fill.sdc
 SEEDING_SPEF_DIR ?= build/signoff/eco_start/parasitics
-SEEDING_OUTPUT_SLACK ?= 80
+SEEDING_OUTPUT_SLACK ?= 250
 SEEDING_TREE_REACH   ?= 30
 SEEDING_TIED_PENALTY ?= 5
 SEEDING_CUTS         ?= reduced
@@ -573,11 +575,12 @@ eco-layout-route:
 	set -o pipefail; $(SEEDING_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS) eco/seeding_route.tcl \
 	  2>&1 | tee $(SEEDING_REPORTS)/route.log
 	cp $(SEEDING_SDC) $(SEEDING_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=seeding do-6_report
-	$(ORFS) FLOW_VARIANT=seeding do-gds
-	cp $(SEEDING_RESULTS)/6_final.odb build/eco/final.odb
-	cp $(SEEDING_RESULTS)/6_final.gds build/eco/final.gds
-	$(PYTHON_EXE) flow/matcher/gds_clear_dates.py build/eco/final.gds
+	$(ORFS) FLOW_VARIANT=$(SEEDING_VARIANT) do-6_report
+	$(ORFS) FLOW_VARIANT=$(SEEDING_VARIANT) do-gds
+	mkdir -p $(SEEDING_OUT)
+	cp $(SEEDING_RESULTS)/6_final.odb $(SEEDING_OUT)/final.odb
+	cp $(SEEDING_RESULTS)/6_final.gds $(SEEDING_OUT)/final.gds
+	$(PYTHON_EXE) flow/matcher/gds_clear_dates.py $(SEEDING_OUT)/final.gds
 
 # The patched RTL through the flow's synthesis, for sign-off's equivalence
 # check of the changed netlist

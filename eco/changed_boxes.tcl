@@ -14,17 +14,33 @@ proc box_line {group box} {
 set names [split [string trim [read [open $::env(PICTURE_NETS)]]] "\n"]
 set out [open $::env(PICTURE_BOXES) w]
 
-# Wires of the changed nets, tie nets aside
+# Wires of the changed nets, tie nets aside, as segments of the layer's
+# width between the points of each path
+set decoder [odb::dbWireDecoder]
 set cells [dict create]
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL" || [string match spare_c* $name]} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && ![$shape isVia]} {
-      puts $out [box_line [$layer getName] $shape]
+  $decoder begin [$net getWire]
+  set layer ""
+  set last ""
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT} {
+      set layer [$decoder getLayer]
+      set last ""
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      if {$last ne ""} {
+        lassign $last x0 y0
+        set half [expr {[$layer getWidth] / 2}]
+        puts $out [format "%s %.3f %.3f %.3f %.3f" [$layer getName] \
+          [expr {(min($x0, $x) - $half) / double($dbu)}] [expr {(min($y0, $y) - $half) / double($dbu)}] \
+          [expr {(max($x0, $x) + $half) / double($dbu)}] [expr {(max($y0, $y) + $half) / double($dbu)}]]
+      }
+      set last [list $x $y]
     }
   }
   foreach iterm [$net getITerms] {

@@ -56,8 +56,11 @@ proc mean_point {points} {
 }
 
 # A merge at a gate's output replaces the merges at its cut inputs where
-# the output net keeps this much setup slack at SS (ps). Below it the one
-# merge cell and its detour would leave too little of the slack.
+# the output net keeps this much setup slack at SS (ps). The duplicate
+# reaches a merge three tree levels after the QN pins, so a merge late in
+# the compare needs far more slack than one at its first gate. On the
+# second 1.2 trial layout an output merge at 86.7 ps left the slot's D pin
+# at -53 ps.
 set output_slack $::env(ECO_OUTPUT_SLACK)
 
 set minimum_registers [minimum_registers]
@@ -302,14 +305,81 @@ foreach merge $ordered {
   incr merge_index
 }
 
-# Trees nearest their quality registers. A four-bit group is three OR2x2
-# where they are free within the reach, and otherwise two NOR2 and a NAND2
-# with the same output. keep and duplicate come from the two groups.
+# Each slot's tree goes into one cluster where one can hold it, the one
+# nearest the quality registers and the slot's merges. On the second 1.2
+# trial layout, a tree whose nodes lay up to 77 um apart took 415 ps from
+# the QN pins to the merge output at SS, with slews up to 170 ps, and put
+# a slot's D pin at -53 ps. The duplicate node is placed first, so that it
+# gets a NOR2x1 for the wire to the merges. A four-bit group is three
+# OR2x2 where they are free within the reach, and otherwise two NOR2 and a
+# NAND2 with the same output.
 set tree_reach $::env(ECO_TREE_REACH)
+proc cluster_holds {cluster function} {
+  global free functions
+  set count 0
+  foreach form [dict get $functions $function] {
+    set kind [lindex $form 0]
+    if {[dict exists $free $kind]} {
+      foreach spare [dict get $free $kind] {
+        if {[lindex $spare 2] eq $cluster} {
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
+
+proc restrict_free {cluster} {
+  global free
+  set kept [dict create]
+  dict for {kind spares} $free {
+    dict set kept $kind [lsearch -all -inline -index 2 -exact $spares $cluster]
+  }
+  return $kept
+}
+
 foreach slot [lsort [dict keys $slots]] {
   set quality [dict get $slots $slot quality]
   set outputs [lmap inst $quality {[[$inst findITerm QN] getNet] getName}]
   set points  [lmap inst $quality {centre $inst}]
+  set centre  [dict get $slots $slot centre]
+  set merge_points [lmap gate $gates {
+    if {[dict get $gate slot] != $slot} continue
+    dict get $gate centre
+  }]
+  set needs_duplicate [dict get $slots $slot needs_duplicate]
+  set needs_keep [dict get $slots $slot needs_keep]
+
+  set home ""
+  set home_cost 1e30
+  foreach cluster [dict keys $clusters] {
+    set nor_count [expr {4 + $needs_duplicate + ($needs_keep && !$needs_duplicate)}]
+    if {[cluster_holds $cluster nor] < $nor_count || [cluster_holds $cluster nand] < 2
+        || ($needs_keep && $needs_duplicate && [cluster_holds $cluster inv] + [cluster_holds $cluster or] < 1)} {
+      continue
+    }
+    set point [dict get $clusters $cluster centre]
+    set cost [distance $point $centre]
+    if {[llength $merge_points]} {
+      set cost [expr {$cost + [distance $point [mean_point $merge_points]]}]
+    }
+    if {$cost < $home_cost} {
+      set home $cluster
+      set home_cost $cost
+    }
+  }
+  if {$home ne ""} {
+    set all_free $free
+    set free [restrict_free $home]
+    utl::info FLW 975 [format "seeding: slot %d tree in %s" $slot $home]
+  }
+
+  set target [list $centre]
+  set groups [list seeding_group_${slot}_0 seeding_group_${slot}_1]
+  if {$needs_duplicate} {
+    place_function nor $groups seeding_duplicate_$slot $target $slot duplicate
+  }
   foreach half {0 1} {
     set bits   [lrange $outputs [expr {4 * $half}] [expr {4 * $half + 3}]]
     set near   [lrange $points [expr {4 * $half}] [expr {4 * $half + 3}]]
@@ -324,17 +394,24 @@ foreach slot [lsort [dict keys $slots]] {
     place_function [lindex $pair 1] [lrange $bits 2 3] ${group}_high $target $slot "group $half"
     place_function [lindex $pair 2] [list ${group}_low ${group}_high] $group $target $slot "group $half"
   }
-
-  set target [list [dict get $slots $slot centre]]
-  set groups [list seeding_group_${slot}_0 seeding_group_${slot}_1]
-  if {[dict get $slots $slot needs_duplicate]} {
-    place_function nor $groups seeding_duplicate_$slot $target $slot duplicate
-  }
-  if {[dict get $slots $slot needs_keep]} {
-    if {[free_within OR2x2 [lindex $target 0] $tree_reach] >= 1 || ![dict get $slots $slot needs_duplicate]} {
+  set target [list $centre]
+  if {$needs_keep} {
+    if {[free_within OR2x2 [lindex $target 0] $tree_reach] >= 1 || !$needs_duplicate} {
       place_function or $groups seeding_keep_$slot $target $slot keep
     } else {
       place_function inv [list seeding_duplicate_$slot] seeding_keep_$slot $target $slot keep
+    }
+  }
+
+  # The cells left in the cluster go back to the pool
+  if {$home ne ""} {
+    set taken [lmap gate $gates {[dict get $gate inst] getName}]
+    set free [dict create]
+    dict for {kind spares} $all_free {
+      dict set free $kind [lmap spare $spares {
+        if {[[lindex $spare 0] getName] in $taken} continue
+        set spare
+      }]
     }
   }
 }

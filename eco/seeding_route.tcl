@@ -21,13 +21,15 @@ foreach name [split [string trim [read [open $report_dir/changed_nets.txt]]] "\n
 # ----------------------------------------------------------------------------
 
 # Segments and vias of a net's wire, sorted, so that a wire that the router
-# writes back in another order still compares equal
+# writes back in another order still compares equal. One decoder serves
+# every net.
+set decoder [odb::dbWireDecoder]
 proc wire_geometry {net} {
+  global decoder
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return ""
   }
-  set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set items [list]
   set layer ""
@@ -48,10 +50,9 @@ proc wire_geometry {net} {
     } elseif {$op == $odb::dbWireDecoder_VIA} {
       lappend items [list [[$decoder getVia] getName] {*}$last]
     } elseif {$op == $odb::dbWireDecoder_RECT} {
-      lappend items [list $layer rect {*}[$decoder getRect]]
+      lappend items [list $layer rect {*}$last]
     }
   }
-  odb::delete_dbWireDecoder $decoder
   return [lsort $items]
 }
 

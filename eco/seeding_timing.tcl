@@ -28,6 +28,9 @@ set spares [get_cells -quiet {spare_*}]
 set used [list]
 foreach cell $spares {
   set inst [sta::sta_to_db_inst $cell]
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       lappend used $cell
