@@ -45,6 +45,8 @@ Rebuild kind, repair (7)    c4a1d73   GDS, flow RC         +34.39   0        +13
 1.2 trial, clock tree (9)   9615fe5   clock tree           +17.42   0        +6.17                           75,597       spares.rst
 1.2 trial, repaired (9)     c89558e   GDS, flow RC         +15.45   0        -21.40                                   spares.rst
 1.2 trial, hold step (9)    38dde71   routed, flow RC      +15.11   0        -11.04                                   hold_parasitics.rst
+1.3 ECO, first try (10)     7a134c8   GDS, sign-off        -53.38   -53.38   +6.52                0 (4)                   eco_seeding.rst
+1.3 ECO, rehearsal (10)     037482a   GDS, sign-off        +18.37   0        +5.92                0 (4)                   eco_seeding.rst
 ==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================
 
 Cells count the synthesized netlist at synthesis and the placed standard
@@ -85,3 +87,9 @@ layout digest of the stage fingerprints in ``fingerprint_digest.rst``.
 (9) Trial flow of release 1.2 from the global placement of the clean run
 of 1.1, in one build. Its cell counts hold the 1,000 spare cells. The repair stage was run again on the same routed
 layout with the change of each later commit. No row of it was signed off.
+
+(10) The duplicate-seeding ECO on the second trial layout of release 1.2,
+whose own figures at sign-off are +18.61 ps of setup at SS and +6.55 ps of
+hold at FF. The first try ran the first stage of commit 7a134c8 and the
+route stage of commit 037482a. Neither is release 1.2's signed database.
+
