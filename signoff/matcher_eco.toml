@@ -8,8 +8,9 @@ include = "signoff/matcher.limits.toml"
 design = "design.json"
 patience = 4
 
-# The ECO's own database and the resynthesized patched RTL. The ECO flow
-# that writes them is not part of the repository yet.
+# The ECO's own database and the resynthesized patched RTL, written by
+# make eco-layout and make eco-synth and linked into the copy by make
+# eco-source
 [files]
 synth = "build/eco/synth.v"
 odb   = "build/eco/final.odb"
