@@ -50,6 +50,8 @@ Rebuild kind, repair (7)    c4a1d73   GDS, flow RC         +34.39   0        +13
 1.2 signing, global route   df26cd2   global route         +12.07   0        +9.06    0                      80,101       spares.rst
 1.2 signing, repaired       df26cd2   GDS, flow RC         +18.61   0        +13.01               0      80,459       spares.rst
 1.2 signing, sign-off       df26cd2   GDS, sign-off        +18.61   0        +6.55    0           0 (4)  76,226       hold_parasitics.rst
+1.3 ECO, first try (11)     7a134c8   GDS, sign-off        -53.38   -53.38   +6.52                0 (4)                   eco_seeding.rst
+1.3 ECO, rehearsal (11)     037482a   GDS, sign-off        +18.37   0        +5.92                0 (4)                   eco_seeding.rst
 ==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================
 
 Cells count the synthesized netlist at synthesis and the placed standard
@@ -98,3 +100,7 @@ The signing run's rows give the flow's own figures at each stage
 (``runs/fingerprints.csv``, cells with taps and fill where the flow counts
 them), and sign-off's for the last.
 
+(11) The duplicate-seeding ECO on the second trial layout of release 1.2,
+whose own figures at sign-off are +18.61 ps of setup at SS and +6.55 ps of
+hold at FF. The first try ran the first stage of commit 7a134c8 and the
+route stage of commit 037482a. Neither is release 1.2's signed database.
