@@ -25,7 +25,7 @@ read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 
 proc corner_summary {label} {
-  utl::info FLW 961 [format "seeding: %-7s setup SS %7.2f ps, FF %7.2f ps, hold SS %7.2f ps, FF %7.2f ps" $label \
+  utl::info FLW 761 [format "seeding: %-7s setup SS %7.2f ps, FF %7.2f ps, hold SS %7.2f ps, FF %7.2f ps" $label \
     [worst_slack -max -corner slow] [worst_slack -max -corner fast] \
     [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
 }
@@ -81,7 +81,7 @@ if {$::env(ECO_CUTS) eq "reduced"} {
 }
 dict for {slot found} $searches {
   if {![llength [dict get $found cuts]]} {
-    utl::error FLW 962 "seeding: compare slot $slot has no cut pin"
+    utl::error FLW 762 "seeding: compare slot $slot has no cut pin"
   }
   if {$::env(ECO_CUTS) eq "reduced"} {
     set reduced [reduced_cuts $found [dict get $slacks $slot]]
@@ -98,7 +98,7 @@ dict for {slot found} $searches {
         lappend outputs $entry
       }
     }
-    utl::info FLW 974 "seeding: slot $slot forced at [llength $reduced] pins in place of [llength [dict get $found cuts]]:\
+    utl::info FLW 774 "seeding: slot $slot forced at [llength $reduced] pins in place of [llength [dict get $found cuts]]:\
       [join [lmap cut $reduced {format "%s to %s" [pin_name [lindex $cut 0]] [lindex $cut 1]}] ", "]"
     dict set searches $slot cuts $reduced
     dict set searches $slot outputs $outputs
@@ -116,7 +116,7 @@ dict for {slot found} $searches {
     set loads [loads_of [$output getNet]]
     set reach [lsort -unique [concat {*}[lmap load $loads {reached_registers $load}]]]
     if {$slack < $output_slack || $reach ne [list $candidate]} {
-      utl::info FLW 963 [format "seeding: slot %d output %s kept as input merges (setup %.1f ps, reaches %d registers)" \
+      utl::info FLW 763 [format "seeding: slot %d output %s kept as input merges (setup %.1f ps, reaches %d registers)" \
         $slot $pin $slack [llength $reach]]
       continue
     }
@@ -131,7 +131,7 @@ dict for {slot found} $searches {
     }
     set reach [reached_registers $iterm]
     if {$reach ne [list $candidate]} {
-      utl::error FLW 964 "seeding: cut pin [pin_name $iterm] reaches [llength $reach] registers besides the candidate register"
+      utl::error FLW 764 "seeding: cut pin [pin_name $iterm] reaches [llength $reach] registers besides the candidate register"
     }
     set loads [expr {[$iterm isOutputSignal] ? [loads_of [$iterm getNet]] : [list $iterm]}]
     lappend merges [dict create slot $slot kind [expr {$value ? "or" : "and"}] net [$iterm getNet] \
@@ -144,7 +144,7 @@ dict for {slot found} $searches {
 }
 foreach merge $merges {
   dict set slots [dict get $merge slot] [expr {[dict get $merge kind] eq "and" ? "needs_keep" : "needs_duplicate"}] 1
-  utl::info FLW 965 [format "seeding: slot %d %s merge at %s, net %s, setup %.1f ps" [dict get $merge slot] \
+  utl::info FLW 765 [format "seeding: slot %d %s merge at %s, net %s, setup %.1f ps" [dict get $merge slot] \
     [string toupper [dict get $merge kind]] [dict get $merge place] [[dict get $merge net] getName] [dict get $merge slack]]
 }
 
@@ -249,7 +249,7 @@ proc place_function {function operands output points slot role} {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 966 "seeding: no free spare left for the $role of slot $slot ($function)"
+    utl::error FLW 766 "seeding: no free spare left for the $role of slot $slot ($function)"
   }
   lassign $best form index
   lassign $form kind pins ties penalty
@@ -372,7 +372,7 @@ foreach slot [lsort [dict keys $slots]] {
   if {$home ne ""} {
     set all_free $free
     set free [restrict_free $home]
-    utl::info FLW 975 [format "seeding: slot %d tree in %s" $slot $home]
+    utl::info FLW 775 [format "seeding: slot %d tree in %s" $slot $home]
   }
 
   set target [list $centre]
@@ -428,7 +428,7 @@ set kinds [dict create]
 foreach gate $gates {
   dict incr kinds [dict get $gate kind]
 }
-utl::info FLW 967 "seeding: [llength $gates] spares used ([join [lmap {kind count} $kinds {format "%d %s" $count $kind}] ", "])"
+utl::info FLW 767 "seeding: [llength $gates] spares used ([join [lmap {kind count} $kinds {format "%d %s" $count $kind}] ", "])"
 
 # A planning run stops here, before the database is changed
 if {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY)} {
@@ -512,7 +512,7 @@ foreach net [dict values $changed] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 968 "seeding: [dict size $changed] nets to route, $new_nets of them new"
+utl::info FLW 768 "seeding: [dict size $changed] nets to route, $new_nets of them new"
 set net_list [open $report_dir/changed_nets.txt w]
 foreach name [lsort [dict keys $changed]] {
   puts $net_list $name

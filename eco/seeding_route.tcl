@@ -70,7 +70,7 @@ foreach net [$block getNets] {
 set_routing_layers -clock M4-M7
 set_routing_layers -signal M2-M7
 if {[catch {detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1} message]} {
-  utl::error FLW 969 "seeding: detailed route stopped: $message"
+  utl::error FLW 769 "seeding: detailed route stopped: $message"
 }
 write_db $::env(ECO_DB_OUT)
 
@@ -86,21 +86,21 @@ foreach name $moved {
   puts $moved_list $name
 }
 close $moved_list
-utl::info FLW 970 "seeding: [llength $moved] of [dict size $wires_before] routed nets outside the change rerouted by the detailed router"
+utl::info FLW 770 "seeding: [llength $moved] of [dict size $wires_before] routed nets outside the change rerouted by the detailed router"
 
 # Layers and vias of the changed nets
 set layers [dict create]
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    utl::warn FLW 971 "seeding: $name has no wire after routing"
+    utl::warn FLW 771 "seeding: $name has no wire after routing"
     continue
   }
   foreach item [wire_geometry $net] {
     dict incr layers [lindex $item 0]
   }
 }
-utl::info FLW 972 "seeding: layers and vias of the changed nets:\
+utl::info FLW 772 "seeding: layers and vias of the changed nets:\
   [join [lmap {layer count} [lsort -stride 2 $layers] {format "%s %d" $layer $count}] ", "]"
 
 # ----------------------------------------------------------------------------
@@ -116,13 +116,13 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $report_dir/after.spef
 read_spef -corner slow $report_dir/after.spef
 read_spef -corner fast $report_dir/after.spef
-utl::info FLW 961 [format "seeding: %-7s setup SS %7.2f ps, FF %7.2f ps, hold SS %7.2f ps, FF %7.2f ps" after \
+utl::info FLW 776 [format "seeding: %-7s setup SS %7.2f ps, FF %7.2f ps, hold SS %7.2f ps, FF %7.2f ps" after \
   [worst_slack -max -corner slow] [worst_slack -max -corner fast] \
   [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
 
 foreach line [split [string trim [read [open $report_dir/merges.txt]]] "\n"] {
   lassign $line slot pin before
   set sta_pin [get_pins $pin]
-  utl::info FLW 973 [format "seeding: slot %d merge at %s, setup %.1f ps (%.1f before), hold %.1f ps" \
+  utl::info FLW 773 [format "seeding: slot %d merge at %s, setup %.1f ps (%.1f before), hold %.1f ps" \
     $slot $pin [get_property $sta_pin slack_max] $before [get_property $sta_pin slack_min]]
 }

@@ -32,6 +32,11 @@ from a setup miss on the write data of ``u_track2``. Both lie away from
 the change and belong to that layout, so no figure of the first trial
 layout is used for the timing of the ECO.
 
+The log lines quoted below carry the message ids of the runs. The ECO
+scripts' ids have since moved from 961 to 975 to 761 to 775 with the same
+last two digits, so that every id of the project's scripts is used once,
+and the route stage's FLW 961 is now FLW 776.
+
 2. Cut and Three Attempts
 =========================
 
