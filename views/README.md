@@ -5,9 +5,10 @@ These files are generated, not edited. `make handoff` writes them to
 `flow/matcher/view_derate.py` from the final database of
 `make signoff-flow`. The files here, and `SHA256SUMS` (written as
 `make checksums` writes it), come from the signing run of release 1.2:
-`make signoff` at 8 threads on a fresh clone of commit df26cd2. Its stage
-fingerprints are `runs/fingerprints.csv`. The LEF equals release 1.1's
-byte for byte. The sign-off check `rebuilt`
+the repair stage of commit 9a35514 at 8 threads on the routed database of
+`make signoff` at 8 threads on a fresh clone of commit df26cd2, whose flow
+to that database 9a35514 keeps. Its stage fingerprints are
+`runs/fingerprints.csv`. The LEF equals release 1.1's byte for byte. The sign-off check `rebuilt`
 compares them with a fresh build, and the README says which whole
 `make signoff` run rebuilt them last. The GDS is written with its date
 records cleared (`flow/matcher/gds_clear_dates.py`), the SPEF with an
