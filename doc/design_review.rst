@@ -294,9 +294,13 @@ a change, the row says whether it has been made.
        into these pins then sets the budget. At ``_13835_/A2`` the
        required time is about 761 ps and the quality QN of slot 2 switches
        at 464.6 ps, so with four cells of 45 ps about 106 ps are left for
-       wires after the 10 ps target (estimate).
-     - Equivalence check of the ECO configuration; the proof of this
-       review is not in the repository
+       wires after the 10 ps target (estimate). Made in the ECO script
+       (smaller forced sets, plan section 3.4), which on the second 1.2
+       trial layout forced these pins in slots 1 to 3 and the top cell of
+       the carry chain in slot 0.
+     - Equivalence check of the ECO configuration, passed on the
+       rehearsal of the second 1.2 trial layout (7,418 registers); the
+       proof of this review is not in the repository
    * - DR22
      - Section 5 of the plan names the output merges of its section 3.2 as
        the second choice when the spares near the cut gates of slots 0
@@ -310,7 +314,8 @@ a change, the row says whether it has been made.
        slacks of section 3.2, reproduced by the timing session.
      - low
      - The sentence is removed. The output merges only save two cells.
-       The fallback for a far spare is the set of DR21.
+       The fallback for a far spare is the set of DR21. Made in the plan,
+       section 5.
      - none yet
    * - DR23
      - Section 4 assumes that a cluster holds one cell of each kind and
@@ -332,8 +337,12 @@ a change, the row says whether it has been made.
        ``NAND2x1`` where slack allows. By count, the ten merges of the plan
        or the eight of DR21 then fit in 4 clusters. The sizing note of the
        specification (five ``NAND2``, two ``NOR2``, one ``AND2``) assumes
-       Q outputs and should say that QN outputs swap the two kinds.
-     - ECO steps 3 and 4 on the release 1.2 database
+       Q outputs and should say that QN outputs swap the two kinds. The
+       mapping is made in the ECO script, which put each slot's tree in
+       one cluster (36 spares in five clusters on the second 1.2 trial
+       layout). The note in the specification is not changed yet.
+     - ECO steps 3 and 4 on the second 1.2 trial layout (the ECO's run
+       record)
    * - DR24
      - ``eco/cut_points.tcl`` and the plan take every quality and
        QUALITY_MIN register's QN as the complement of its bit and do not
@@ -371,7 +380,8 @@ a change, the row says whether it has been made.
        on the slot 1 path, not a quality register (442.8 ps for slot 0
        bit 7, found by the timing session at SS).
      - low
-     - The figures are corrected. The conclusions do not change.
+     - The figures are corrected. The conclusions do not change. Made in
+       the plan, section 5.
      - none needed
 
 The checks below found no fault in the change or the plan.
