@@ -356,7 +356,7 @@ a change, the row says whether it has been made.
        Found by reasoning.
      - low
      - The search checks the form of each register's D input and stops
-       on an inverted one.
+       on an inverted one. Not made yet.
      - Equivalence check of the ECO configuration
    * - DR25
      - The project's cases place a duplicate that decides a record in 10
@@ -369,7 +369,7 @@ a change, the row says whether it has been made.
        duplicate in each slot, 16 muons) and ``review_seventeenth``
        passed on the patched RTL.
      - low
-     - Both layouts are added to the case ``duplicates``.
+     - Both layouts are added to the case ``duplicates``. Not made yet.
      - none yet in the repository
    * - DR26
      - The hold column of slot 2 in the plan's budget table (section 5) gives
