@@ -50,6 +50,8 @@ Rebuild kind, repair (7)    c4a1d73   GDS, flow RC         +34.39   0        +13
 1.2 signing, global route   df26cd2   global route         +12.07   0        +9.06    0                      80,101       spares.rst
 1.2 signing, repaired       df26cd2   GDS, flow RC         +18.61   0        +13.01               0      80,459       spares.rst
 1.2 signing, sign-off       df26cd2   GDS, sign-off        +18.61   0        +6.55    0           0 (4)  76,226       hold_parasitics.rst
+1.2 fix, repaired           9a35514   GDS, flow RC         +17.00   0        +12.76               0      80,547       hold_parasitics.rst
+1.2 fix, sign-off           9a35514   GDS, sign-off        +17.00   0        +15.02   0           0 (4)  76,314       hold_parasitics.rst
 1.3 ECO, first try (11)     7a134c8   GDS, sign-off        -53.38   -53.38   +6.52                0 (4)                   eco_seeding.rst
 1.3 ECO, rehearsal (11)     037482a   GDS, sign-off        +18.37   0        +5.92                0 (4)                   eco_seeding.rst
 ==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================

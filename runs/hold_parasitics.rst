@@ -254,3 +254,24 @@ hold step and the setup floor session. The session that routes again after
 DRT-1231 (``eco_retry.tcl``) has no extraction to read first, and it still
 reads the SDC on its own.
 
+With the fix (commit 9a35514), the repair stage ran again on the signing
+run's routed database (``make eco-base``). Its second hold step was killed
+once when the machine ran out of memory during its detailed route, and it
+was run again by hand from the same start (the first repair's result,
+unchanged), followed by the flow's final report and GDS and the checks of
+``make signoff``. The figures are given below.
+
+=============================================  ================  ================
+Figure at FF                                   Signing run       With the fix
+=============================================  ================  ================
+Worst input hold before the repair (stage)     above its margin  -9.73 ps
+Hold after the second hold step (stage)        +13.01 ps         +12.76 ps
+Hold at sign-off                               +6.55 ps          +15.02 ps
+Hold at SS at sign-off                         +21.99 ps         +30.79 ps
+Setup at SS at sign-off                        +18.61 ps         +17.00 ps
+``mu_*`` hold, flat block (``make check-views``)                 +12.3 ps
+=============================================  ================  ================
+
+The stage's last figure is read on the flow's own extraction after its
+route, and sign-off read 2.3 ps more on its own. The worst hold path at
+FF is now inside the lanes (``g_lane[2]``), not at a port.

@@ -152,7 +152,12 @@ The signing run passed every sign-off check but ``rebuilt``, whose
 committed views were still 1.1's, and every script of the project's own
 but the stage fingerprints, for the same reason. Its hold at FF missed the
 release target of +8 ps on the ``mu_*`` inputs, for a cause outside the
-spare cells (``hold_parasitics.rst``, section 6). The spare cells took
+spare cells (``hold_parasitics.rst``, section 6). With that cause fixed
+(commit 9a35514), the repair stage on the same routed database gave
++17.00 ps of setup at SS, +15.02 ps of hold at FF and a port register
+offset of 25.5 ps at sign-off. The clean run of 90ef1c6, which carries the
+signing run's views, repeated the signing run to the last digit and ended
+SIGNOFF PASS. The spare cells took
 part in no repair: the second hold repair counted 1,000 spare cells with
 none changed.
 

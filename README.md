@@ -17,13 +17,16 @@ the SRAMs C0 to C3, the M9 power straps and the pins on their edges. Its
 legend is in `runs/layout.rst`.
 
 The design is **signed off** as release 1.1. Release 1.2, which adds
-spare cells to the base layers, is **not released**. Its signing run
-passed every sign-off check but the comparison with 1.1's views, and
-missed the release's hold target at FF (+6.55 ps against +8 ps). The
-cause is fixed in the repair stage, and the runs of the fix are given in
-the Release 1.2 section below. `views/` and `runs/fingerprints.csv` hold
-release 1.2's signing run, while the targets table below keeps release
-1.1's figures.
+spare cells to the base layers, is **not released**. A clean run of
+commit 90ef1c6 from a fresh clone ended SIGNOFF PASS with every script of
+the project's own passing, but its hold at FF (+6.55 ps) missed the
+release's target of +8 ps. The cause is fixed in the repair stage (commit
+9a35514), whose run on the same routed database met every target (hold
++15.02 ps at FF, setup +17.00 ps at SS), but no clean run of the tree with
+the fix has been made. `views/`, `runs/fingerprints.csv`,
+`runs/signoff.csv` and the layout picture hold that state with the fix,
+while the targets table below keeps release 1.1's figures. The Release
+1.2 section gives the runs.
 
 Release 1.1 is the signed-off build. `make signoff` on a fresh
 clone of commit e8c8b31 with an empty build folder rebuilt the block from
@@ -147,7 +150,7 @@ Open and known weaknesses:
 
 | Version | Builds from | Sign-off | Rebuilt from a fresh clone |
 |---|---|---|---|
-| 1.2 | not yet: signing run of df26cd2, fix in 9a35514 | signing run: every check but `rebuilt` (views of 1.1), hold +6.55 ps at FF under the +8 ps target | see the Release 1.2 section |
+| 1.2 | not yet: signing run of df26cd2, fix in 9a35514 | clean run of 90ef1c6: SIGNOFF PASS (30 passed), hold +6.55 ps at FF under the +8 ps target; the fix's repair stage: every check but `rebuilt`, every target met | clean run of 90ef1c6 (before the fix): yes, every digest and view equal; the tree with the fix: no |
 | 1.1 | commit e8c8b31 | clean run SIGNOFF PASS (30 passed); `--release` on its database: SIGNOFF PASS (31 passed) | yes, here and on another machine of the same kind: both clean runs equalled the signing run's layout digests at every stage and all nine views byte for byte |
 | 1.0.1 | commit c4a1d73 | clean run SIGNOFF PASS (30 passed); `--release` of c4a1d73 on its database: SIGNOFF PASS (31 passed) | yes, here: the clean run equalled the signing run's fingerprints and views; a second clone gave the same figures at every stage and the same GDS, with other database checksums from the global route on |
 | 1.0 | commit 336bfc1 (views and figures of commit 0970daa) | clean run SIGNOFF PASS (30 passed); `--release` of 6377390: SIGNOFF PASS | no: a clean clone of 3206c21 on another machine ended SIGNOFF FAIL on `rebuilt` |
@@ -200,8 +203,8 @@ The runs of 1.2 are given below. Each `make signoff` ran at 8 threads.
 | Run | Commit | What ran | Result |
 |---|---|---|---|
 | Signing run | df26cd2 | `make signoff` on a fresh clone with an empty build folder, 2 hours 57 minutes | 21 steps, 19 passed. The stage fingerprints and the sign-off run failed as expected, because the committed fingerprints and views were 1.1's: sign-off failed `rebuilt` alone and passed 29 checks. Hold at FF +6.55 ps, under the release target of +8 ps |
-| Clean run | 90ef1c6 (the signing run's views and fingerprints) | `make signoff` on a fresh clone with an empty build folder | started; no result recorded yet |
-| Repair stage of the fix | 9a35514 | `make eco-base` and the checks of `make signoff` on the signing run's routed database; the second hold step was killed once by the machine running out of memory and was run again by hand, with the checks after it | started; no result recorded yet |
+| Clean run | 90ef1c6 (the signing run's views and fingerprints) | `make signoff` on a fresh clone with an empty build folder | SIGNOFF PASS with 30 checks passed, `rebuilt` included, and the figures of the signing run to the last digit (setup +18.614 ps, hold +6.55 ps, 402,880.438 um of wire). All 21 steps passed in 3 hours 11 minutes: every stage layout digest equal to the signing run's, all nine views and `runs/layout.png` byte for byte equal. The hold target is missed there as in the signing run. |
+| Repair stage of the fix | 9a35514 | `make eco-base` and the checks of `make signoff` on the signing run's routed database; the second hold step was killed once by the machine running out of memory and was run again by hand, with the checks after it | Sign-off passed 29 checks and failed `rebuilt` alone, as expected, since that clone's committed views were the signing run's. Setup +17.00 ps at SS, hold +15.02 ps at FF and +30.79 ps at SS. Of the 21 steps, the stage fingerprints (repair stage) failed as well, for the same reason, and the other 19 passed. |
 
 The signing run's figures against 1.1 and the release targets are given
 below (sign-off and the project's scripts in that run).
@@ -225,7 +228,31 @@ timed against the wrong reference register (the third change above).
 The fix (9a35514) changes only the repair stage, so its run starts from
 the signing run's routed database. Its repair read -9.73 ps of hold at FF
 on those inputs before the repair, where the first run had read them
-above its margin.
+above its margin, and sign-off then read +15.02 ps of hold at FF, with no
+loss against the repair's margin of 15 ps. Its figures, which `views/`,
+`runs/fingerprints.csv` and `runs/signoff.csv` now hold, are given below
+beside the signing run's.
+
+| Figure | 1.2 signing run (df26cd2) | 1.2 with the fix (9a35514) | Target of 1.2 |
+|---|---|---|---|
+| Setup at SS, func / shift | +18.6 / +167.9 ps | +17.0 / +168.7 ps | at least +10 ps |
+| Hold at FF / SS, both modes | +6.55 / +22.0 ps | +15.02 / +30.79 ps | at least +8 ps |
+| Margin lost between the repair and sign-off (FF) | 6.5 ps (13.01 to 6.55) | none (15.00 to 15.02) | stated |
+| Port register offset at FF, clock slew | 25.8 ps, 32.6 ps | 25.5 ps, 32.9 ps | within sign-off's limits |
+| core_clk skew (sign-off) | 60.5 ps | 62.3 ps | at most 80 ps |
+| Cells as placed, wire length | 76,226, 402,880 um | 76,314, 402,989 um | |
+| Static IR drop VDD / VSS, DRC, LVS | 1.37 / 1.27%, clean, clean | 1.37 / 1.27%, clean, clean | held |
+| Idle / full-load standard-cell power, TT / SS / FF | 10.81 / 12.17 / 10.73% | 10.81 / 12.18 / 10.72%; spare leakage 0.0012 mW at SS | at most 15% at each |
+| core_clk skew, own script, SS / FF | 63.4 / 48.8 ps | 65.3 / 50.6 ps | at most 80 ps |
+| SLVT share | 0.30% | 0.32% (247 of 76,314) | at most 25% |
+| Bench, coverage, mutants, gate-level simulation, equivalence | pass | pass (same figures) | held |
+
+Every target of 1.2 is met by the state with the fix, but that state was
+not built by one `make signoff` from a fresh clone: its flow to the routed
+database is the signing run's (df26cd2), and its repair stage was run
+apart and resumed once by hand. The release bar of a clean run from a
+fresh clone of the current tree, and the release run on its database,
+are open.
 
 The next change of function, that a track of quality 255 (a duplicate
 marked by the track finder) is never a seeding candidate, is prepared as
