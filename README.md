@@ -164,7 +164,7 @@ structure of 1.1 stay. Changes in 1.2:
 
 - 40 clusters of 25 RVT spare cells (inverters, NAND2, NOR2, AND2, OR2,
   XOR2, XNOR2, AOI and OAI gates, a BUFx4, two SDFHx1 flops and a tie
-  cell of each level), 1,000 cells or 1.31% of the 76,226 placed cells,
+  cell of each level), 1,000 cells or 1.31% of the 76,314 placed cells,
   placed after global placement by weighted k-means over the logic and
   legalized with the rest. Their inputs sit at the level that leaks least
   (`flow/matcher/spare_ties.py` from the SS Liberty), their outputs are
@@ -258,13 +258,30 @@ The next change of function, that a track of quality 255 (a duplicate
 marked by the track finder) is never a seeding candidate, is prepared as
 a metal-only change on 1.2's database (`doc/eco_seeding.rst`, patches in
 `eco/`, `make eco-function`). Its independent review is in
-`doc/design_review.rst`, section 2.
+`doc/design_review.rst`, section 2. The ECO script (`make eco-layout` and
+`make eco-layout-route`) was rehearsed on a trial layout of 1.2 whose
+stages equal the signing run's: 36 spare cells in five clusters, 78 nets
+changed on M2 to M6, setup +18.37 ps at SS, and the ECO configuration's
+sign-off passed equivalence, `frozen`, gate-level simulation and 25 more
+checks, and failed the hold goal (+5.92 ps, the trial layout's own input
+hold before the fix) and `record` (`runs/eco_seeding.rst`). It has not
+run on the state with the fix.
 
 Known to be missing for 1.2: a clean run of the tree with the fix, from
 a fresh clone as one command, and the release run on its database. Until
 then the release is not closed, and the integration notes keep 1.1's
-figures. `make signoff` of this tree rebuilds the committed views only if
-the flow repeats the runs named above.
+figures. The committed views and fingerprints are those of the state with
+the fix, whose repair stage ran apart from a whole `make signoff`, so
+`make signoff` of this tree is expected to rebuild them but has not been
+seen to. Other weaknesses: the repair stage's session that routes again
+after DRT-1231 (`eco_retry.tcl`) still reads the constraints before any
+parasitics, and the views and the flow's own stages choose the port
+budgets' reference register on the parasitics that they have when the
+SDC is read. The view check still found the views within 0.4 ps of the
+flat block at every port group.
+
+CI (`make ci`, 11 steps) passed in 16.8 minutes at 6 threads with an
+empty HOME on a clean clone of 75192b5, whose code this tree keeps.
 
 ## Release 1.1
 
