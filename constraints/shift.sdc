@@ -89,8 +89,7 @@ set_output_delay {*}$ring_outside -min 0            $ring_outputs
 # scan chain crosses between them.
 set reset_ports   [get_ports {core_rst_n ring_rst_n}]
 set reset_sources [get_cells -hierarchical {*u_core_reset_sync/reset_out* *u_ring_reset_sync/reset_out*}]
-set reset_bridges [get_cells -hierarchical {*u_core_reset_to_ring/meta* *u_core_reset_to_ring/reset_out*
-  *u_ring_reset_to_core/meta* *u_ring_reset_to_core/reset_out*}]
+set reset_bridges [get_cells -hierarchical {*u_core_reset_to_ring/meta* *u_ring_reset_to_core/meta*}]
 set fifo_words    [get_cells -hierarchical *u_ring_fifo*entry*]
 set core_side     [get_cells -hierarchical {*u_write_pointer_sync*meta* *u_drop_sync*meta*}]
 set ring_side     [get_cells -hierarchical *u_read_pointer_sync*meta*]
@@ -100,9 +99,9 @@ set_max_delay -ignore_clock_latency $core_period -from $reset_ports
 # Reset inputs have no hold requirement
 set_false_path -hold -from $reset_ports
 
-# Each synchronized reset enters the other domain's reset synchronizer
+# Each synchronized reset enters a two-flop synchronizer of the other domain
 set_max_delay -ignore_clock_latency $core_period -from $reset_sources -to $reset_bridges
-# Reset bridge, asynchronous, no hold requirement
+# Reset passage, asynchronous, no hold requirement
 set_false_path -hold -from $reset_sources -to $reset_bridges
 
 # FIFO words are read on core_clk only after the Gray write pointer has passed its synchronizer

@@ -25,22 +25,27 @@ module ring_fifo
   // ==========================================================================
 
   // Each side is held by its own reset and by the other domain's reset. The
-  // copies assert at once and release on the local clock.
+  // copy from the other domain is taken on the local clock, both to assert
+  // and to release. An assertion that arrived between edges would reach the
+  // read pointer's reset ahead of the command decode, and a command could then
+  // go ahead with the words of the wrong entry.
   logic core_rst_in_ring;
   logic ring_rst_in_core;
   logic write_rst;
   logic read_rst;
 
-  reset_sync u_core_reset_to_ring (
-    .clk        (ring_clk),
-    .reset_in_n (!core_rst),
-    .reset_out  (core_rst_in_ring)
+  sync_2ff u_core_reset_to_ring (
+    .clk      (ring_clk),
+    .rst      (1'b0),
+    .data_in  (core_rst),
+    .data_out (core_rst_in_ring)
   );
 
-  reset_sync u_ring_reset_to_core (
-    .clk        (core_clk),
-    .reset_in_n (!ring_rst),
-    .reset_out  (ring_rst_in_core)
+  sync_2ff u_ring_reset_to_core (
+    .clk      (core_clk),
+    .rst      (1'b0),
+    .data_in  (ring_rst),
+    .data_out (ring_rst_in_core)
   );
 
   assign write_rst = ring_rst || core_rst_in_ring;

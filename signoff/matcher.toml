@@ -152,9 +152,10 @@ to = ["u_ring_reset_sync.meta", "u_ring_reset_sync.reset_out"]
 reason = "asynchronous ring reset input into its two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core_reset_sync.reset_out", "u_ring_reset_sync.reset_out"]
-reason = "each synchronized reset enters a reset synchronizer of the other domain, which holds that side of the command FIFO"
+to = ["u_ring_fifo.u_core_reset_to_ring.meta", "u_ring_fifo.u_ring_reset_to_core.meta"]
+reason = "each synchronized reset enters a two-flop synchronizer of the other domain, which holds that side of the command FIFO and asserts and releases on that domain's clock"
 
 [[crossing]]
 scheme = "synchroniser"

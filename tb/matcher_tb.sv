@@ -1011,7 +1011,9 @@ module matcher_tb;
     end
 
     $display("FIGURE muon_latency_cycles %0d", worst);
-    $display("FIGURE pair_cycles %0.2f", real'(received_edges[last] - received_edges[first]) / real'(full_pairs));
+    // The span from the first record to the last holds the pair slots of every muon but the last
+    $display("FIGURE pair_cycles %0.2f", real'(received_edges[last] - received_edges[first]) /
+             (real'(full_pairs) * real'(last - first) / real'(last - first + 1)));
     $display("FIGURE isolated_start_ns %0.3f", traffic_time0 + core_period_ns * isolated_start);
     $display("FIGURE isolated_end_ns %0.3f", traffic_time0 + core_period_ns * isolated_end);
     $display("FIGURE full_start_ns %0.3f", traffic_time0 + core_period_ns * full_start);

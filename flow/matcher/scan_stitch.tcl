@@ -86,10 +86,12 @@ lappend chains [strip_order [dict get $flops ring_clk]]
 
 # A chain must not end on a synchronizer's first stage, whose D comes from the
 # other clock domain. Such a flop is moved to the start of its chain.
-# A sync_2ff first stage is known by its name. Otherwise the D input is
+# A sync_2ff first stage is known by its name, including the reset passages,
+# whose D comes from an unscanned reset synchronizer. Otherwise the D input is
 # followed back through buffers and inverters to the launching flop.
 proc from_other_domain {inst domain_of} {
-  if {[string match "*_sync*meta*" [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match "*_sync*meta*" $name] || [string match "*_reset_to_*meta*" $name]} {
     return 1
   }
   set net [[$inst findITerm D] getNet]

@@ -4,8 +4,9 @@
 
 # DFFHQNx1..3 become SDFHx1..3 of the same threshold voltage. SE joins
 # scan_en, and SI takes the D net until the chains are stitched, so that the
-# flop behaves the same in either mode. The reset synchronizer flops have an
-# asynchronous reset and no scan twin, and stay as they are.
+# flop behaves the same in either mode. The flops of the two input reset
+# synchronizers have an asynchronous reset and no scan twin, and stay as they
+# are.
 
 set block     [ord::get_db_block]
 set db        [ord::get_db]
