@@ -552,7 +552,17 @@ def case_workload():
         cycle += CROSSING
         crossing = next_crossing(crossing)
     case.windows[1] = cycle
-    cycle += 2 * CROSSING
+    cycle += CROSSING
+
+    # Lead crossing
+    # Its two muons arrive on the two cycles before the full load's first
+    # muon. Muons then wait for pair slots throughout the window, so that
+    # the design and not the offered load sets the pair rate.
+    plans = [MuonPlan(bins[0], 2), MuonPlan(bins[1], 2)]
+    add_crossing(case, cycle, crossing, plans, total_tracks=8,
+                 muon_cycles=[cycle + CROSSING + 6, cycle + CROSSING + 7])
+    cycle += CROSSING
+    crossing = next_crossing(crossing)
 
     # Sustained full load, a muon every 14 cycles
     case.windows[2] = cycle + 8
