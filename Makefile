@@ -405,13 +405,25 @@ clean:
 # Verification
 # ----------------------------------------------------------------------------
 
-.PHONY: ci cases reset-xcheck formal-sets signoff-function
+.PHONY: ci cases reset-xcheck reset-passage reset-passage-fault formal-sets signoff-function
 
 cases:
 	python3 model/gen_cases.py
 
 reset-xcheck:
 	bash tests/reset_xcheck/run.sh build/reset_xcheck
+
+reset-passage:
+	THREADS=$(SIM_THREADS) bash tests/reset_passage/run.sh build/reset_passage
+
+# The sweep must fail with the asynchronous reset passages of the old RTL
+reset-passage-fault:
+	rm -rf build/reset_passage_fault && mkdir -p build/reset_passage_fault/tree
+	cp -r design.json rtl tests build/reset_passage_fault/tree/
+	patch -s -d build/reset_passage_fault/tree -p1 < tests/faults/reset_passage_async.patch
+	cd build/reset_passage_fault/tree && ! THREADS=$(SIM_THREADS) bash tests/reset_passage/run.sh ../out > ../run.log 2>&1
+	grep -qx "PASSAGE FAIL" build/reset_passage_fault/run.log
+	@echo "reset-passage-fault: the sweep rejects the asynchronous passages"
 
 # The operand set pointer invariant, proved, and refuted once the write is
 # no longer held back by pair_ready

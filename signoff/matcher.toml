@@ -183,6 +183,11 @@ command = "bash tests/reset_xcheck/run.sh build/reset_xcheck"
 says = "XCHECK FAIL"
 
 [[fault]]
+patch = "tests/faults/reset_passage_async.patch"
+command = "bash tests/reset_passage/run.sh build/reset_passage"
+says = "PASSAGE FAIL"
+
+[[fault]]
 name = "rotated_sram"
 build = "SOURCE_DB=build/matcher/placed.odb FAULT_DB=build/matcher/placed.odb openroad -no_init -exit tests/flow/rotate_macro.tcl"
 command = "make check-floorplan"

@@ -31,6 +31,7 @@ step "tools"            tools_present
 step "cases"            cases_current
 step "signoff function" signoff_function
 step "reset xcheck"     make --no-print-directory reset-xcheck
+step "reset passage"    make --no-print-directory reset-passage SIM_THREADS="$threads"
 step "operand sets"     make --no-print-directory formal-sets
 step "flow to global placement" make --no-print-directory ci-flow THREADS="$threads"
 step "signoff early"    make --no-print-directory early EARLY_DB=build/matcher/global_placed.odb

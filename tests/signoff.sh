@@ -25,6 +25,7 @@ step "spare cells fault"  make --no-print-directory check-spares-fault
 step "clock skew"         make --no-print-directory check-skew
 step "SLVT share"         make --no-print-directory check-slvt
 step "reset xcheck"       make --no-print-directory reset-xcheck
+step "reset passage"      make --no-print-directory reset-passage
 step "scan shift"         make --no-print-directory scan-sim
 step "scan shift faults"  make --no-print-directory scan-sim-fault
 step "power ratio"        make --no-print-directory power-ratio
