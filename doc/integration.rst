@@ -375,8 +375,12 @@ A core reset restores the configuration registers and the schedule table
 to their reset values, and the coefficient SRAMs keep their contents.
 After each core reset, any of the 16 frames of configuration and schedule
 that was changed from its reset value must be sent again before muons are
-sent. Frames for the sector that were in flight while core_rst_n was low
-are lost without a flag and must be sent again. Muons can follow two
+sent. Commands waiting in the FIFO when core_rst_n falls, and frames
+whose last word reaches the sector while core_rst_n is low or at the first
+ring_clk edge after it rises, are lost without a flag and must be sent
+again. A frame whose last word arrives at the second edge can be lost or
+applied, and one that ends later is applied, even if it began during the
+reset. Muons can follow two
 ring_clk cycles after the last word of the reload reaches the sector.
 
 A ring reset of one sector clears its FIFO and ``ring_drop`` flag and

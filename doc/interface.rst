@@ -98,10 +98,13 @@ and no stored word, and it sets the track overflow flag (section 9.3).
 -------------------------
 
 There are 16 count entries, one for each value of ``crossing[3:0]``. Each
-holds an 8-bit tag, a count from 0 to 16 and an age from 0 to 32. Every
-28 core_clk cycles, counted from the release of the core reset, the age of
-every entry below 32 steps by one. A track write clears the age of its
-entry in the same cycle, and the clear wins over a step. An entry is
+holds an 8-bit tag, a count from 0 to 16 and an age from 0 to 32.
+Counting the first core_clk edge after core_rst_n rises as edge 1, the age
+of every entry below 32 steps by one at edge 29 and at every 28th edge
+after it. A step at edge S ages an entry whose last track was captured
+before S, and a muon that finds the queue and seeding empty sees the steps
+up to its own capture edge. A track write clears the age of its entry in
+the same cycle, and the clear wins over a step. An entry is
 expired when its age is 32. A core reset sets every count to 0 and every
 age to 32.
 
@@ -202,8 +205,8 @@ muon's capture edge, unless another crossing has restarted the entry. A
 track captured after the muon's capture edge may or may not be seen.
 
 For a muon that finds the queue and seeding empty, a restart of its entry
-by a track captured from its own capture edge to four edges later gives an
-unmatched record. A restart captured ten or more edges after the muon's
+by a track of another crossing captured from its own capture edge to four
+edges later gives an unmatched record. A restart captured ten or more edges after the muon's
 capture edge does not change the record. Between those, either outcome can
 occur.
 
@@ -405,6 +408,10 @@ Latency is counted from a muon's capture edge to the edge that drives the
 first beat of its record. For a muon that finds the queue, the seeding and
 the pair slots empty it is at most 36 cycles. With a new muon of two
 matching tracks every 14 cycles, one pair completes every ``C + 1`` cycles.
+Seeding starts a muon at most once every 10 cycles (11 after a muon whose
+two tracks have their second words in one track SRAM), so muons with fewer
+than two pairs leave a full queue at one every 10 cycles or slower. At the
+rated input of two muons per crossing no muon is lost.
 
 10. Register ring
 =================
@@ -509,7 +516,8 @@ row read. Writes to other addresses are ignored.
 
 Both reset inputs are asynchronous, active low, and pass a two-flop reset
 synchronizer in their own domain. Each synchronized reset is also passed
-into the other domain, where it holds that side of the command FIFO.
+into the other domain through a two-flop synchronizer on that domain's
+clock, where it holds that side of the command FIFO.
 
 =======================  ==================================================
 Reset                    Clears
@@ -519,16 +527,27 @@ core_rst_n alone         muon queue, seeding, operand sets, pair slots,
                          configuration registers and schedule table (to
                          their reset values), and the command FIFO
 ring_rst_n alone         ring stage, command FIFO and ring_drop flag. The
-                         core keeps running.
+                         core keeps running, and the schedule table,
+                         configuration registers and SRAMs keep their
+                         contents.
 =======================  ==================================================
 
 SRAM contents survive both resets. A core reset restores the configuration
 registers and the schedule table, so a user who has changed either must
 write them again before sending muons.
 
+A ring reset reaches the core side of the FIFO at the second or third
+core_clk edge after ring_rst_n falls. A command that the core has taken by
+then is completed with its own words, and the commands still waiting are
+lost. A core reset reaches the ring side at the second or third ring_clk
+edge after core_rst_n falls.
+
 The minimum assertion of either reset is four ring_clk cycles (99.8 ns),
 which covers both synchronizers and the passage into the other domain.
-Both clocks must run while either reset is asserted.
+Both clocks must run while either reset is asserted, because each passage
+asserts on an edge of the clock that it enters. ring_clk can stop while
+neither reset is asserted. The core keeps running, and a frame enters the
+command FIFO at the first ring_clk edge after its last word.
 
 No port accepts a transfer while the logic behind it is in reset. Words at
 the track and muon ports are ignored while the synchronized core reset is

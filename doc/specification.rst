@@ -141,23 +141,76 @@ and reads no coefficient row, so records leave in capture order.
 
 The latency of a muon that finds the queue, seeding and pair slots empty
 is counted from its capture edge to the edge that drives the first beat of
-its record. The budget below is for 12 lanes.
+its record. The budget below is for 12 lanes and gives the common case of
+a muon of two pairs. The last column is the edge at which each step ends,
+counted from the capture edge (edge 0).
 
-====================================================  ======
-Step                                                  Cycles
-====================================================  ======
-Port register, bin number, slope read issued          2
-Seed scan, four rows at four tracks each, compare     5
-Best-two update, second-word read                     2
-Slope product, subtraction, rounding                  2
-Crossbar, six lane cycles, multiply, accumulate       9
-Segment join, rounding, squares, chi-square sum       4
-Second pair, one slot later                           7
-Select and result register                            1
-Total                                                 32
-====================================================  ======
+=========================================================  ======  ====
+Step                                                       Cycles  Edge
+=========================================================  ======  ====
+Stage register and bin number, seeding start               2       2
+Seed scan of four rows, window compare, best-two merge     6       8
+Second-word read and capture, tag check                    3       11
+Operand set write, first pair slot starts                  1       12
+Row read, crossbar, six lane cycles, multiply, accumulate  9       21
+Segment join, rounding, squares, chi-square                4       25
+Second pair, one slot later                                7       32
+Select and result register                                 1       33
+Total                                                      33
+=========================================================  ======  ====
 
-The limit is 36 cycles, which leaves 4 cycles of margin.
+Seeding reads seed row 0 at its start edge and the other three rows at the
+next three edges, and the candidates of the last row are merged at edge 8.
+The slope read is issued in the first cycle of the scan and the slopes are
+held from edge 6. linearize takes the muon at edge 9, and the slope
+product, subtraction and saturation of pair 0 end at edge 11, the same
+edge as the tag check. Pair 1 is written at edge 13 and waits in its
+operand set until its slot starts at edge 19.
+
+Each of the cases below adds one cycle to a muon of two pairs. They are
+independent and can occur on the same muon.
+
+==================  =====  ========================================================
+Case                Added  Cause
+==================  =====  ========================================================
+Shared track SRAM   1      The two selected slots are equal mod 4, so both second
+                           words lie in one track SRAM. The second word of pair 1
+                           is read one edge later and the check ends at edge 12.
+Coefficient write   1      A coefficient or slope write command is applied in the
+                           cycle in which the first pair is written. The write
+                           takes that free cycle and the slot starts one edge
+                           later, from the operand set.
+==================  =====  ========================================================
+
+The write case occurs at most once for a muon, because a pair waiting in an
+operand set reserves the next SRAM cycle and pair 1 always waits for the
+end of the first slot. The worst latency of an uncontended muon is
+therefore 35 cycles, which leaves 1 cycle of margin to the limit of 36.
+
+No other event adds a cycle to an uncontended muon. A write command can
+delay the slope read by one cycle at most (section 2.4), and the slopes are
+held two cycles before linearize needs them. Configuration and schedule
+table writes do not use the coefficient SRAMs. An age step or a restart of
+the muon's count entry can only turn its record into an unmatched one.
+
+A muon of one pair or none runs a single slot, matched or empty, and its
+record follows the chi-square of that slot at edge 25. The latencies of
+uncontended muons are given below, in the common case, with one of the
+cases above and in the worst case.
+
+=================================  ======  ========  =====
+Muon                               Common  One case  Worst
+=================================  ======  ========  =====
+Two pairs                          33      34        35
+One pair, or no track selected     26      27        27
+Two tracks selected, check failed  26      27        28
+=================================  ======  ========  =====
+
+A muon of one pair or none takes 27 cycles when a coefficient write takes
+the cycle in which its slot is written. A muon whose two selected tracks
+fail the second-word check gets an unmatched record ("Cooper-MTM Sector
+Matcher: Interface", section 5), and the shared track SRAM case still
+applies to it.
 
 2.4 Free cycles and write commands
 ----------------------------------
@@ -258,8 +311,8 @@ FIFO read pointer          core to ring  Gray code, two-flop synchronizer
 FIFO storage               ring to core  Read only when the synchronized
                                          pointers show the entry full
 ring_drop                  ring to core  Level, two-flop synchronizer
-Synchronized ring reset    ring to core  reset_sync in the core domain
-Synchronized core reset    core to ring  reset_sync in the ring domain
+Synchronized ring reset    ring to core  Two-flop synchronizer
+Synchronized core reset    core to ring  Two-flop synchronizer
 =========================  ============  ======================================
 
 The FIFO has four entries of 76 bits and 3-bit Gray pointers. It follows
@@ -273,8 +326,15 @@ maximum delay of each bounded path is one core_clk period (891 ps).
 Each reset input is asynchronous, active low, and passes a two-flop
 ``reset_sync`` of its own domain, which asserts as soon as its input falls
 and releases after two edges. The synchronized reset also enters the
-other domain through a ``reset_sync`` of that domain, where it holds that
-side of the command FIFO. All other flops reset synchronously,
+other domain through a ``sync_2ff`` of that domain, which asserts and
+releases on that domain's clock, and there holds that side of the command
+FIFO. A passage that asserted between edges would reach the read
+pointer's reset a gate deep and the command decode many gates deeper. A
+schedule write, which reads its command words a cycle after it is taken,
+could then write a wrong row with the words of another FIFO entry, and
+the configuration and coefficient write strobes would depend on the
+routed delays. All other
+flops reset synchronously,
 because no ASAP7 scan flop has an asynchronous reset. The reset
 synchronizer flops are the only asynchronous-reset flops and are not
 scanned.
@@ -302,27 +362,31 @@ FIFO read side                        core, or ring via   Pointer zero, write po
 Coefficient and track SRAMs           none                Kept
 ====================================  ==================  ==================================
 
-The reset synchronizers and both passages assert without a clock, so a
-reset takes hold in its domain and on both sides of the FIFO as soon as its
-input falls. The minimum length is chosen so that clearing is complete in
-both domains while the input is still low, and the order in which the two
-sides leave reset does not matter. The ring domain is the slower one, and
-its steps are given below.
+The reset synchronizers assert without a clock, so a reset takes hold in
+its own domain as soon as its input falls. The passage into the other
+domain asserts at the second edge of that domain's clock, and the FIFO
+side there is cleared at the third. The minimum length is chosen so that
+clearing is complete in both domains while the input is still low, and the
+order in which the two sides leave reset does not matter. The ring domain
+is the slower one, and the steps of a core reset that enters it are given
+below.
 
 ==================================================  ================
 Step                                                ring_clk cycles
 ==================================================  ================
 First edge after the input falls (any phase)        1
-FIFO pointer synchronizers hold zero                2
+Passage asserts                                     1
+Write pointer and its synchronizer cleared          1
 Margin for the phase of the release                 1
 Total                                               4
 ==================================================  ================
 
 The minimum assertion of either reset input is therefore four ring_clk
-cycles (99.8 ns), and both clocks must run during it. The core domain needs
-two core_clk edges to open the gates and clear the gated flops, and two
-more for its pointer synchronizer, which is 3.6 ns and well inside that
-length. After release the ports take their first word at the third edge
+cycles (99.8 ns), and both clocks must run during it, because each passage
+asserts on an edge of the clock that it enters. The core domain needs two
+core_clk edges to open the gates and clear the gated flops, and three for
+a ring reset to pass the passage and clear the read side, which is 2.7 ns
+and well inside that length. After release the ports take their first word at the third edge
 of their clock ("Cooper-MTM Sector Matcher: Interface", section 12).
 
 5. Clock gating
@@ -736,9 +800,21 @@ Floorplan, utilization and scan   Sections 6 and 7        ``make check-floorplan
 Scan shift                        All eight chains        Scan shift simulation
 Reset                             No unknown control      ``make reset-xcheck``
                                   output after reset
+Reset passages                    No write changed by a   ``make reset-passage``
+                                  ring reset alone
 DRC and LVS                       No class of error       Sign-off
                                   beyond a stock block's
 ================================  ======================  =====================================
+
+The workload's full-load window holds 84 muons of two pairs, one every 14
+cycles. Two more muons of two pairs arrive in the two cycles before it,
+so a muon waits for the pair slots throughout the window and the design
+sets the pace rather than the offered load. The throughput is the span
+from the first beat of the window's first record to that of its last,
+divided by the 166 pair slots that the span holds (the pairs of every muon
+but the last). It reads 7.00 cycles per pair, 1,162 cycles over 166 pair
+slots, in a sign-off bench run (``--only lock,design,bench``) of commit
+9934024.
 
 10. Risks
 =========
@@ -923,6 +999,10 @@ Each cycle of a ring to core transfer       reset_both      A command frame, the
                                                             by an unmatched muon afterwards
 No unknown control output after reset       reset xcheck    Four-state RTL simulation, both resets      Pass
                                                             held ten ring cycles
+Ring reset alone leaves the schedule,       reset passage   Gate-level sweep of the ring reset's fall   Pass
+configuration and coefficients unchanged                    0 to 300 ps before the edge that takes a
+                                                            schedule, configuration or coefficient
+                                                            write, 20 ps gates
 ==========================================  ==============  ==========================================  ======
 
 The three random start runs pass on the RTL and in the sign-off
