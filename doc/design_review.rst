@@ -456,3 +456,119 @@ layout gave +9.68 ps of worst setup at SS against +18.35 ps from the
 build's copy, with equal cut pin slacks, and for the QUALITY_MIN bit 7
 pins the worst path reported through the pin lies up to 29 ps below the
 pin slack that the plan quotes.
+
+3. Reset Passage Change
+=======================
+
+The change of release 1.2 that makes both reset passages of the command
+FIFO two-flop synchronizers on the clock they enter
+("Cooper-MTM Sector Matcher: Specification", section 4.3) was reviewed
+apart from its design, against the requirements, the specification, the
+interface and the integration notes. The review read the RTL, the
+crossing constraints and the sign-off crossing entries, and ran Icarus
+simulations of its own on the RTL and on a Yosys generic-gate netlist
+with 20 ps gates, in a scratch folder that is not in the repository. In
+some of them a route delay was put on a passage's first-stage input, or
+that stage was forced to settle late. The findings are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR27
+     - Both FIFO pointers stand at 4 (Gray 110) after four discarded
+       frames. core_rst_n falls 50 ps before a core_clk edge C that lies
+       330 ps before a ring_clk edge R. The read pointer is zero from C
+       and passes its ring synchronizer at R. The synchronized core reset
+       reaches the ring passage 850 ps after it asserts, inside the
+       891 ps bound, so the passage takes it only at R+1. In the cycle
+       after R+1 the ring side compares a read pointer of 0 with a write
+       pointer of 4 while ``write_rst`` is still low, so the FIFO looks
+       full, and a frame whose last word arrives at R+1 sets
+       ``ring_drop``, which stays set until a ring reset. The same
+       happens whenever the passage's input arrives later than the
+       pointer's new value and a ring_clk edge falls between the two. The
+       asynchronous passage before this change held ``write_rst`` before
+       the pointer could arrive.
+     - medium
+     - Not made in 1.2, whose layout was already running. A third stage
+       on the ring side's read pointer synchronizer makes the pointer
+       show no earlier than ``write_rst``. Until then the integration
+       notes (section 10.2) state that such a frame can set the flag.
+     - A review run with an 850 ps delay on the passage input
+       (``ring_drop`` 1) and without it (0). No test in the repository
+   * - DR28
+     - A coefficient command at the FIFO head yields a free cycle to a
+       slope read, so ``yielded`` is set. A ring reset reaches the core
+       before the command's next free cycle, and the command is lost.
+       ``yielded`` is cleared only by a core reset or ``coef_go``, so the
+       next coefficient command, possibly much later, takes the first
+       free cycle that it shares with a slope read. For a write to the
+       slope row of the muon's bin, the muon then uses the new slopes,
+       where "Cooper-MTM Sector Matcher: Interface", sections 11.1 and
+       13, give the slope read first. The fault is older than this
+       change.
+     - low
+     - Not made in 1.2. Clearing ``yielded`` in any cycle with
+       ``command_valid`` low would remove it, because a command that has
+       yielded stays valid until it goes.
+     - A review run of ``pair_sequencer`` alone. No test in the
+       repository
+   * - DR29
+     - ring_rst_n falls 10 ps before a core_clk edge c1, so the passage's
+       first stage takes the reset at c2, the passage asserts at c3 and
+       the read side is cleared at c4. The specification said that the
+       passage asserts at the second edge and that the core needs three
+       edges (2.7 ns).
+     - low
+     - Section 4.3 now says the second or third edge, cleared one edge
+       later, at most 3.6 ns after the fall.
+     - Text
+
+The checks that found no fault are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Check
+     - Covered by
+   * - A ring reset against a schedule write over its busy cycle, a
+       configuration write and a coefficient write through the SRAM input
+       registers. The addressed item ends old or new and nothing else
+       changes. A reset 1.8 ns or more before the strobe edge cancels the
+       command, and a later one lets it complete with its own words
+     - Review runs on the RTL (213) and on the generic-gate netlist (423),
+       and ``make reset-passage``
+   * - A ring reset whose write pointer jump reaches the core before the
+       passage. With the passage input at 0.85 ns, ``command_valid`` is
+       high for one cycle and nothing is written, because ``head_live``
+       needs ``head_checked`` from the cycle before. At 1.8 ns, outside
+       the constraints' 891 ps bound, a stale entry is applied again, so
+       that bound now also keeps a ring reset from changing the
+       configuration
+     - Review runs at 0, 0.85 and 1.8 ns
+   * - The core reset, which still asserts without a clock, against a
+       coefficient write. No row but the addressed one changes, and the
+       chip enable register sees the reset two gates deep, three gates
+       ahead of the address and data registers. No constraint holds that
+       order on the layout
+     - Review run at 181 offsets on the generic-gate netlist
+   * - Release order of the two resets, the minimum length, and the frames
+       lost or applied around the end of a core reset (integration notes,
+       section 10.2)
+     - Reasoning on the RTL
+   * - Scan with the passages scanned, the constraints and the crossing
+       entries
+     - Read
+
+A core reset shorter than a ring_clk cycle can now pass between two
+ring_clk edges unseen by the ring side, which is outside the specified
+minimum length. Not checked by the review: the sign-off crossings,
+gate-level simulation and timing checks of the change, and routed delays
+of the passage and reset nets.

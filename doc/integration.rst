@@ -380,7 +380,10 @@ whose last word reaches the sector while core_rst_n is low or at the first
 ring_clk edge after it rises, are lost without a flag and must be sent
 again. A frame whose last word arrives at the second edge can be lost or
 applied, and one that ends later is applied, even if it began during the
-reset. Muons can follow two
+reset. A frame whose last word arrives in the first two ring_clk edges
+after core_rst_n falls can set ``ring_drop``, when the core's cleared read
+pointer reaches the ring side one ring_clk edge ahead of the reset
+("Cooper-MTM Sector Matcher: Design Review", DR27). Muons can follow two
 ring_clk cycles after the last word of the reload reaches the sector.
 
 A ring reset of one sector clears its FIFO and ``ring_drop`` flag and

@@ -540,7 +540,9 @@ A ring reset reaches the core side of the FIFO at the second or third
 core_clk edge after ring_rst_n falls. A command that the core has taken by
 then is completed with its own words, and the commands still waiting are
 lost. A core reset reaches the ring side at the second or third ring_clk
-edge after core_rst_n falls.
+edge after core_rst_n falls. A frame that ends before then is lost with
+the FIFO, and it can set ``ring_drop`` if the core's cleared read pointer
+reaches the ring side one ring_clk edge ahead of the reset.
 
 The minimum assertion of either reset is four ring_clk cycles (99.8 ns),
 which covers both synchronizers and the passage into the other domain.

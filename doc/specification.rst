@@ -364,8 +364,8 @@ Coefficient and track SRAMs           none                Kept
 
 The reset synchronizers assert without a clock, so a reset takes hold in
 its own domain as soon as its input falls. The passage into the other
-domain asserts at the second edge of that domain's clock, and the FIFO
-side there is cleared at the third. The minimum length is chosen so that
+domain asserts at the second or third edge of that domain's clock after
+the fall, and the FIFO side there is cleared one edge later. The minimum length is chosen so that
 clearing is complete in both domains while the input is still low, and the
 order in which the two sides leave reset does not matter. The ring domain
 is the slower one, and the steps of a core reset that enters it are given
@@ -374,7 +374,7 @@ below.
 ==================================================  ================
 Step                                                ring_clk cycles
 ==================================================  ================
-First edge after the input falls (any phase)        1
+First stage takes the reset (any phase)             1
 Passage asserts                                     1
 Write pointer and its synchronizer cleared          1
 Margin for the phase of the release                 1
@@ -384,9 +384,9 @@ Total                                               4
 The minimum assertion of either reset input is therefore four ring_clk
 cycles (99.8 ns), and both clocks must run during it, because each passage
 asserts on an edge of the clock that it enters. The core domain needs two
-core_clk edges to open the gates and clear the gated flops, and three for
-a ring reset to pass the passage and clear the read side, which is 2.7 ns
-and well inside that length. After release the ports take their first word at the third edge
+core_clk edges to open the gates and clear the gated flops, and at most
+four for a ring reset to pass the passage and clear the read side, which
+is 3.6 ns and well inside that length. After release the ports take their first word at the third edge
 of their clock ("Cooper-MTM Sector Matcher: Interface", section 12).
 
 5. Clock gating
