@@ -6,17 +6,17 @@ matcher,bench_idle_start_ns,7379.37
 matcher,bench_isolated_end_ns,6181.87
 matcher,bench_isolated_start_ns,5882.49
 matcher,bench_muon_latency_cycles,34
-matcher,bench_pair_cycles,6.92
-matcher,cell_area_um2,10144.4
+matcher,bench_pair_cycles,7.01
+matcher,cell_area_um2,10166.3
 matcher,core_area_um2,30384.3
 matcher,die_area_um2,31909
-matcher,excepted_endpoints,1544
+matcher,excepted_endpoints,1536
 matcher,exceptions,22
-matcher,hold_slack_ns,0.015024
+matcher,hold_slack_ns,0.014615
 matcher,max_delays_ns,0.891
 matcher,period_ns,0.891
-matcher,power_mw,62.8514
-matcher,setup_slack_ns,0.016999
-matcher,synth_cells,76220
-matcher,timed_endpoints,31030
-matcher,wire_length_um,402989
+matcher,power_mw,62.8844
+matcher,setup_slack_ns,0.018327
+matcher,synth_cells,76219
+matcher,timed_endpoints,31034
+matcher,wire_length_um,403111

@@ -5,10 +5,11 @@ These files are generated, not edited. `make handoff` writes them to
 `flow/matcher/view_derate.py` from the final database of
 `make signoff-flow`. The files here, and `SHA256SUMS` (written as
 `make checksums` writes it), come from the signing run of release 1.2:
-the repair stage of commit 9a35514 at 8 threads on the routed database of
-`make signoff` at 8 threads on a fresh clone of commit df26cd2, whose flow
-to that database 9a35514 keeps. Its stage fingerprints are
-`runs/fingerprints.csv`. The LEF equals release 1.1's byte for byte. The sign-off check `rebuilt`
+`make signoff` at 8 threads on a fresh clone of commit d585b89. Its stage
+fingerprints are `runs/fingerprints.csv`. The LEF keeps release 1.1's
+outline, pin layers and pin edges, and 225 of the 414 pins lie up to
+12.2 um (median 0.58 um) from their places in release 1.1 along the same
+edge. The sign-off check `rebuilt`
 compares them with a fresh build, and the README says which whole
 `make signoff` run rebuilt them last. The GDS is written with its date
 records cleared (`flow/matcher/gds_clear_dates.py`), the SPEF with an
