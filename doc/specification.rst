@@ -583,8 +583,8 @@ SRAMs is 84 um tall plus its channel, so both fit the core.
 
 The block carries spare cells in the base layers, so that a change of
 function found after the base masks are made can be made in metal only.
-They are grouped in 40 clusters of 25 cells. Each cluster holds the cells
-given below, all RVT.
+They are grouped in clusters of 25 cells, at least 40. Each cluster holds
+the cells given below, all RVT.
 
 ==========  =======  ==========================================================
 Cell        Number   Use
@@ -630,7 +630,9 @@ Clusters are added until every register lies within 20 um of a cluster
 centre, which leaves 5 um for legalization and the extent of a cluster.
 Every register must lie within 25 um of every cell of a full cluster on
 the final layout. The clusters by unit and the largest reach are recorded
-in the run record of the spare placement.
+in the run record of the spare placement. The signing run of release 1.2
+needed one cluster more, so it holds 41 clusters (1,025 cells, 1.34% of
+the 76,571 cells as placed), and its largest register reach is 20.2 um.
 
 Each input is tied to the level at which the cell leaks least, taken from
 the RVT Liberty at SS as the mean over the cell's internal states. The

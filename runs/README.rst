@@ -54,6 +54,11 @@ Rebuild kind, repair (7)    c4a1d73   GDS, flow RC         +34.39   0        +13
 1.2 fix, sign-off           9a35514   GDS, sign-off        +17.00   0        +15.02   0           0 (4)  76,314       hold_parasitics.rst
 1.3 ECO, first try (11)     7a134c8   GDS, sign-off        -53.38   -53.38   +6.52                0 (4)                   eco_seeding.rst
 1.3 ECO, rehearsal (11)     037482a   GDS, sign-off        +18.37   0        +5.92                0 (4)                   eco_seeding.rst
+1.2 signing, placement      d585b89   detailed placement   +35.67   0                                    76,523       reset_passage.rst
+1.2 signing, clock tree     d585b89   clock tree           +13.61   0        +6.53                           77,464       reset_passage.rst
+1.2 signing, global route   d585b89   global route         +11.40   0        +10.01   0                      80,280       reset_passage.rst
+1.2 signing, repaired       d585b89   GDS, flow RC         +18.33   0        +12.53               0          80,804       reset_passage.rst
+1.2 signing, sign-off (12)  d585b89   GDS, sign-off        +18.33   0        +14.62   0           0 (4)      76,571       reset_passage.rst
 ==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================
 
 Cells count the synthesized netlist at synthesis and the placed standard
@@ -106,3 +111,11 @@ them), and sign-off's for the last.
 whose own figures at sign-off are +18.61 ps of setup at SS and +6.55 ps of
 hold at FF. The first try ran the first stage of commit 7a134c8 and the
 route stage of commit 037482a. Neither is release 1.2's signed database.
+
+(12) The signing run of release 1.2 with the clocked reset passages,
+``make signoff`` at 8 threads on a fresh clone of d585b89. Placement and
+global route slack are the flow's stage reports (the clock tree's from the
+block's own report after its repair), the repaired row is the repair
+stage's last figure on its own extraction, and the last row is
+sign-off's. Cells count the flow's standard cells, with taps and fill
+where the flow counts them, and sign-off's placed cells in the last row.

@@ -10,9 +10,8 @@ Run Record: Layout Picture
 ==========
 
 ``runs/layout.png`` is drawn by ``make picture`` from the final database
-of the signing state of release 1.2 (the repair stage of commit 9a35514
-on the routed database of the signing run of df26cd2)
-(``flow/matcher/picture.tcl`` writes the boxes,
+of the signing run of release 1.2 (``make signoff`` on a fresh clone of
+commit d585b89) (``flow/matcher/picture.tcl`` writes the boxes,
 ``flow/matcher/picture.py`` draws them). It shows the cells by unit, the
 macros, the M9 power straps and the signal pins. Filler and tap cells are
 left out.
@@ -34,7 +33,7 @@ Brown                 reduction and result_select cells
 Pink                  ring_node, ring_fifo and config_registers cells
 Cyan                  Other refit cells (pair_sequencer, coefficient_store)
 Grey                  Cells outside these units (clock tree, repair)
-Gold boxes            The 40 spare cell clusters, drawn 1.5 um larger
+Gold boxes            The 41 spare cell clusters, drawn 1.5 um larger
                       than their cells
 Dark grey, T0 to T3   Regfiles u_track0 to u_track3 of the track buffer
 Dark grey, C0 to C3   SRAMs u_coef0 to u_coef3 of the coefficient store

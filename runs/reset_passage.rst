@@ -82,7 +82,35 @@ A run takes about 75 seconds at three processes. CI runs it, and the
 sign-off configuration's fault entry runs it once more on the old
 passages, where it must print ``PASSAGE FAIL``.
 
-4. Not checked
+4. Layout run
+=============
+
+The change needs a new layout. ``make signoff`` at 8 threads on a fresh
+clone of d585b89 with an empty build folder ran every stage from
+synthesis. Sign-off passed 28 checks, among them ``crossings`` with the
+passages as synchronizers, ``equiv``, ``gatesim`` and ``slack``. It failed
+``rebuilt``, because the committed views were those of the layout before
+the change, and held ``goals`` open on that commit's testbench row for
+the workload figure. Its figures against the repair stage of the earlier
+state (9a35514 on the routed database of df26cd2) are given below.
+
+==============================  ==================  ==================
+Figure                          Earlier state       d585b89
+==============================  ==================  ==================
+Setup at SS, func (sign-off)    +17.00 ps           +18.33 ps
+Hold at FF, func (sign-off)     +15.02 ps           +14.62 ps
+Port register offset at FF      25.5 ps             32.7 ps
+core_clk skew, own script, SS   65.3 ps             77.7 ps
+Static IR drop VDD / VSS        1.37 / 1.27%        1.38 / 1.76%
+Cells as placed (sign-off)      76,314              76,571
+Wire length                     402,989 um          403,111 um
+==============================  ==================  ==================
+
+The layout is new from global placement on, so the pins moved along
+their edges (225 of 414, up to 12.2 um) and one more spare cluster was
+needed. The rise of the skew and of the VSS drop was not looked into.
+
+5. Not checked
 ==============
 
 The sweep covers ring resets against commands being taken. Core resets
