@@ -15,14 +15,33 @@ copies. The outline is 177.984 um by 179.28 um, as given in the LEF.
 Ports and record formats are specified in "Cooper-MTM Sector Matcher:
 Interface".
 
-The figures in this document come from the clean run of release 1.1:
-``make signoff`` on a fresh clone of commit e8c8b31 with an empty build
-folder (on 2026-12-25), which rebuilt the block, wrote the views, ran the
-sign-off (SIGNOFF PASS) and the project's own scripts, and passed all 19
-of its steps. The scripts that give each figure are named with it.
-Release 1.1 differs from release 1.0.1 only in the repair stage on the
-routed database, and its timing, clock and power figures differ from
-those of release 1.0.1 for that reason.
+The figures in this document come from the signing run of release 1.2:
+``make signoff`` on a fresh clone of commit d585b89 with an empty build
+folder (on 2026-12-26), which rebuilt the block, wrote the views, ran the
+sign-off and the project's own scripts. The sign-off failed only
+``rebuilt``, because the views committed before the run were those of an
+earlier state, and held ``goals`` open on the testbench's cycles per pair
+(7.01 against at most 7) on the workload of that commit, which has since
+been changed. The views of this run were committed after it. Of the 21
+steps of the run, the stage fingerprints failed as well, since the
+committed fingerprints were also those of the earlier state, and the
+other 19 passed.
+
+Two later runs on the same build used the tree of commit 4da0961, which
+holds the views of this run and the changed workload. They are the
+release run (``signoff run --release``, SIGNOFF PASS with 31 checks
+passed) and the power run (``tests/power/run.sh``, the script of
+``make power-ratio``), and a figure taken from one of them names it. The
+scripts that give each figure are named with it.
+
+Release 1.2 differs from release 1.1 in the spare cells on the base layers
+(1,025 cells in 41 clusters), the regfile clock buffers, which hang on a
+BUFx24 of their own, the repair stage, which reads sign-off's extraction
+before the constraints and repairs hold a second time, and the reset
+passages of the command FIFO, which are now two-flop synchronizers on the
+clock that each enters. The last is a change of the RTL, so the layout is
+new, and its timing, clock and power figures differ from those of release
+1.1 for these reasons.
 
 2. Hand-off Views
 =================
@@ -62,7 +81,10 @@ and are estimates.
 =================
 
 Each port group leaves on one edge, as given below. Pin layers and
-positions are given in the LEF.
+positions are given in the LEF. Release 1.2 moved 225 of the 412 signal
+pins along their edges, by at most 12.2 um and by 0.58 um at the median,
+on the same edges and layers and within the same outline, so the chip
+must take the LEF of release 1.2.
 
 ======  =====  ====================================================
 Edge    Pins   Ports
@@ -96,24 +118,26 @@ func mode, whose constraints hold it at 0.
 
 The standard-cell power at full load (four pairs per crossing) and idle
 (tracks streaming, no muons) is given below for TT (0.7 V, 25 C), SS
-(0.63 V, 100 C) and FF (0.77 V, 0 C). The figures come from
-``make power-ratio`` in the clean run, which runs the testbench's workload
-on the final netlist and reads both windows at each corner with
-parasitics extracted from the routed database. The SRAMs are left out,
-and the total includes the two clock nets that the clock ports drive.
+(0.63 V, 100 C) and FF (0.77 V, 0 C). The figures come from the power
+run of section 1 and not from the signing run, because the workload of
+commit d585b89 has since been changed. That run simulates the
+testbench's workload on the final netlist and reads both windows at each
+corner with parasitics extracted from the routed database. The SRAMs are
+left out, and the total includes the two clock nets that the clock ports
+drive.
 
 ======  ===========  ============  ==========  =========  ========
 Corner  Window       Sequential    Combin.     Clock      Total
 ======  ===========  ============  ==========  =========  ========
-TT      Full load    10.17 mW      16.30 mW    10.01 mW   36.48 mW
-TT      Idle         1.43 mW       0.45 mW     2.10 mW    3.98 mW
-SS      Full load    8.15 mW       13.03 mW    8.20 mW    29.39 mW
-SS      Idle         1.20 mW       0.63 mW     1.78 mW    3.61 mW
-FF      Full load    13.02 mW      21.73 mW    13.87 mW   48.62 mW
-FF      Idle         1.81 mW       0.56 mW     2.91 mW    5.28 mW
+TT      Full load    10.08 mW      16.20 mW    9.93 mW    36.22 mW
+TT      Idle         1.42 mW       0.46 mW     2.14 mW    4.02 mW
+SS      Full load    8.08 mW       12.93 mW    8.14 mW    29.16 mW
+SS      Idle         1.19 mW       0.62 mW     1.81 mW    3.61 mW
+FF      Full load    12.91 mW      21.60 mW    13.78 mW   48.28 mW
+FF      Idle         1.80 mW       0.56 mW     2.96 mW    5.33 mW
 ======  ===========  ============  ==========  =========  ========
 
-Idle power is 10.92% of full load at TT, 12.27% at SS and 10.86% at FF.
+Idle power is 11.09% of full load at TT, 12.40% at SS and 11.04% at FF.
 The specification's limit of 15% holds at TT, SS and FF, and
 ``make power-ratio`` fails when any corner exceeds it.
 
@@ -134,7 +158,7 @@ All eight                8      53.28 mW              16 mW
 =======================  =====  ====================  ==================
 
 The sign-off count is 3.3 times the specification's. The total is the
-clean run's sign-off figure (53.28 mW), and the split by macro is the
+release run's sign-off figure (53.28 mW), and the split by macro is the
 per-instance power of the same sign-off run.
 
 5. Power Pins and Grid
@@ -161,12 +185,12 @@ strap shapes, is given below. The SRAMs are counted as the sign-off
 command counts them (section 4.2). No run has been made with each SRAM at
 the specification's 2 mW.
 
-=====  ========  =======  ==============================  ====================
-Rail   Drop      Share    Worst point                     Run
-=====  ========  =======  ==============================  ====================
-VDD    9.6 mV    1.37%    clock_sram_4 (24.9, 174.2 um)   clean run, e8c8b31
-VSS    9.6 mV    1.36%    clock_sram_8 (25.7, 174.4 um)   clean run, e8c8b31
-=====  ========  =======  ==============================  ====================
+=====  ========  =======  ======================================  ===========
+Rail   Drop      Share    Worst point                             Run
+=====  ========  =======  ======================================  ===========
+VDD    9.6 mV    1.38%    clock_sram_5 (24.9, 174.7 um)           signing run
+VSS    12.3 mV   1.76%    u_track_input/hold9938 (3.0, 105.8 um)  signing run
+=====  ========  =======  ======================================  ===========
 
 The specification's limit for the block is 3% per rail. The drop of the
 chip's grid up to the M9 straps adds to the block's own, so the chip's IR
@@ -181,22 +205,22 @@ budget must leave the block its 3% on each rail.
 The insertion delay from each clock pin to the clock pins of the
 registers, and of the SRAMs apart, is given below. It is the rising-edge
 arrival on sign-off's extraction in func mode, without derates, from
-``make check-latency`` in the clean run.
+``make check-latency`` in the signing run.
 
 ==========  ======  =========  =====  ========  ========  ========  ========
 Clock       Corner  Sinks      Count  Mean      Minimum   Maximum   Skew
 ==========  ======  =========  =====  ========  ========  ========  ========
-core_clk    SS      registers  6947   303.0 ps  274.2 ps  342.0 ps  67.9 ps
-core_clk    SS      SRAMs      12     285.1 ps  273.8 ps  315.4 ps  41.6 ps
-ring_clk    SS      registers  479    100.7 ps  96.6 ps   105.8 ps  9.3 ps
-core_clk    FF      registers  6947   192.8 ps  173.1 ps  235.9 ps  62.8 ps
-core_clk    FF      SRAMs      12     190.9 ps  177.7 ps  210.1 ps  32.3 ps
-ring_clk    FF      registers  479    66.0 ps   61.6 ps   71.0 ps   9.4 ps
+core_clk    SS      registers  6947   288.0 ps  244.1 ps  318.1 ps  74.0 ps
+core_clk    SS      SRAMs      12     295.0 ps  282.8 ps  307.1 ps  24.4 ps
+ring_clk    SS      registers  479    98.5 ps   94.6 ps   101.7 ps  7.1 ps
+core_clk    FF      registers  6947   182.1 ps  150.5 ps  216.0 ps  65.5 ps
+core_clk    FF      SRAMs      12     193.4 ps  178.9 ps  206.7 ps  27.8 ps
+ring_clk    FF      registers  479    64.2 ps   60.5 ps   67.3 ps   6.8 ps
 ==========  ======  =========  =====  ========  ========  ========  ========
 
-The core_clk skew over all sinks with the 5% derates is 71.6 ps at SS and
-65.9 ps at FF in both modes (``make check-skew``), and the sign-off run
-gives 63.3 ps, against the specification's limit of 80 ps. The latest
+The core_clk skew over all sinks with the 5% derates is 77.7 ps at SS and
+68.8 ps at FF in both modes (``make check-skew``), and the sign-off run
+gives 71.7 ps, against the specification's limit of 80 ps. The latest
 sinks are the port registers of ``u_track_input`` at the west edge.
 
 6.2 Clock Tree at Chip Level
@@ -206,8 +230,8 @@ The port budgets of section 7 count from the mean arrival at the block's
 registers. To leave the full outside budget, the chip's registers that
 exchange data with a sector are clocked one mean insertion delay after
 that sector's core_clk pin. Sign-off's mean core_clk arrival at the
-block's registers is 301.5 ps at SS and 191.6 ps at FF (clean run), so the
-chip's branch to those registers must follow the 109.9 ps between the
+block's registers is 286.4 ps at SS and 180.9 ps at FF (signing run), so
+the chip's branch to those registers must follow the 105.6 ps between the
 corners, or the difference is lost at one of them. The
 twelve sectors are identical, and the chip's tree balances them by
 delivering core_clk to the twelve core_clk pins at one arrival. Any skew
@@ -270,10 +294,10 @@ a delay of the SDC is seen at the block's pins shifted by that arrival
 ==========  ======  ================  ================
 Clock       Corner  Early arrival     Late arrival
 ==========  ======  ================  ================
-core_clk    SS      268.4 ps          318.7 ps
-ring_clk    SS      89.1 ps           105.9 ps
-core_clk    FF      173.4 ps          201.9 ps
-ring_clk    FF      59.0 ps           69.2 ps
+core_clk    SS      255.0 ps          302.0 ps
+ring_clk    SS      87.2 ps           103.3 ps
+core_clk    FF      162.1 ps          191.8 ps
+ring_clk    FF      57.3 ps           67.3 ps
 ==========  ======  ================  ================
 
 7.2 Slack at the Ports
@@ -284,22 +308,22 @@ and compares it with the flat block on sign-off's extraction. The
 wrapper has no clock tree above the block, the port delays of the
 resolved SDC shifted as in section 7.1, and 5% cell derates. The worst
 slack of each port group is given below, from the views written with the
-adders of section 2 in the clean run.
+adders of section 2 in the signing run.
 
 ==============  ===========  ===========  =======  ========  ========  =======
 Ports           SS setup,    SS setup,    Gap      FF hold,  FF hold,  Gap
                 view         flat                  view      flat
 ==============  ===========  ===========  =======  ========  ========  =======
-trk\_\*         46.4 ps      46.4 ps      0.0 ps   15.1 ps   15.1 ps   0.0 ps
-mu\_\*          82.7 ps      82.7 ps      0.0 ps   8.7 ps    8.7 ps    0.0 ps
-res\_\*         167.2 ps     166.8 ps     0.3 ps   61.2 ps   61.4 ps   -0.2 ps
-ring_in\_\*     14,334.3 ps  14,334.3 ps  0.0 ps   12.4 ps   12.4 ps   0.0 ps
-ring_out\_\*    14,773.5 ps  14,773.2 ps  0.3 ps   52.8 ps   53.1 ps   -0.3 ps
+trk\_\*         45.1 ps      45.1 ps      0.0 ps   18.6 ps   18.6 ps   0.0 ps
+mu\_\*          98.4 ps      98.4 ps      0.0 ps   5.3 ps    5.3 ps    0.0 ps
+res\_\*         176.6 ps     176.0 ps     0.5 ps   66.9 ps   68.1 ps   -1.2 ps
+ring_in\_\*     14,387.6 ps  14,387.6 ps  0.0 ps   14.4 ps   14.4 ps   0.0 ps
+ring_out\_\*    14,776.1 ps  14,775.7 ps  0.3 ps   50.9 ps   51.2 ps   -0.4 ps
 ==============  ===========  ===========  =======  ========  ========  =======
 
 The check passes, with a limit of 5 ps for each group and port. The
-largest gap at one port is 1.1 ps in setup at SS and 1.2 ps in hold at
-FF, both on ``ring_out_*``. The adders of the inputs come from the same
+largest gap at one port is 2.1 ps in setup at SS and 2.2 ps in hold at
+FF, both on ``res_*``. The adders of the inputs come from the same
 flat slacks that the check reads, so there the check shows that the
 written arcs give the flat figure at every port.
 
@@ -310,7 +334,7 @@ The flat FF hold slacks of the table above are the margin that the block
 leaves to the chip with an outside minimum delay of 0 ps. The chip's
 data may reach the input pins that much before the mean clock arrival at
 the block's registers, and its capture on the result and ring outputs may
-be that much late, before hold fails. The smallest margin is 8.7 ps on
+be that much late, before hold fails. The smallest margin is 5.3 ps on
 ``mu_*``. Hold at chip level can be judged on the FF view, whose slack
 at each port is within 5 ps of the flat block's.
 
@@ -324,7 +348,7 @@ outline, so the chip routes nothing over the block and reaches it only at
 the signal pins on its edges and at the M9 straps.
 
 The flow places filler cells but inserts no metal fill. The block passes
-DRC without fill (sign-off ``drc``, clean run, commit e8c8b31), so metal
+DRC without fill (sign-off ``drc``, signing run, commit d585b89), so metal
 fill is the chip's, and the chip's fill must stay off the block's outline
 on every layer that the LEF obstructs.
 

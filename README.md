@@ -266,6 +266,13 @@ Known weaknesses of 1.2:
   80 ps), from 65.3 ps on the earlier 1.2 state; the latest sink is a
   track port register and the earliest a lane operand register. Its
   cause was not looked into.
+- The hold margin that the FF view leaves to the chip at the `mu_*`
+  inputs is 5.3 ps (8.7 ps in 1.1), by the view check's flat session,
+  where sign-off reads +14.6 ps at FF over every path
+  (integration notes, section 7.3). The view sessions read the
+  constraints before the parasitics, which in the repair stage before 1.2
+  chose the port budgets' reference register on unextracted clock
+  arrivals. Whether that causes this gap was not checked.
 - The reset passage sweep runs on generic gates of 20 ps, not on the
   routed netlist. The core reset's own asynchronous assertion reaches the
   coefficient SRAM's input registers with the chip enable first on those
