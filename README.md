@@ -269,10 +269,13 @@ Known weaknesses of 1.2:
 - The hold margin that the FF view leaves to the chip at the `mu_*`
   inputs is 5.3 ps (8.7 ps in 1.1), by the view check's flat session,
   where sign-off reads +14.6 ps at FF over every path
-  (integration notes, section 7.3). The view sessions read the
-  constraints before the parasitics, which in the repair stage before 1.2
-  chose the port budgets' reference register on unextracted clock
-  arrivals. Whether that causes this gap was not checked.
+  (integration notes, section 7.3). The views and their check are timed
+  without the driving cell of the block's constraints, as the views are
+  written. The check's flat session with that driving cell gave the
+  `mu_*` inputs 6.6 ps more hold (raw slack 23.3 against 16.7 ps, on the
+  signing run's database), so part of the gap is the ideal input
+  transition, which the chip replaces with its own driver. The rest was
+  not traced.
 - The reset passage sweep runs on generic gates of 20 ps, not on the
   routed netlist. The core reset's own asynchronous assertion reaches the
   coefficient SRAM's input registers with the chip enable first on those
