@@ -263,8 +263,8 @@ Known weaknesses of 1.2:
   write can win its first free cycle against a slope read (DR28, low,
   older than 1.2).
 - The core_clk skew of the own script rose to 77.7 ps at SS (limit
-  80 ps), from 65.3 ps on the earlier 1.2 state; the latest sink is a
-  track port register and the earliest a lane operand register. Its
+  80 ps), from 65.3 ps on the earlier 1.2 state. The latest sink is a
+  track port register and the earliest a lane operand register, and the
   cause was not looked into.
 - The hold margin that the FF view leaves to the chip at the `mu_*`
   inputs is 5.3 ps (8.7 ps in 1.1), by the view check's flat session,
