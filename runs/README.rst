@@ -59,6 +59,7 @@ Rebuild kind, repair (7)    c4a1d73   GDS, flow RC         +34.39   0        +13
 1.2 signing, global route   d585b89   global route         +11.40   0        +10.01   0                      80,280       reset_passage.rst
 1.2 signing, repaired       d585b89   GDS, flow RC         +18.33   0        +12.53               0          80,804       reset_passage.rst
 1.2 signing, sign-off (12)  d585b89   GDS, sign-off        +18.33   0        +14.62   0           0 (4)      76,571       reset_passage.rst
+1.2 clean run, sign-off     4da0961   GDS, sign-off        +18.33   0        +14.62   0           0 (4)      76,571       reset_passage.rst
 ==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================
 
 Cells count the synthesized netlist at synthesis and the placed standard

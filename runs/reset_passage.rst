@@ -106,6 +106,10 @@ Cells as placed (sign-off)      76,314              76,571
 Wire length                     402,989 um          403,111 um
 ==============================  ==================  ==================
 
+A clean run of 4da0961, which holds this run's views and fingerprints,
+repeated every stage's layout digest and all nine views byte for byte,
+and its sign-off passed 30 checks, ``rebuilt`` included.
+
 The layout is new from global placement on, so the pins moved along
 their edges (225 of 414, up to 12.2 um) and one more spare cluster was
 needed. The rise of the skew and of the VSS drop was not looked into.

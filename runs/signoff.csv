@@ -6,7 +6,7 @@ matcher,bench_idle_start_ns,7379.37
 matcher,bench_isolated_end_ns,6181.87
 matcher,bench_isolated_start_ns,5882.49
 matcher,bench_muon_latency_cycles,34
-matcher,bench_pair_cycles,7.01
+matcher,bench_pair_cycles,7
 matcher,cell_area_um2,10166.3
 matcher,core_area_um2,30384.3
 matcher,die_area_um2,31909
@@ -15,7 +15,7 @@ matcher,exceptions,22
 matcher,hold_slack_ns,0.014615
 matcher,max_delays_ns,0.891
 matcher,period_ns,0.891
-matcher,power_mw,62.8844
+matcher,power_mw,62.9444
 matcher,setup_slack_ns,0.018327
 matcher,synth_cells,76219
 matcher,timed_endpoints,31034

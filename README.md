@@ -16,19 +16,18 @@ The picture shows the final layout by unit, with the regfiles T0 to T3,
 the SRAMs C0 to C3, the M9 power straps, the spare cell clusters and the
 pins on their edges. Its legend is in `runs/layout.rst`.
 
-Release 1.2 ended **SIGNOFF PASS** in its release run: `signoff run
---release` of commit 4da0961 on the database of its signing run
-(`make signoff` at 8 threads on a fresh clone of commit d585b89 with an
-empty build folder), with 31 checks passed, `rebuilt` and `record`
-included, and the list of open items empty. It is **not yet signed off**
-by the project's own bar, one `make signoff` from a clean checkout that
-passes, because the signing run compared its views with those of the
-earlier state, committed before it, and failed `rebuilt`. A clean run of
-the release tree is open. Until it passes, release 1.1 (commit e8c8b31)
-stays the signed-off build. Release 1.2 makes the reset passages of the
-command FIFO safe against a ring reset alone, adds spare cells to the
-base layers, and measures the throughput where the design sets the pace.
-The releases are described below.
+Release 1.2 is **signed off**. `make signoff THREADS=8` on a fresh clone
+of commit 4da0961 with an empty build folder (the clean run) rebuilt the
+block from RTL to GDS, repeated the layout digest of every stage of the
+signing run (commit d585b89), rebuilt all nine committed views byte for
+byte, and ended SIGNOFF PASS with 30 checks passed, `rebuilt` included,
+and every script of the project's own passed in the same run. The release
+run, `signoff run --release` of 4da0961 on the signing run's database,
+ended SIGNOFF PASS with 31 checks passed and the list of open items empty.
+Release 1.2 makes the reset passages of the command FIFO safe against a
+ring reset alone, adds spare cells to the base layers, and measures the
+throughput where the design sets the pace. The releases are described
+below.
 
 ## Targets
 
@@ -40,7 +39,7 @@ in that run. The bench, coverage, mutant and power figures come from the
 release run (`signoff run --release` of commit 4da0961 on that run's
 database) and from the power ratio script of `make power-ratio` at the
 same commit on that database, because the workload case changed after
-d585b89. Sign-off
+d585b89. The clean run of 4da0961 gave the same sign-off figures. Sign-off
 times setup at SS and hold at FF with its own extraction.
 
 | Target | Limit | Measured | Status |
@@ -79,17 +78,16 @@ checks are summarized below.
 | goals, faults, rebuilt, record | pass |
 | antenna, frozen, levels | N/A (no antenna rules in the kit, nothing frozen, no hardened sub-block) |
 
-The project's own checks of the signing run passed, except the stage
-fingerprints, which compared against the fingerprints of the earlier
-state and now hold this run's: the repair stage's routing check and its
-fault run, the hand-off view check and its fault run, the clock latency
-report, the floorplan and scan check, the spare cell check and its fault
-run, the skew at SS and FF in both modes, the SLVT share, the four-state
-reset simulation, the scan shift simulation and its fault runs, and the
-idle power ratio at TT, SS and FF and its fault run. The gate-level reset
-passage sweep was added after d585b89. It passed on that RTL in CI (on
-0976b0f) and in `make reset-passage` at 9934024, and the release run's
-fault entry saw it fail on the old passages.
+The project's own checks of the clean run passed in the same run: the
+stage fingerprints against the signing run and their fault run, the
+repair stage's routing check and its fault run, the hand-off view check
+and its fault run, the clock latency report, the floorplan and scan
+check, the spare cell check and its fault run, the skew at SS and FF in
+both modes, the SLVT share, the four-state reset simulation, the
+gate-level reset passage sweep, the scan shift simulation and its fault
+runs, and the idle power ratio at TT, SS and FF and its fault run. The
+release run's fault entry saw the reset passage sweep fail on the old
+passages.
 
 ## Closed and open
 
@@ -141,7 +139,7 @@ section below):
 
 | Version | Builds from | Sign-off | Rebuilt from a fresh clone |
 |---|---|---|---|
-| 1.2 | commit d585b89 (views, fingerprints and figures committed in 4da0961) | signing run: SIGNOFF FAIL on `rebuilt` alone, with `goals` open on the old workload's row; `--release` of 4da0961 on its database: SIGNOFF PASS (31 passed) | not yet: no clean run has finished |
+| 1.2 | commit 4da0961 (layout of d585b89, whose signing run wrote the committed views and fingerprints) | clean run SIGNOFF PASS (30 passed); `--release` of 4da0961 on the signing run's database: SIGNOFF PASS (31 passed) | yes, here: the clean run equalled the signing run's layout digests at every stage and all nine views byte for byte |
 | 1.1 | commit e8c8b31 | clean run SIGNOFF PASS (30 passed); `--release` on its database: SIGNOFF PASS (31 passed) | yes, here and on another machine of the same kind: both clean runs equalled the signing run's layout digests at every stage and all nine views byte for byte |
 | 1.0.1 | commit c4a1d73 | clean run SIGNOFF PASS (30 passed); `--release` of c4a1d73 on its database: SIGNOFF PASS (31 passed) | yes, here: the clean run equalled the signing run's fingerprints and views; a second clone gave the same figures at every stage and the same GDS, with other database checksums from the global route on |
 | 1.0 | commit 336bfc1 (views and figures of commit 0970daa) | clean run SIGNOFF PASS (30 passed); `--release` of 6377390: SIGNOFF PASS | no: a clean clone of 3206c21 on another machine ended SIGNOFF FAIL on `rebuilt` |
@@ -203,6 +201,7 @@ The runs of 1.2 that the release rests on are given below.
 | Signing run | d585b89 | `make signoff THREADS=8` on a fresh clone with an empty build folder, 3 hours and 41 minutes, while CI, the release run and other runs shared the machine | 21 steps, 19 passed. Sign-off passed 28 checks, failed `rebuilt` (the committed views were the earlier state's) and held `goals` open on that commit's testbench row for `bench_pair_cycles` (7.01 on the old workload). The stage fingerprints failed for the same reason as `rebuilt`. Setup +18.33 ps at SS, hold +14.62 ps at FF. Its views, fingerprints and sign-off figures are committed in 4da0961 |
 | Release run | 4da0961 | `signoff run --release` (`make release`) on the signing run's database, with the new workload case, the reset passage sweep's fault entry and the committed views | SIGNOFF PASS with 31 checks passed, among them `rebuilt` (the committed views equal the signing run's), `record` (figures within 2% of `runs/signoff.csv`), `goals` (`bench_pair_cycles` 7.00) and `faults` (4 of 4, the reset passage sweep on the old passages included), with the list of open items empty. Total power 62.94 mW at TT with the SRAMs |
 | Power ratio | 4da0961 | `tests/power/run.sh` (the script of `make power-ratio`) on the signing run's database with the new workload case | Idle over full load 11.09% at TT (4.016 of 36.22 mW), 12.40% at SS (3.614 of 29.16 mW), 11.04% at FF (5.329 of 48.28 mW), spare leakage 0.0012 mW at SS. The signing run's own power ratio, on the old workload, gave 11.06, 12.37 and 11.01% |
+| Clean run | 4da0961 | `make signoff THREADS=8` on a fresh clone with an empty build folder, 3 hours and 44 minutes | 22 of 22 steps passed, the layout picture equal to `runs/layout.png` byte for byte. SIGNOFF PASS with 30 checks passed, `rebuilt` included, every stage layout digest equal to `runs/fingerprints.csv`, all nine views equal to `views/SHA256SUMS`, and the signing run's figures to the last digit (setup +18.327 ps, hold +14.615 ps, 403,111 um of wire). Its sign-off figures, with the new workload, are `runs/signoff.csv` |
 | CI | 0976b0f | `.ci/run` at 6 threads with an empty HOME on a fresh clone, while the signing run used 8 threads | 12 of 12 steps passed in about 22 minutes, above the aim of 20 |
 
 The figures of 1.2 against 1.1 are given below.
@@ -244,11 +243,8 @@ section 2. It has not been run on release 1.2's layout.
 
 Known weaknesses of 1.2:
 
-- No clean run of the release tree was made, that is, a second
-  `make signoff` from a fresh clone that rebuilds the committed views and
-  repeats the stage fingerprints. The release run checked the committed
-  views against the signing run's own build. Clean runs of 1.1 and of the
-  earlier 1.2 state repeated their signing runs exactly at 8 threads.
+- Reproduction was shown on this machine only. The clean run repeated
+  the signing run here at 8 threads.
 - A core reset whose passage input reaches the ring side one ring_clk
   edge after the core's cleared read pointer makes the FIFO look full for
   a cycle, and a frame that ends then sets `ring_drop` until a ring reset
