@@ -227,7 +227,9 @@ module pair_sequencer
         end
       end
 
-      if (coef_go) begin
+      // A command that a ring reset removed from the FIFO leaves no yield
+      // behind: the flag clears in every cycle without a command.
+      if (coef_go || !command_valid) begin
         yielded <= 1'b0;
       end else if (coef_allowed && slope_go) begin
         yielded <= 1'b1;

@@ -81,26 +81,35 @@ module result_select
   // Result port register
   // ==========================================================================
 
-  logic second_beat;
+  // The port register's outputs are gated by the synchronized core reset, so
+  // that the port is low from the first edge at which the reset is asserted,
+  // while the register itself is cleared at the edge after it with the rest of
+  // the domain. Both are decided by the one reset register.
+  logic        second_beat;
+  logic        res_valid_q;
+  logic [63:0] res_data_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       second_beat <= 1'b0;
-      res_valid   <= 1'b0;
-      res_data    <= '0;
+      res_valid_q <= 1'b0;
+      res_data_q  <= '0;
     end else begin
       second_beat <= emit;
-      res_valid   <= emit || second_beat;
+      res_valid_q <= emit || second_beat;
       if (emit) begin
-        res_data <= {13'd0, ring_drop, track_overflow, muon_overflow,
-                     result_info.muon_index, matched, result_info.crossing,
-                     chosen_slot, chosen_value[0], chosen_chi2};
+        res_data_q <= {13'd0, ring_drop, track_overflow, muon_overflow,
+                       result_info.muon_index, matched, result_info.crossing,
+                       chosen_slot, chosen_value[0], chosen_chi2};
       end else if (second_beat) begin
-        res_data <= {10'd0, best_value[3], best_value[2], best_value[1]};
+        res_data_q <= {10'd0, best_value[3], best_value[2], best_value[1]};
       end else begin
-        res_data <= '0;
+        res_data_q <= '0;
       end
     end
   end
+
+  assign res_valid = res_valid_q && !rst;
+  assign res_data  = rst ? 64'd0 : res_data_q;
 
 endmodule

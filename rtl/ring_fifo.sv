@@ -65,14 +65,29 @@ module ring_fifo
   logic                    write;
   logic                    drop_flag;
 
+  logic [2:0]              read_gray_synced;
+
   sync_2ff #(
     .WIDTH (3)
   ) u_read_pointer_sync (
     .clk      (ring_clk),
     .rst      (write_rst),
     .data_in  (read_gray),
-    .data_out (read_gray_ring)
+    .data_out (read_gray_synced)
   );
+
+  // A third register, reset with the write side. The core reset and the read
+  // pointer that it clears cross on separate paths, and the reset can reach
+  // the ring side one ring_clk edge after the cleared pointer. The extra edge
+  // makes the cleared pointer arrive no earlier than write_rst, so a core
+  // reset cannot make the FIFO look full.
+  always_ff @(posedge ring_clk) begin
+    if (write_rst) begin
+      read_gray_ring <= 3'd0;
+    end else begin
+      read_gray_ring <= read_gray_synced;
+    end
+  end
 
   assign full              = (write_gray == {~read_gray_ring[2:1], read_gray_ring[0]});
   assign write             = push && !full && !write_rst;

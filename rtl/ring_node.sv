@@ -40,23 +40,35 @@ module ring_node
     end
   end
 
+  // The stage register's outputs are gated by the synchronized ring reset, so
+  // that the ring outputs are low from the first edge at which the reset is
+  // asserted, while the register itself is cleared at the edge after it with
+  // the rest of the domain. Both are decided by the one reset register.
+  logic        out_valid_q;
+  logic        out_start_q;
+  logic [15:0] out_data_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ring_out_valid <= 1'b0;
-      ring_out_start <= 1'b0;
-      ring_out_data  <= 16'd0;
+      out_valid_q <= 1'b0;
+      out_start_q <= 1'b0;
+      out_data_q  <= 16'd0;
     end else begin
-      ring_out_valid <= forward;
-      ring_out_start <= forward && ring_in_start;
+      out_valid_q <= forward;
+      out_start_q <= forward && ring_in_start;
       if (!forward) begin
-        ring_out_data <= 16'd0;
+        out_data_q <= 16'd0;
       end else if (ring_in_start) begin
-        ring_out_data <= {ring_in_data[15:4], ring_in_data[3:0] - 4'd1};
+        out_data_q <= {ring_in_data[15:4], ring_in_data[3:0] - 4'd1};
       end else begin
-        ring_out_data <= ring_in_data;
+        out_data_q <= ring_in_data;
       end
     end
   end
+
+  assign ring_out_valid = out_valid_q && !rst;
+  assign ring_out_start = out_start_q && !rst;
+  assign ring_out_data  = rst ? 16'd0 : out_data_q;
 
   // ==========================================================================
   // Frame decode

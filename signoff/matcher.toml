@@ -142,14 +142,14 @@ reason = "bits 63 to 54 of the result beats are zero in both beats of every reco
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.meta", "u_core_reset_sync.reset_out"]
-reason = "asynchronous core reset input into its two-flop reset synchronizer"
+to = ["u_core_reset_sync.meta"]
+reason = "asynchronous core reset input into the first stage of its two-flop reset synchronizer, whose output register asserts and releases on core_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset_sync.meta", "u_ring_reset_sync.reset_out"]
-reason = "asynchronous ring reset input into its two-flop reset synchronizer"
+to = ["u_ring_reset_sync.meta"]
+reason = "asynchronous ring reset input into the first stage of its two-flop reset synchronizer, whose output register asserts and releases on ring_clk"
 
 [[crossing]]
 scheme = "synchroniser"

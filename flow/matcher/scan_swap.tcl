@@ -5,8 +5,9 @@
 # DFFHQNx1..3 become SDFHx1..3 of the same threshold voltage. SE joins
 # scan_en, and SI takes the D net until the chains are stitched, so that the
 # flop behaves the same in either mode. The flops of the two input reset
-# synchronizers have an asynchronous reset and no scan twin, and stay as they
-# are.
+# synchronizers stay as they are: the first stage has an asynchronous reset
+# and no scan twin, and the output register, a plain flop, stays with it out
+# of the chains.
 
 set block     [ord::get_db_block]
 set db        [ord::get_db]
@@ -21,8 +22,11 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive flavor]} {
     continue
   }
-  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_${flavor}]
   set name [$inst getName]
+  if {[string match "u_*_reset_sync*" $name]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_${flavor}]
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]

@@ -245,8 +245,9 @@ foreach bterm [$block getBTerms] {
 # Scan
 # ----------------------------------------------------------------------------
 
-# Every flop is a scan flop except the reset synchronizers, which have an
-# asynchronous reset and no scan twin. Spare flops stay off the chains.
+# Every flop is a scan flop except the two flops of each input reset
+# synchronizer: the first stage has an asynchronous reset and no scan twin,
+# and the output register stays with it. Spare flops stay off the chains.
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -256,7 +257,8 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* $master]} {
     dict set scan_flops [$inst getName] 0
   } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
-    if {![string match DFFASRHQN* $master] || ![string match *reset* [$inst getName]]} {
+    if {!([string match DFFASRHQN* $master] || [string match DFFHQN* $master])
+        || ![string match u_*_reset_sync* [$inst getName]]} {
       fail "flop [$inst getName] ($master) is not a scan flop"
     }
   }
