@@ -405,7 +405,7 @@ clean:
 # Verification
 # ----------------------------------------------------------------------------
 
-.PHONY: ci cases reset-xcheck reset-passage reset-passage-fault formal-sets signoff-function
+.PHONY: ci cases reset-xcheck reset-passage reset-passage-fault reset-groups reset-groups-fault reset-fifo reset-fifo-fault fifo-fill fifo-fill-fault formal-sets signoff-function
 
 cases:
 	python3 model/gen_cases.py
@@ -424,6 +424,48 @@ reset-passage-fault:
 	cd build/reset_passage_fault/tree && ! THREADS=$(SIM_THREADS) bash tests/reset_passage/run.sh ../out > ../run.log 2>&1
 	grep -qx "PASSAGE FAIL" build/reset_passage_fault/run.log
 	@echo "reset-passage-fault: the sweep rejects the asynchronous passages"
+
+reset-groups:
+	THREADS=$(SIM_THREADS) bash tests/reset_groups/run.sh build/reset_groups
+
+# The sweeps must fail with the reset synchronizers and port registers of
+# release 1.2
+reset-groups-fault:
+	rm -rf build/reset_groups_fault && mkdir -p build/reset_groups_fault/tree
+	cp -r design.json rtl tests build/reset_groups_fault/tree/
+	patch -s -d build/reset_groups_fault/tree -p1 < tests/faults/reset_groups_async.patch
+	cd build/reset_groups_fault/tree && ! THREADS=$(SIM_THREADS) bash tests/reset_groups/run.sh ../out > ../run.log 2>&1
+	grep -qx "RESET GROUPS FAIL" build/reset_groups_fault/run.log
+	@echo "reset-groups-fault: the sweeps reject the release 1.2 resets"
+
+reset-fifo:
+	THREADS=$(SIM_THREADS) bash tests/reset_fifo/run.sh build/reset_fifo
+
+# Each case must fail on the fault that it covers
+reset-fifo-fault:
+	for fault in two_stage:core_reset_drop third_stage:core_reset_drop yield:lost_command_yield; do \
+	  patch_name=$${fault%%:*}; case_name=$${fault#*:}; \
+	  rm -rf build/reset_fifo_fault_$$patch_name && mkdir -p build/reset_fifo_fault_$$patch_name/tree && \
+	  cp -r design.json rtl tests model build/reset_fifo_fault_$$patch_name/tree/ && \
+	  patch -s -d build/reset_fifo_fault_$$patch_name/tree -p1 < tests/faults/reset_fifo_$$patch_name.patch && \
+	  (cd build/reset_fifo_fault_$$patch_name/tree && ! THREADS=$(SIM_THREADS) bash tests/reset_fifo/run.sh ../out > ../run.log 2>&1) && \
+	  grep -qx "RESET FIFO FAIL" build/reset_fifo_fault_$$patch_name/run.log && \
+	  grep -q "^CASE $$case_name FAIL" build/reset_fifo_fault_$$patch_name/run.log || exit 1; \
+	done
+	@echo "reset-fifo-fault: each case rejects its fault"
+
+fifo-fill:
+	THREADS=$(SIM_THREADS) bash tests/fifo_fill/run.sh build/fifo_fill
+
+# The fill test must fail with bit 1 of the ring side's read pointer copy
+# held at 0
+fifo-fill-fault:
+	rm -rf build/fifo_fill_fault && mkdir -p build/fifo_fill_fault/tree
+	cp -r design.json rtl tests build/fifo_fill_fault/tree/
+	patch -s -d build/fifo_fill_fault/tree -p1 < tests/faults/fifo_fill_pointer_bit.patch
+	cd build/fifo_fill_fault/tree && ! THREADS=$(SIM_THREADS) bash tests/fifo_fill/run.sh ../out > ../run.log 2>&1
+	tail -n 1 build/fifo_fill_fault/run.log | grep -q "^FILL FAIL "
+	@echo "fifo-fill-fault: the fill test rejects the stuck pointer bit"
 
 # The operand set pointer invariant, proved, and refuted once the write is
 # no longer held back by pair_ready

@@ -496,12 +496,13 @@ that stage was forced to settle late. The findings are given below.
        asynchronous passage before this change held ``write_rst`` before
        the pointer could arrive.
      - medium
-     - Not made in 1.2, whose layout was already running. A third stage
-       on the ring side's read pointer synchronizer makes the pointer
-       show no earlier than ``write_rst``. Until then the integration
-       notes (section 10.2) state that such a frame can set the flag.
-     - A review run with an 850 ps delay on the passage input
-       (``ring_drop`` 1) and without it (0). No test in the repository
+     - Fixed in 1.3. A third register after the ring side's read
+       pointer synchronizer, cleared with the write side, makes the
+       cleared pointer show no earlier than ``write_rst``, and the core
+       reset now asserts on a core_clk edge, a cycle before the read
+       pointer clears.
+     - ``make reset-fifo``, case ``core_reset_drop``, which fails on the
+       RTL of 1.2
    * - DR28
      - A coefficient command at the FIFO head yields a free cycle to a
        slope read, so ``yielded`` is set. A ring reset reaches the core
@@ -514,11 +515,11 @@ that stage was forced to settle late. The findings are given below.
        13, give the slope read first. The fault is older than this
        change.
      - low
-     - Not made in 1.2. Clearing ``yielded`` in any cycle with
-       ``command_valid`` low would remove it, because a command that has
-       yielded stays valid until it goes.
-     - A review run of ``pair_sequencer`` alone. No test in the
-       repository
+     - Fixed in 1.3. ``yielded`` clears in every cycle with
+       ``command_valid`` low, because a command that has yielded stays
+       valid until it goes.
+     - ``make reset-fifo``, case ``lost_command_yield``, which fails with
+       the old clear
    * - DR29
      - ring_rst_n falls 10 ps before a core_clk edge c1, so the passage's
        first stage takes the reset at c2, the passage asserts at c3 and
@@ -529,6 +530,24 @@ that stage was forced to settle late. The findings are given below.
      - Section 4.3 now says the second or third edge, cleared one edge
        later, at most 3.6 ns after the fall.
      - Text
+   * - DR30
+     - Both reset synchronizers asserted without a clock into registers
+       that reset synchronously, so at the first edge after a reset fell
+       some registers of a group could take their reset value and others
+       their next value. On the generic-gate netlist, with delays that no
+       constraint forbade, a coefficient write then went to the row of
+       the free-running row address register, a forwarded ring word left
+       with ``ring_out_valid`` high and zero data, which the next sector
+       took as a data word, and a record beat left as ``res_valid`` high
+       with zero data. The fault is older than this change.
+     - high
+     - Fixed in 1.3. The output register of each ``reset_sync`` is a
+       plain flop, so the synchronized reset changes only at clock edges
+       and reaches every register on a timed path. The result and ring
+       ports are gated by it, so they stay low from the first edge of a
+       reset ("Cooper-MTM Sector Matcher: Specification", section 4.3).
+     - ``make reset-groups``, three gate-level sweeps that fail on the
+       RTL of 1.2
 
 The checks that found no fault are given below.
 
@@ -553,11 +572,11 @@ The checks that found no fault are given below.
        that bound now also keeps a ring reset from changing the
        configuration
      - Review runs at 0, 0.85 and 1.8 ns
-   * - The core reset, which still asserts without a clock, against a
-       coefficient write. No row but the addressed one changes, and the
-       chip enable register sees the reset two gates deep, three gates
-       ahead of the address and data registers. No constraint holds that
-       order on the layout
+   * - The core reset of 1.2, which asserted without a clock, against a
+       coefficient write on the netlist as synthesized. No row but the
+       addressed one changed, because the chip enable register saw the
+       reset three gates ahead of the address and data registers. No
+       constraint held that order (DR30)
      - Review run at 181 offsets on the generic-gate netlist
    * - Release order of the two resets, the minimum length, and the frames
        lost or applied around the end of a core reset (integration notes,

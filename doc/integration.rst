@@ -399,21 +399,21 @@ A core reset restores the configuration registers and the schedule table
 to their reset values, and the coefficient SRAMs keep their contents.
 After each core reset, any of the 16 frames of configuration and schedule
 that was changed from its reset value must be sent again before muons are
-sent. Commands waiting in the FIFO when core_rst_n falls, and frames
-whose last word reaches the sector while core_rst_n is low or at the first
-ring_clk edge after it rises, are lost without a flag and must be sent
-again. A frame whose last word arrives at the second edge can be lost or
-applied, and one that ends later is applied, even if it began during the
-reset. A frame whose last word arrives in the first two ring_clk edges
-after core_rst_n falls can set ``ring_drop``, when the core's cleared read
-pointer reaches the ring side one ring_clk edge ahead of the reset
-("Cooper-MTM Sector Matcher: Design Review", DR27). Muons can follow two
-ring_clk cycles after the last word of the reload reaches the sector.
+sent. Commands still waiting in the FIFO at the first core_clk edge after
+core_rst_n falls, and frames whose last word reaches the sector while
+core_rst_n is low or at the first ring_clk edge after it rises, are lost
+without a flag and must be sent again. A frame whose last word arrives at
+the second edge can be lost or applied, and one that ends later is
+applied, even if it began during the reset. Muons can follow two ring_clk
+cycles after the last word of the reload reaches the sector.
 
 A ring reset of one sector clears its FIFO and ``ring_drop`` flag and
-leaves its core running. While it is held, the sector forwards nothing,
-so frames for it and for every later position in the chain are lost, and
-must be sent again after the next start flag.
+leaves its core running. From the first ring_clk edge after ring_rst_n
+falls until the reset ends, the sector forwards nothing, so frames for it
+and for every later position in the chain are lost, and must be sent again
+after the next start flag. A frame that the sector was forwarding when
+the reset fell reaches the later sectors cut short, and none of them takes
+it.
 
 10.3 Ring Chain
 ---------------

@@ -347,7 +347,8 @@ through either reset.
 ================
 
 Every muon that is accepted at the muon port gets exactly one record of two
-beats on consecutive cycles, unless a core reset clears it first.
+beats on consecutive cycles, unless a core reset clears it first or cuts
+it after its first beat.
 ``res_valid`` is high for both beats, and
 ``res_data`` is zero in every cycle in which ``res_valid`` is low. Records
 leave in the order in which their muons were captured.
@@ -443,7 +444,8 @@ payload.
 Every word that arrives with ``ring_in_valid`` high is driven on
 ``ring_out_*`` one ring_clk cycle later, unchanged except that the hop
 field of a header is decremented modulo 16. The outputs are low in cycles
-with no word to forward and while the ring reset is asserted.
+with no word to forward and from the first ring_clk edge after ring_rst_n
+falls until the ring reset ends (section 12).
 
 A frame whose header arrives with hop 0 is taken when its four data words
 follow on the next four cycles. A frame that is cut short, by an idle cycle
@@ -515,9 +517,14 @@ row read. Writes to other addresses are ignored.
 ==========
 
 Both reset inputs are asynchronous, active low, and pass a two-flop reset
-synchronizer in their own domain. Each synchronized reset is also passed
-into the other domain through a two-flop synchronizer on that domain's
-clock, where it holds that side of the command FIFO.
+synchronizer in their own domain. Its first stage is set as soon as the
+input falls, and its output register takes the first stage at every clock
+edge, so the synchronized reset asserts at the first edge after the input
+falls and releases at the second edge after it rises. Where the input
+falls within the output register's setup and hold window, the reset
+asserts at that edge or at the next one. Each synchronized reset is also
+passed into the other domain through a two-flop synchronizer on that
+domain's clock, where it holds that side of the command FIFO.
 
 =======================  ==================================================
 Reset                    Clears
@@ -536,30 +543,61 @@ SRAM contents survive both resets. A core reset restores the configuration
 registers and the schedule table, so a user who has changed either must
 write them again before sending muons.
 
+The edges of a reset are given below for the core domain. The ring domain
+follows the same steps on ring_clk edges.
+
+==========================================  ===================================
+Edge                                        Effect
+==========================================  ===================================
+First core_clk edge after core_rst_n falls  Synchronized reset asserts.
+                                            ``res_valid`` and ``res_data`` are
+                                            low from this edge. Words at the
+                                            muon and track ports are still
+                                            captured at it, and lost at the
+                                            next edge.
+Second edge                                 Every register of the domain
+                                            outside the clock gates takes its
+                                            reset, and every gate opens.
+Third edge                                  The gated registers take their
+                                            reset.
+First and second edge after core_rst_n      Synchronized reset still
+rises                                       asserted, port words ignored
+Third edge after core_rst_n rises           First port word captured
+==========================================  ===================================
+
+Each group of registers that an SRAM, the next sector or the trigger reads
+together is cleared at one edge, so it leaves the last edge before the
+reset whole and is otherwise at its reset value. A coefficient write that
+the core started before the reset asserts is completed with its own row
+and words, and none other changes. A record can be cut after its first
+beat (section 9). A frame that ``ring_out_*`` was forwarding when
+``ring_rst_n`` fell reaches the next sector cut short, and that sector
+takes nothing from it (section 10.2).
+
 A ring reset reaches the core side of the FIFO at the second or third
-core_clk edge after ring_rst_n falls. A command that the core has taken by
-then is completed with its own words, and the commands still waiting are
-lost. A core reset reaches the ring side at the second or third ring_clk
-edge after core_rst_n falls. A frame that ends before then is lost with
-the FIFO, and it can set ``ring_drop`` if the core's cleared read pointer
-reaches the ring side one ring_clk edge ahead of the reset.
+core_clk edge after the ring domain's synchronized reset asserts. A
+command that the core has taken by then is completed with its own words,
+and the commands still waiting are lost. A core reset reaches the ring
+side at the second or third ring_clk edge after the core domain's
+synchronized reset asserts. A frame that ends before then is lost with
+the FIFO and sets no flag, because the ring side's copy of the read
+pointer passes a third register that the same passage clears.
 
 The minimum assertion of either reset is four ring_clk cycles (99.8 ns),
 which covers both synchronizers and the passage into the other domain.
-Both clocks must run while either reset is asserted, because each passage
-asserts on an edge of the clock that it enters. ring_clk can stop while
-neither reset is asserted. The core keeps running, and a frame enters the
-command FIFO at the first ring_clk edge after its last word.
+Both clocks must run while either reset is asserted, because every
+synchronized reset and every passage asserts on an edge of its clock.
+ring_clk can stop while neither reset is asserted. The core keeps
+running, and a frame enters the command FIFO at the first ring_clk edge
+after its last word.
 
-No port accepts a transfer while the logic behind it is in reset. Words at
-the track and muon ports are ignored while the synchronized core reset is
-asserted, which includes the first two core_clk edges after core_rst_n
-rises. The third edge captures. Ring words are ignored likewise for two
-ring_clk edges after ring_rst_n rises, and the third edge takes a word.
-
-While the synchronized core reset is asserted every clock gate is open, so
-synchronous resets reach every flop. ``res_valid`` is low and ``res_data``
-zero during a core reset.
+No port accepts a transfer while the logic behind it is in reset.
+``res_valid`` is low and ``res_data`` zero from the first core_clk edge
+after core_rst_n falls until the core reset ends, and ``ring_out_*`` are
+low likewise from the first ring_clk edge after ring_rst_n falls. Ring
+words are ignored for two ring_clk edges after ring_rst_n rises, and the
+third edge takes a word. While the synchronized core reset is asserted
+every clock gate is open, so synchronous resets reach every flop.
 
 13. Requests that meet
 ======================

@@ -308,6 +308,7 @@ Signal                     Direction     Scheme
 =========================  ============  ======================================
 FIFO write pointer         ring to core  Gray code, two-flop synchronizer
 FIFO read pointer          core to ring  Gray code, two-flop synchronizer
+                                         and a third register
 FIFO storage               ring to core  Read only when the synchronized
                                          pointers show the entry full
 ring_drop                  ring to core  Level, two-flop synchronizer
@@ -324,20 +325,39 @@ maximum delay of each bounded path is one core_clk period (891 ps).
 ----------
 
 Each reset input is asynchronous, active low, and passes a two-flop
-``reset_sync`` of its own domain, which asserts as soon as its input falls
-and releases after two edges. The synchronized reset also enters the
-other domain through a ``sync_2ff`` of that domain, which asserts and
-releases on that domain's clock, and there holds that side of the command
-FIFO. A passage that asserted between edges would reach the read
-pointer's reset a gate deep and the command decode many gates deeper. A
-schedule write, which reads its command words a cycle after it is taken,
-could then write a wrong row with the words of another FIFO entry, and
-the configuration and coefficient write strobes would depend on the
-routed delays. All other
-flops reset synchronously,
-because no ASAP7 scan flop has an asynchronous reset. The reset
-synchronizer flops are the only asynchronous-reset flops and are not
-scanned.
+``reset_sync`` of its own domain. The first stage is set as soon as the
+input falls, and the output register, a plain flop, takes the first stage
+at every edge. The synchronized reset therefore asserts at the first edge
+after the input falls and releases at the second edge after it rises, and
+every register of the domain sees it change at the same edge, on a path
+that is timed like any other. A reset that reached the registers of a group
+between edges, as an asynchronous output would, could clear some of them
+and let others take their next value, and an SRAM write, a forwarded ring
+word or a record beat could then leave the block mixed. The result and
+ring output ports are gated by the synchronized reset of their domain, so
+they are low from the edge at which it asserts, while their registers
+clear at the next edge with the rest of the domain. An input that falls
+within the output register's setup and hold window leaves a single flop
+to resolve within the cycle, the usual risk of a synchronizer stage.
+
+The synchronized reset also enters the other domain through a ``sync_2ff``
+of that domain, which asserts and releases on that domain's clock, and
+there holds that side of the command FIFO. A passage that asserted
+between edges would reach the read pointer's reset a gate deep and the
+command decode many gates deeper, so a schedule write could take the words
+of another FIFO entry. On the ring side the core's read pointer passes a
+third register, cleared with the write side, because the passage and the
+pointer cross on separate paths and the passage can arrive an edge later
+than the cleared pointer. Without that register the write side could
+compare its own pointer with a cleared read pointer before the passage
+holds it, take the FIFO for full and set ``ring_drop``. A ring reset needs
+no such register on the core side, because the ring domain clears its
+write pointer a full ring_clk cycle after its synchronized reset asserts.
+
+All other flops reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The first stages of the two reset synchronizers are
+the only asynchronous-reset flops, and neither flop of a reset
+synchronizer is scanned.
 
 The reset that acts on each part of the block is given below. Data
 registers that are read only under a valid bit carry no reset.
@@ -356,20 +376,20 @@ Clock gate enable flops               core                Forced open while asse
 ring_node                             ring                Outputs low, waiting for a start
 ring_drop (ring side)                 ring                Clear
 FIFO write side                       ring, or core via   Pointer zero, read pointer
-                                      its passage         synchronizer holding zero
+                                      its passage         synchronizer and third
+                                                          register holding zero
 FIFO read side                        core, or ring via   Pointer zero, write pointer
                                       its passage         synchronizer holding zero
 Coefficient and track SRAMs           none                Kept
 ====================================  ==================  ==================================
 
-The reset synchronizers assert without a clock, so a reset takes hold in
-its own domain as soon as its input falls. The passage into the other
-domain asserts at the second or third edge of that domain's clock after
-the fall, and the FIFO side there is cleared one edge later. The minimum length is chosen so that
-clearing is complete in both domains while the input is still low, and the
-order in which the two sides leave reset does not matter. The ring domain
-is the slower one, and the steps of a core reset that enters it are given
-below.
+A reset takes hold in its own domain at the first edge after its input
+falls. The passage into the other domain asserts at the second or third
+edge of that domain's clock after that, and the FIFO side there is cleared
+one edge later. The minimum length is chosen so that clearing is complete
+in both domains while the input is still low, and the order in which the
+two sides leave reset does not matter. The ring domain is the slower one,
+and the steps of a core reset that enters it are given below.
 
 ==================================================  ================
 Step                                                ring_clk cycles
@@ -383,10 +403,11 @@ Total                                               4
 
 The minimum assertion of either reset input is therefore four ring_clk
 cycles (99.8 ns), and both clocks must run during it, because each passage
-asserts on an edge of the clock that it enters. The core domain needs two
-core_clk edges to open the gates and clear the gated flops, and at most
-four for a ring reset to pass the passage and clear the read side, which
-is 3.6 ns and well inside that length. After release the ports take their first word at the third edge
+asserts on an edge of the clock that it enters. The core domain needs
+three core_clk edges to assert its reset, open the gates and clear the
+gated flops, and at most four after the ring domain's reset asserts for a
+ring reset to pass the passage and clear the read side, which is 3.6 ns
+and well inside that length. After release the ports take their first word at the third edge
 of their clock ("Cooper-MTM Sector Matcher: Interface", section 12).
 
 5. Clock gating
@@ -804,6 +825,15 @@ Reset                             No unknown control      ``make reset-xcheck``
                                   output after reset
 Reset passages                    No write changed by a   ``make reset-passage``
                                   ring reset alone
+Reset groups                      No SRAM row, ring word  ``make reset-groups``
+                                  or record beat mixed
+                                  at a reset's first edge
+Core reset and FIFO, lost         No ring_drop from a     ``make reset-fifo``
+command yield                     core reset, slope read
+                                  first after a lost
+                                  command
+FIFO fill and drain               No early drop, no       ``make fifo-fill``
+                                  overwrite
 DRC and LVS                       No class of error       Sign-off
                                   beyond a stock block's
 ================================  ======================  =====================================

@@ -188,6 +188,26 @@ command = "bash tests/reset_passage/run.sh build/reset_passage"
 says = "PASSAGE FAIL"
 
 [[fault]]
+patch = "tests/faults/reset_fifo_third_stage.patch"
+command = "THREADS=4 bash tests/reset_fifo/run.sh build/reset_fifo"
+says = "CASE core_reset_drop FAIL"
+
+[[fault]]
+patch = "tests/faults/reset_fifo_yield.patch"
+command = "THREADS=4 bash tests/reset_fifo/run.sh build/reset_fifo"
+says = "CASE lost_command_yield FAIL"
+
+[[fault]]
+patch = "tests/faults/fifo_fill_pointer_bit.patch"
+command = "THREADS=4 bash tests/fifo_fill/run.sh build/fifo_fill"
+says = "FILL FAIL"
+
+[[fault]]
+patch = "tests/faults/reset_groups_async.patch"
+command = "THREADS=4 bash tests/reset_groups/run.sh build/reset_groups"
+says = "RESET GROUPS FAIL"
+
+[[fault]]
 name = "rotated_sram"
 build = "SOURCE_DB=build/matcher/placed.odb FAULT_DB=build/matcher/placed.odb openroad -no_init -exit tests/flow/rotate_macro.tcl"
 command = "make check-floorplan"

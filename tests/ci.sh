@@ -32,6 +32,10 @@ step "cases"            cases_current
 step "signoff function" signoff_function
 step "reset xcheck"     make --no-print-directory reset-xcheck
 step "reset passage"    make --no-print-directory reset-passage SIM_THREADS="$threads"
+step "reset groups"     make --no-print-directory reset-groups SIM_THREADS="$threads"
+step "reset fifo"       make --no-print-directory reset-fifo SIM_THREADS="$threads"
+step "fifo fill"        make --no-print-directory fifo-fill SIM_THREADS="$threads"
+step "fifo fill fault"  make --no-print-directory fifo-fill-fault SIM_THREADS="$threads"
 step "operand sets"     make --no-print-directory formal-sets
 step "flow to global placement" make --no-print-directory ci-flow THREADS="$threads"
 step "signoff early"    make --no-print-directory early EARLY_DB=build/matcher/global_placed.odb

@@ -26,6 +26,12 @@ step "clock skew"         make --no-print-directory check-skew
 step "SLVT share"         make --no-print-directory check-slvt
 step "reset xcheck"       make --no-print-directory reset-xcheck
 step "reset passage"      make --no-print-directory reset-passage
+step "reset groups"       make --no-print-directory reset-groups SIM_THREADS=4
+step "reset groups fault" make --no-print-directory reset-groups-fault SIM_THREADS=4
+step "reset fifo"         make --no-print-directory reset-fifo SIM_THREADS=4
+step "reset fifo faults"  make --no-print-directory reset-fifo-fault SIM_THREADS=4
+step "fifo fill"          make --no-print-directory fifo-fill
+step "fifo fill fault"    make --no-print-directory fifo-fill-fault
 step "scan shift"         make --no-print-directory scan-sim
 step "scan shift faults"  make --no-print-directory scan-sim-fault
 step "power ratio"        make --no-print-directory power-ratio
