@@ -8,8 +8,10 @@ threads=${THREADS:-8}
 source tests/steps.sh
 
 # SIGNOFF_FLOW=eco or eco-again resumes from the routed database of an
-# earlier run.
-step "flow to GDS"        make --no-print-directory ${SIGNOFF_FLOW:-signoff-flow} THREADS="$threads"
+# earlier run, and SIGNOFF_FLOW=none runs the checks on the build as it is.
+if [ "${SIGNOFF_FLOW:-signoff-flow}" != none ]; then
+  step "flow to GDS"        make --no-print-directory ${SIGNOFF_FLOW:-signoff-flow} THREADS="$threads"
+fi
 step "stage fingerprints" make --no-print-directory check-fingerprints
 step "fingerprints fault" make --no-print-directory check-fingerprints-fault
 step "repair routing"     make --no-print-directory check-eco-route

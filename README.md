@@ -451,15 +451,19 @@ The test command, which CI runs through `.ci/run`, is
 It checks that the generated cases equal the generator's output, runs
 the function checks of `signoff` (lock, design, bench, coverage,
 mutants), the four-state reset simulation, the gate-level reset passage
-sweep, the proof of the operand set invariant (`make formal-sets`), the
+and reset group sweeps, the RTL cases of a core reset against the command
+FIFO and of a lost command's yield, the FIFO fill test and its fault run,
+the proof of the operand set invariant (`make formal-sets`), the
 flow through global placement, `signoff run --early` on the placed
 database, the fault runs of the floorplan and spare cell checks and the
 message id check with its fault run, and ends with a count of passed and
-failed steps. On a clean clone of commit 0976b0f with an empty HOME it
-passed 12 of 12 steps in about 22 minutes on 6 threads, while the
-signing run of release 1.2 used 8 threads on the same machine, which is
-above the aim of 20 minutes. Later commits change only documents, views
-and recorded figures.
+failed steps. On a clean clone of commit 540f273 with an empty HOME it
+passed 16 of 16 steps in 30 minutes on 6 threads, while the layout run of
+release 1.3 used 8 threads on the same machine. That is above the aim of
+20 minutes. The reset group sweeps and the reset FIFO cases, added in that
+commit, take about 8 of those minutes. Later commits change only the
+sign-off script's option to skip the flow, documents, views and recorded
+figures.
 
 `make signoff` rebuilds the block to GDS with the repair stage, compares
 the stage fingerprints with `runs/fingerprints.csv` and runs that
@@ -468,10 +472,13 @@ and runs that check's fault run, writes the hand-off views, runs the view
 check and its fault run, the clock latency report, `signoff run
 signoff/matcher.toml --record` and the project's own checks (floorplan
 and scan, spare cells and its fault run, skew at SS and FF in both modes,
-SLVT share, four-state reset, reset passage sweep, scan shift and its
-fault runs, idle power ratio at TT, SS and FF and its fault run), and
-draws `runs/layout.png`. `make signoff SIGNOFF_FLOW=eco`
-resumes it from the routed database of an earlier run. The signing run
+SLVT share, four-state reset, reset passage sweep, reset group sweeps
+and their fault run, the reset FIFO cases and their fault runs, the FIFO
+fill test and its fault run, scan shift and its fault runs, idle power
+ratio at TT, SS and FF and its fault run), and draws `runs/layout.png`.
+`make signoff SIGNOFF_FLOW=eco` resumes it from the routed database of an
+earlier run, and `SIGNOFF_FLOW=none` runs its checks on the build as it
+is. The signing run
 of release 1.2 took 3 hours and 41 minutes, with other runs on the machine on 8 threads.
 
 Other targets: `make place` (synthesis to detailed placement, then the
@@ -485,7 +492,9 @@ sign-off extraction and the repair on the routed database, `make eco`),
 `make power-breakdown` (power by unit, component, threshold class and
 cell function), `make cases` (regenerates
 `tests/cases` from the model), `make reset-xcheck`, `make reset-passage`,
-`make reset-passage-fault`, `make release`, `make early`,
+`make reset-passage-fault`, `make reset-groups`, `make reset-groups-fault`,
+`make reset-fifo`, `make reset-fifo-fault`, `make fifo-fill`,
+`make fifo-fill-fault`, `make release`, `make early`,
 `make check-floorplan`, `make picture`, `make fingerprints` (writes
 `runs/fingerprints.csv` from a build, with a layout digest of each stage
 database), `make check-fingerprints`,
