@@ -7,16 +7,16 @@ matcher,bench_isolated_end_ns,6181.87
 matcher,bench_isolated_start_ns,5882.49
 matcher,bench_muon_latency_cycles,34
 matcher,bench_pair_cycles,7
-matcher,cell_area_um2,10166.3
+matcher,cell_area_um2,10156.6
 matcher,core_area_um2,30384.3
 matcher,die_area_um2,31909
-matcher,excepted_endpoints,1536
+matcher,excepted_endpoints,1528
 matcher,exceptions,22
-matcher,hold_slack_ns,0.014615
+matcher,hold_slack_ns,0.014962
 matcher,max_delays_ns,0.891
 matcher,period_ns,0.891
-matcher,power_mw,62.9444
-matcher,setup_slack_ns,0.018327
-matcher,synth_cells,76219
-matcher,timed_endpoints,31034
-matcher,wire_length_um,403111
+matcher,power_mw,62.9449
+matcher,setup_slack_ns,0.01641
+matcher,synth_cells,76397
+matcher,timed_endpoints,31042
+matcher,wire_length_um,401651
