@@ -496,7 +496,7 @@ that stage was forced to settle late. The findings are given below.
        asynchronous passage before this change held ``write_rst`` before
        the pointer could arrive.
      - medium
-     - Fixed in 1.3. A third register after the ring side's read
+     - Fixed in 1.2.1. A third register after the ring side's read
        pointer synchronizer, cleared with the write side, makes the
        cleared pointer show no earlier than ``write_rst``, and the core
        reset now asserts on a core_clk edge, a cycle before the read
@@ -515,7 +515,7 @@ that stage was forced to settle late. The findings are given below.
        13, give the slope read first. The fault is older than this
        change.
      - low
-     - Fixed in 1.3. ``yielded`` clears in every cycle with
+     - Fixed in 1.2.1. ``yielded`` clears in every cycle with
        ``command_valid`` low, because a command that has yielded stays
        valid until it goes.
      - ``make reset-fifo``, case ``lost_command_yield``, which fails with
@@ -541,7 +541,7 @@ that stage was forced to settle late. The findings are given below.
        took as a data word, and a record beat left as ``res_valid`` high
        with zero data. The fault is older than this change.
      - high
-     - Fixed in 1.3. The output register of each ``reset_sync`` is a
+     - Fixed in 1.2.1. The output register of each ``reset_sync`` is a
        plain flop, so the synchronized reset changes only at clock edges
        and reaches every register on a timed path. The result and ring
        ports are gated by it, so they stay low from the first edge of a

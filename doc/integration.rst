@@ -15,33 +15,29 @@ copies. The outline is 177.984 um by 179.28 um, as given in the LEF.
 Ports and record formats are specified in "Cooper-MTM Sector Matcher:
 Interface".
 
-The figures in this document come from the signing run of release 1.2:
-``make signoff`` on a fresh clone of commit d585b89 with an empty build
-folder (on 2026-12-26), which rebuilt the block, wrote the views, ran the
-sign-off and the project's own scripts. The sign-off failed only
-``rebuilt``, because the views committed before the run were those of an
-earlier state, and held ``goals`` open on the testbench's cycles per pair
-(7.01 against at most 7) on the workload of that commit, which has since
-been changed. The views of this run were committed after it. Of the 21
-steps of the run, the stage fingerprints failed as well, since the
-committed fingerprints were also those of the earlier state, and the
-other 19 passed.
+The figures in this document come from the layout run of release 1.2.1:
+``make signoff-flow`` on a fresh clone of commit 5501c33 with an empty
+build folder (on 2026-12-27), which rebuilt the block to GDS, followed on
+the same build by the checks of ``make signoff`` at commit 8e347e8
+(``SIGNOFF_FLOW=none``), which wrote the views and ran the sign-off and the
+project's own scripts. The sign-off failed ``rebuilt``, because the views
+committed before the run were those of release 1.2, and ``faults`` on the
+four-state reset check's fault patch, which no longer applied to the
+changed result port. The views of this run and the corrected patch were
+committed after it. The session of that run ended before the power run
+(``tests/power/run.sh``, the script of ``make power-ratio``), so the
+power figures of section 4.1 and the reference arrivals of section 7.1
+are still those of release 1.2 (signing run of commit d585b89, power run
+at commit 4da0961) and are marked so. The scripts that give each figure
+are named with it.
 
-Two later runs on the same build used the tree of commit 4da0961, which
-holds the views of this run and the changed workload. They are the
-release run (``signoff run --release``, SIGNOFF PASS with 31 checks
-passed) and the power run (``tests/power/run.sh``, the script of
-``make power-ratio``), and a figure taken from one of them names it. The
-scripts that give each figure are named with it.
-
-Release 1.2 differs from release 1.1 in the spare cells on the base layers
-(1,025 cells in 41 clusters), the regfile clock buffers, which hang on a
-BUFx24 of their own, the repair stage, which reads sign-off's extraction
-before the constraints and repairs hold a second time, and the reset
-passages of the command FIFO, which are now two-flop synchronizers on the
-clock that each enters. The last is a change of the RTL, so the layout is
-new, and its timing, clock and power figures differ from those of release
-1.1 for these reasons.
+Release 1.2.1 differs from release 1.2 in its resets. Each reset
+synchronizer's output register is a plain flop, so each domain's reset
+asserts at a clock edge, the result and ring outputs are gated by it, the
+ring side of the command FIFO takes the read pointer through a third
+register, and a stale yield of the free-cycle arbitration is cleared.
+These are changes of the RTL, so the layout is new, and its timing, clock
+and power figures differ from those of release 1.2 for these reasons.
 
 2. Hand-off Views
 =================
@@ -81,10 +77,10 @@ and are estimates.
 =================
 
 Each port group leaves on one edge, as given below. Pin layers and
-positions are given in the LEF. Release 1.2 moved 225 of the 412 signal
-pins along their edges, by at most 12.2 um and by 0.58 um at the median,
-on the same edges and layers and within the same outline, so the chip
-must take the LEF of release 1.2.
+positions are given in the LEF. Release 1.2.1 moved 235 of the 412
+signal pins along their edges, by at most 11.9 um and by 1.15 um at the
+median of those that moved, on the same edges and layers and within the
+same outline, so the chip must take the LEF of release 1.2.1.
 
 ======  =====  ====================================================
 Edge    Pins   Ports
@@ -119,8 +115,8 @@ func mode, whose constraints hold it at 0.
 The standard-cell power at full load (four pairs per crossing) and idle
 (tracks streaming, no muons) is given below for TT (0.7 V, 25 C), SS
 (0.63 V, 100 C) and FF (0.77 V, 0 C). The figures come from the power
-run of section 1 and not from the signing run, because the workload of
-commit d585b89 has since been changed. That run simulates the
+run of release 1.2 at commit 4da0961 on the layout of commit d585b89,
+and have not been measured on the layout of release 1.2.1. That run simulates the
 testbench's workload on the final netlist and reads both windows at each
 corner with parasitics extracted from the routed database. The SRAMs are
 left out, and the total includes the two clock nets that the clock ports
@@ -158,8 +154,8 @@ All eight                8      53.28 mW              16 mW
 =======================  =====  ====================  ==================
 
 The sign-off count is 3.3 times the specification's. The total is the
-release run's sign-off figure (53.28 mW), and the split by macro is the
-per-instance power of the same sign-off run.
+sign-off figure of the release run of release 1.2 (53.28 mW), and the
+split by macro is the per-instance power of the same sign-off run.
 
 5. Power Pins and Grid
 ======================
@@ -188,8 +184,8 @@ the specification's 2 mW.
 =====  ========  =======  ======================================  ===========
 Rail   Drop      Share    Worst point                             Run
 =====  ========  =======  ======================================  ===========
-VDD    9.6 mV    1.38%    clock_sram_5 (24.9, 174.7 um)           signing run
-VSS    12.3 mV   1.76%    u_track_input/hold9938 (3.0, 105.8 um)  signing run
+VDD    10.2 mV   1.46%    clock_sram_4 (24.9, 174.2 um)           layout run
+VSS    9.6 mV    1.37%    clock_sram_8 (25.7, 174.4 um)           layout run
 =====  ========  =======  ======================================  ===========
 
 The specification's limit for the block is 3% per rail. The drop of the
@@ -205,22 +201,22 @@ budget must leave the block its 3% on each rail.
 The insertion delay from each clock pin to the clock pins of the
 registers, and of the SRAMs apart, is given below. It is the rising-edge
 arrival on sign-off's extraction in func mode, without derates, from
-``make check-latency`` in the signing run.
+``make check-latency`` in the layout run.
 
 ==========  ======  =========  =====  ========  ========  ========  ========
 Clock       Corner  Sinks      Count  Mean      Minimum   Maximum   Skew
 ==========  ======  =========  =====  ========  ========  ========  ========
-core_clk    SS      registers  6947   288.0 ps  244.1 ps  318.1 ps  74.0 ps
-core_clk    SS      SRAMs      12     295.0 ps  282.8 ps  307.1 ps  24.4 ps
-ring_clk    SS      registers  479    98.5 ps   94.6 ps   101.7 ps  7.1 ps
-core_clk    FF      registers  6947   182.1 ps  150.5 ps  216.0 ps  65.5 ps
-core_clk    FF      SRAMs      12     193.4 ps  178.9 ps  206.7 ps  27.8 ps
-ring_clk    FF      registers  479    64.2 ps   60.5 ps   67.3 ps   6.8 ps
+core_clk    SS      registers  6947   288.8 ps  245.0 ps  314.0 ps  68.9 ps
+core_clk    SS      SRAMs      12     297.4 ps  276.4 ps  313.1 ps  36.8 ps
+ring_clk    SS      registers  482    97.9 ps   94.4 ps   101.3 ps  6.8 ps
+core_clk    FF      registers  6947   183.0 ps  150.9 ps  212.9 ps  62.0 ps
+core_clk    FF      SRAMs      12     196.4 ps  176.2 ps  212.5 ps  36.3 ps
+ring_clk    FF      registers  482    63.6 ps   59.9 ps   66.9 ps   7.1 ps
 ==========  ======  =========  =====  ========  ========  ========  ========
 
-The core_clk skew over all sinks with the 5% derates is 77.7 ps at SS and
-68.8 ps at FF in both modes (``make check-skew``), and the sign-off run
-gives 71.7 ps, against the specification's limit of 80 ps. The latest
+The core_clk skew over all sinks with the 5% derates is 72.4 ps at SS and
+65.1 ps at FF in both modes (``make check-skew``), against the
+specification's limit of 80 ps. The latest
 sinks are the port registers of ``u_track_input`` at the west edge.
 
 6.2 Clock Tree at Chip Level
@@ -230,8 +226,8 @@ The port budgets of section 7 count from the mean arrival at the block's
 registers. To leave the full outside budget, the chip's registers that
 exchange data with a sector are clocked one mean insertion delay after
 that sector's core_clk pin. Sign-off's mean core_clk arrival at the
-block's registers is 286.4 ps at SS and 180.9 ps at FF (signing run), so
-the chip's branch to those registers must follow the 105.6 ps between the
+block's registers is 287.2 ps at SS and 181.7 ps at FF (layout run), so
+the chip's branch to those registers must follow the 105.5 ps between the
 corners, or the difference is lost at one of them. The
 twelve sectors are identical, and the chip's tree balances them by
 delivering core_clk to the twelve core_clk pins at one arrival. Any skew
@@ -287,7 +283,8 @@ ring_out\_\*    ring_clk    9,980 ps       0 ps           14,943 ps
 
 Each port is driven by a BUFx4 and loaded with 5 fF in the block's own
 constraints. In the resolved SDC each delay counts from one reference
-register, whose clock arrival is given below. With the clock pin at 0 ps,
+register, whose clock arrival in release 1.2 (signing run of commit
+d585b89) is given below. With the clock pin at 0 ps,
 a delay of the SDC is seen at the block's pins shifted by that arrival
 (late for setup, early for hold).
 
@@ -308,24 +305,26 @@ and compares it with the flat block on sign-off's extraction. The
 wrapper has no clock tree above the block, the port delays of the
 resolved SDC shifted as in section 7.1, and 5% cell derates. The worst
 slack of each port group is given below, from the views written with the
-adders of section 2 in the signing run.
+adders of section 2 in the layout run.
 
 ==============  ===========  ===========  =======  ========  ========  =======
 Ports           SS setup,    SS setup,    Gap      FF hold,  FF hold,  Gap
                 view         flat                  view      flat
 ==============  ===========  ===========  =======  ========  ========  =======
-trk\_\*         45.1 ps      45.1 ps      0.0 ps   18.6 ps   18.6 ps   0.0 ps
-mu\_\*          98.4 ps      98.4 ps      0.0 ps   5.3 ps    5.3 ps    0.0 ps
-res\_\*         176.6 ps     176.0 ps     0.5 ps   66.9 ps   68.1 ps   -1.2 ps
-ring_in\_\*     14,387.6 ps  14,387.6 ps  0.0 ps   14.4 ps   14.4 ps   0.0 ps
-ring_out\_\*    14,776.1 ps  14,775.7 ps  0.3 ps   50.9 ps   51.2 ps   -0.4 ps
+trk\_\*         80.8 ps      80.8 ps      0.0 ps   14.5 ps   14.5 ps   0.0 ps
+mu\_\*          104.1 ps     104.1 ps     0.0 ps   13.7 ps   13.7 ps   0.0 ps
+res\_\*         33.4 ps      33.1 ps      0.3 ps   68.2 ps   68.6 ps   -0.3 ps
+ring_in\_\*     14,430.7 ps  14,430.7 ps  0.0 ps   16.6 ps   16.6 ps   0.0 ps
+ring_out\_\*    14,702.0 ps  14,701.7 ps  0.3 ps   54.2 ps   54.5 ps   -0.3 ps
 ==============  ===========  ===========  =======  ========  ========  =======
 
 The check passes, with a limit of 5 ps for each group and port. The
-largest gap at one port is 2.1 ps in setup at SS and 2.2 ps in hold at
+largest gap at one port is 0.7 ps in setup at SS and 0.8 ps in hold at
 FF, both on ``res_*``. The adders of the inputs come from the same
 flat slacks that the check reads, so there the check shows that the
-written arcs give the flat figure at every port.
+written arcs give the flat figure at every port. The worst ``res_*``
+setup path starts at the core reset register, which gates the result
+port (sign-off ``slack``, +33.1 ps to ``res_data[40]``).
 
 7.3 Hold Margin
 ---------------
@@ -334,7 +333,7 @@ The flat FF hold slacks of the table above are the margin that the block
 leaves to the chip with an outside minimum delay of 0 ps. The chip's
 data may reach the input pins that much before the mean clock arrival at
 the block's registers, and its capture on the result and ring outputs may
-be that much late, before hold fails. The smallest margin is 5.3 ps on
+be that much late, before hold fails. The smallest margin is 13.7 ps on
 ``mu_*``. Hold at chip level can be judged on the FF view, whose slack
 at each port is within 5 ps of the flat block's.
 
@@ -348,7 +347,7 @@ outline, so the chip routes nothing over the block and reaches it only at
 the signal pins on its edges and at the M9 straps.
 
 The flow places filler cells but inserts no metal fill. The block passes
-DRC without fill (sign-off ``drc``, signing run, commit d585b89), so metal
+DRC without fill (sign-off ``drc``, layout run of commit 5501c33), so metal
 fill is the chip's, and the chip's fill must stay off the block's outline
 on every layer that the LEF obstructs.
 

@@ -651,9 +651,10 @@ Clusters are added until every register lies within 20 um of a cluster
 centre, which leaves 5 um for legalization and the extent of a cluster.
 Every register must lie within 25 um of every cell of a full cluster on
 the final layout. The clusters by unit and the largest reach are recorded
-in the run record of the spare placement. The signing run of release 1.2
-needed one cluster more, so it holds 41 clusters (1,025 cells, 1.34% of
-the 76,571 cells as placed), and its largest register reach is 20.2 um.
+in the run record of the spare placement. The layout run of release
+1.2.1 needed one cluster more, so it holds 41 clusters (1,025 cells, 1.34%
+of the 76,473 cells as placed), and its largest register reach is
+20.9 um.
 
 Each input is tied to the level at which the cell leaks least, taken from
 the RVT Liberty at SS as the mean over the cell's internal states. The
@@ -908,6 +909,18 @@ Commit     Change and reason
 198016e    The Booth sign-extension constant of mac_lane and reduction is
            declared once in matcher_pkg, for the same report. The
            elaborated design is unchanged.
+d585b89    The reset passages of the command FIFO are two-flop
+           synchronizers on the clock that each enters, because a ring
+           reset that asserted between edges let a schedule write take the
+           words of another FIFO entry (``make reset-passage``).
+5501c33    The output register of each ``reset_sync`` is a plain flop and
+           the result and ring ports are gated by it, because a reset that
+           asserted between edges could leave an SRAM write, a forwarded
+           ring word or a record beat mixed (``make reset-groups``). The
+           ring side's read pointer passes a third register, because a core
+           reset could set ``ring_drop``, and ``yielded`` clears without a
+           command, because a command lost to a ring reset left it set
+           (``make reset-fifo``, design review DR27, DR28 and DR30).
 =========  ===================================================================
 
 12. Verification

@@ -16,57 +16,59 @@ The picture shows the final layout by unit, with the regfiles T0 to T3,
 the SRAMs C0 to C3, the M9 power straps, the spare cell clusters and the
 pins on their edges. Its legend is in `runs/layout.rst`.
 
-Release 1.2 is **signed off**. `make signoff THREADS=8` on a fresh clone
-of commit 4da0961 with an empty build folder (the clean run) rebuilt the
-block from RTL to GDS, repeated the layout digest of every stage of the
-signing run (commit d585b89), rebuilt all nine committed views byte for
-byte, and ended SIGNOFF PASS with 30 checks passed, `rebuilt` included,
-and every script of the project's own passed in the same run. The release
-run, `signoff run --release` of 4da0961 on the signing run's database,
-ended SIGNOFF PASS with 31 checks passed and the list of open items empty.
-Release 1.2 makes the reset passages of the command FIFO safe against a
-ring reset alone, adds spare cells to the base layers, and measures the
-throughput where the design sets the pace. The releases are described
-below.
+Release 1.2.1 is **not yet signed off**. Its layout run (`make
+signoff-flow` at 8 threads on a fresh clone of commit 5501c33 with an
+empty build folder, then the checks of `make signoff` at commit 8e347e8
+on that build) built the block from RTL to GDS, wrote the views and ran
+the sign-off, which passed 28 checks and failed `rebuilt`, because the
+views committed before it were those of 1.2, and `faults`, on a fault
+patch that no longer applied and has since been corrected. The clean run
+and the release run of 1.2.1 have not been made yet. Release 1.2
+(commit 4da0961) is the last release that was signed off.
+
+Release 1.2.1 makes both resets assert at a clock edge, so that no group
+of registers that an SRAM, the next sector or the trigger reads can leave
+a reset's first edge mixed, keeps a core reset from setting `ring_drop`,
+and clears a stale yield left by a command lost to a ring reset. The
+releases are described below.
 
 ## Targets
 
 The targets of the specification are listed against the measured figures.
-Layout, timing, clock, IR and cell figures come from the signing run of
-release 1.2 (`make signoff` at 8 threads on a fresh clone of commit
-d585b89, 2026-12-26), which sign-off and the project's scripts measured
-in that run. The bench, coverage, mutant and power figures come from the
-release run (`signoff run --release` of commit 4da0961 on that run's
-database) and from the power ratio script of `make power-ratio` at the
-same commit on that database, because the workload case changed after
-d585b89. The clean run of 4da0961 gave the same sign-off figures. Sign-off
-times setup at SS and hold at FF with its own extraction.
+Layout, timing, clock, IR and cell figures come from the layout run of
+release 1.2.1 (`make signoff-flow` at 8 threads on a fresh clone of
+commit 5501c33, 2026-12-27, with the checks of `make signoff` at commit
+8e347e8 on that build), which sign-off and the project's scripts measured
+in that run. The bench, coverage and mutant figures are
+the layout run's sign-off's. The power ratio comes from the clean run.
+Sign-off times setup at SS and hold at FF with its own extraction.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Cycles per pair at full load (`bench_pair_cycles`) | at most 7 | 7.00, with muons waiting throughout the full-load window | met |
 | Muon latency, uncontended (`bench_muon_latency_cycles`) | at most 36 | 34 in the workload; 35 in the worst uncontended case (specification, section 2.3) | met |
-| Setup at 891 ps, SS, 5% OCV | WNS >= 0 | +18.3 ps (sign-off `slack`) | met |
-| Hold at SS and FF | WNS >= 0, +8 ps kept for the top | +14.6 ps at FF, +17.7 ps at SS (sign-off `slack`) | met |
-| Setup and hold in shift mode, 10 ns | WNS >= 0 | +136.4 ps setup at SS, +14.6 ps hold at FF | met |
-| core_clk skew | at most 80 ps | 77.7 ps at SS and 68.8 ps at FF in both modes (`make check-skew`) | met |
-| Port register offset from the mean clock arrival | at most 44.6 ps | 32.7 ps at FF (sign-off `clocks`) | met |
-| Clock slew | at most 60 ps | 26.3 ps (sign-off `clocks`) | met |
-| Slew limits of the cells | none over | none over, worst 0.3068 ns at SS against 0.32 ns (sign-off `electrical`) | met |
-| Idle to full-load standard-cell power | at most 15% at TT, SS and FF | 11.09% at TT, 12.40% at SS, 11.04% at FF (`make power-ratio`) | met |
-| SLVT share of cells | at most 25% | 0.19%, 145 of 76,571 cells (`make check-slvt`) | met |
-| Static IR drop per rail | at most 3% | 1.76% VSS, 1.38% VDD (sign-off `ir`) | met |
+| Setup at 891 ps, SS, 5% OCV | WNS >= 0 | +16.4 ps (sign-off `slack`) | met |
+| Hold at SS and FF | WNS >= 0, +8 ps kept for the top | +15.0 ps at FF, +19.4 ps at SS (sign-off `slack`) | met |
+| Setup and hold in shift mode, 10 ns | WNS >= 0 | +217.1 ps setup at SS, +15.0 ps hold at FF | met |
+| core_clk skew | at most 80 ps | 72.4 ps at SS and 65.1 ps at FF in both modes (`make check-skew`) | met |
+| Port register offset from the mean clock arrival | at most 44.6 ps | 28.7 ps at FF (sign-off `clocks`) | met |
+| Clock slew | at most 60 ps | 31.0 ps (sign-off `clocks`) | met |
+| Slew limits of the cells | none over | none over, worst 0.2914 ns at SS against 0.32 ns (sign-off `electrical`) | met |
+| Idle to full-load standard-cell power | at most 15% at TT, SS and FF | not measured on the layout of 1.2.1 yet (`make power-ratio`) | open |
+| SLVT share of cells | at most 25% | 0.21%, 158 of 76,473 cells (`make check-slvt`) | met |
+| Static IR drop per rail | at most 3% | 1.46% VDD, 1.37% VSS (sign-off `ir`) | met |
 | Die area | at most 31,910 um2 | 31,909 um2 (177.984 x 179.280 um) | met |
 | Utilization at the floorplan | 46% | 45.6% | met |
-| Cells as placed | about 48,000 (estimate) | 76,571 with repair and 1,025 spare cells, without taps and fill (synthesis 76,219) | above the estimate, see the specification's Cells and area section |
+| Cells as placed | about 48,000 (estimate) | 76,473 with repair and 1,025 spare cells, without taps and fill (synthesis 76,397) | above the estimate, see the specification's Cells and area section |
 | Testbench runs on RTL | all pass | 15 of 15 bench items, and the extra bench's `scan_open` | met |
 | Line and branch coverage | at least 90% | 99.8% lines, 99.5% branches | met |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20 in the signing run, with the extra bench; 29 of 30 and 19 of 20 by the main bench alone (release run) | met |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30 and 19 of 20 with the extra bench; 28 of 30 and 19 of 20 by the main bench alone, which binds at a release | met |
 
 ## Sign-off checks
 
-The release run ended SIGNOFF PASS with 31 checks passed. Its
-checks are summarized below.
+The release run of 1.2 (`signoff run --release` of commit 4da0961)
+ended SIGNOFF PASS with 31 checks passed. Its checks are summarized
+below. The release run of 1.2.1 has not been made yet.
 
 | Check | Result |
 |---|---|
@@ -78,7 +80,7 @@ checks are summarized below.
 | goals, faults, rebuilt, record | pass |
 | antenna, frozen, levels | N/A (no antenna rules in the kit, nothing frozen, no hardened sub-block) |
 
-The project's own checks of the clean run passed in the same run: the
+The project's own checks of the clean run of 1.2 passed in that run: the
 stage fingerprints against the signing run and their fault run, the
 repair stage's routing check and its fault run, the hand-off view check
 and its fault run, the clock latency report, the floorplan and scan
@@ -96,7 +98,8 @@ bit-exact reference model and its generated cases, the full RTL with
 `LANES = 12` (RTL freeze at commit 6aa18a6, later changes listed in the
 specification's RTL Freeze section), the self-checking testbench with the
 clock gate watch and the random start of the reset runs, the proof of the
-operand set invariant, the gate-level reset passage sweep, the
+operand set invariant, the gate-level reset passage and reset group
+sweeps, the reset cases and fill test of the command FIFO, the
 constraints of both modes, the flow to GDS with scan, spare cells, the
 clock tree and the repair stage on the routed database, the outline fixed
 at the frozen netlist's figures, the power grid with macro straps, timing
@@ -106,11 +109,9 @@ sign-off of release 1.2, a flow that gives the same layout from the
 committed files at 8 threads, with its stage fingerprints, and the idle
 power limit at TT, SS and FF.
 
-Open and known weaknesses (those of release 1.2 itself are listed in its
-section below):
+Open and known weaknesses (those of release 1.2.1 itself are listed in
+its section below):
 
-- The clock gate test enable mutant is caught only by the extra bench
-  (`scan_open` with the clock gate watch), which a release does not count.
 - The random start in the core then ring order checks only the port rules
   before a reset of both domains follows, and a missing ring reset or a
   lost drop-flag reset shows only for some seeds.
@@ -139,10 +140,112 @@ section below):
 
 | Version | Builds from | Sign-off | Rebuilt from a fresh clone |
 |---|---|---|---|
+| 1.2.1 | commit 5501c33 (views of its layout run in e02a7f5) | layout run: 28 passed, `rebuilt` and `faults` failed (see Release 1.2.1); no release run yet | not yet |
 | 1.2 | commit 4da0961 (layout of d585b89, whose signing run wrote the committed views and fingerprints) | clean run SIGNOFF PASS (30 passed); `--release` of 4da0961 on the signing run's database: SIGNOFF PASS (31 passed) | yes, here: the clean run equalled the signing run's layout digests at every stage and all nine views byte for byte |
 | 1.1 | commit e8c8b31 | clean run SIGNOFF PASS (30 passed); `--release` on its database: SIGNOFF PASS (31 passed) | yes, here and on another machine of the same kind: both clean runs equalled the signing run's layout digests at every stage and all nine views byte for byte |
 | 1.0.1 | commit c4a1d73 | clean run SIGNOFF PASS (30 passed); `--release` of c4a1d73 on its database: SIGNOFF PASS (31 passed) | yes, here: the clean run equalled the signing run's fingerprints and views; a second clone gave the same figures at every stage and the same GDS, with other database checksums from the global route on |
 | 1.0 | commit 336bfc1 (views and figures of commit 0970daa) | clean run SIGNOFF PASS (30 passed); `--release` of 6377390: SIGNOFF PASS | no: a clean clone of 3206c21 on another machine ended SIGNOFF FAIL on `rebuilt` |
+
+## Release 1.2.1
+
+Release 1.2.1 changes the resets only. The ports, the outline, the SRAMs,
+the regions, the spare cells and the clock structure of 1.2 stay, but the
+layout is new, since the RTL changed. Changes in 1.2.1:
+
+- The output register of each `reset_sync` is a plain flop that takes the
+  asynchronous first stage at every edge. Each domain's reset therefore
+  asserts at the first edge after its pin falls and releases at the
+  second edge after it rises, and every register of the domain sees it
+  change at the same edge, on a timed path. Before, the reset asserted
+  without a clock into registers that take it through their own logic, so
+  at the first edge some registers of a group could take their reset
+  value and others their next value. On generic gates with delays that no
+  constraint forbade, that wrote a wrong coefficient SRAM row, forwarded
+  a ring word with its valid and data mixed, and drove a record beat with
+  `res_valid` high and zero data. `make reset-groups` sweeps each reset's
+  fall before a coefficient write (with the row address known), a
+  forwarded ring word (with a second sector in the chain) and a record
+  beat, and fails on the reset files of 1.2 (`runs/reset_groups.rst`).
+- The result and ring output registers are gated by the synchronized
+  reset, so the ports are low from the first edge of a reset, as the
+  interface's section 12 states, and the rules of its sections 9 and 10.2
+  hold in that cycle.
+- The ring side of the command FIFO takes the read pointer through a
+  third register, cleared with the write side. A core reset whose passage
+  reached the ring side one ring edge after the cleared read pointer made
+  the FIFO look full for a cycle, and a frame pushed then set `ring_drop`
+  (design review DR27). `make reset-fifo` runs that case with 850 ps on
+  the passage input, inside its 891 ps bound, and with 890 ps and a late
+  first stage, and fails on the two-stage pointer (`runs/reset_fifo.rst`).
+- `yielded` in `pair_sequencer` clears in every cycle without a command,
+  so a coefficient command lost to a ring reset after it yielded a free
+  cycle leaves no yield behind (DR28). `make reset-fifo` holds that case
+  (`lost_command_yield`) too.
+- `make fifo-fill` fills the command FIFO at slow core clocks with a
+  scoreboard, and catches the mutant of the new pointer register that the
+  locked testbench leaves (`runs/fifo_fill.rst`). The four-state reset
+  check's fault patch names the result port's new valid register.
+
+The runs of 1.2.1 are given below.
+
+| Run | Commit | What ran | Result |
+|---|---|---|---|
+| Layout run | 5501c33, checks at 8e347e8 | `make signoff-flow THREADS=8` on a fresh clone with an empty build folder (2 hours and 26 minutes), then `make signoff SIGNOFF_FLOW=none THREADS=8` at 8e347e8 on that build | Sign-off passed 28 checks and failed `rebuilt` (the committed views were 1.2's) and `faults` (the four-state reset fault patch no longer applied, fixed in 629c194). Setup +16.41 ps at SS, hold +14.96 ps at FF and +19.45 ps at SS. The project's checks passed up to the reset FIFO cases, except the stage fingerprints, which were 1.2's. The session ended before the rest ran. Its views, fingerprints and sign-off figures are committed in e02a7f5 |
+
+The figures of 1.2.1 against 1.2 are given below.
+
+| Figure | 1.2 (signing run of d585b89) | 1.2.1 (layout run of 5501c33) | Target |
+|---|---|---|---|
+| Setup at SS, func / shift | +18.3 / +136.4 ps | +16.4 / +217.1 ps | at least +10 ps |
+| Hold at FF / SS, both modes | +14.6 / +17.7 ps | +15.0 / +19.45 ps | at least +8 ps |
+| Worst output setup | +45.1 ps (`trk_*` group in the view check) | +33.1 ps, `res_data[40]` from the core reset register | at least 0 |
+| core_clk skew, own script, SS / FF | 77.7 / 68.8 ps | 72.4 / 65.1 ps | at most 80 ps |
+| Port register offset at FF, clock slew | 32.7 of 44.55 ps, 26.3 ps | 28.7 of 44.55 ps, 31.0 ps | within sign-off's limits |
+| Hold margin at the `mu_*` inputs (view check, FF) | 5.3 ps | 13.7 ps | |
+| Idle / full-load standard-cell power | 11.09% TT, 12.40% SS, 11.04% FF | not measured yet | at most 15% at each |
+| SLVT share | 0.19% (145 of 76,571) | 0.21% (158 of 76,473) | at most 25% |
+| Static IR drop VDD / VSS | 1.38 / 1.76% | 1.46 / 1.37% | at most 3% |
+| Spare cells | 1,025 in 41 clusters, reach 20.2 um | 1,025 in 41 clusters, reach 20.9 um | at least 1%, 25 um |
+| Wire length, synthesized cells | 403,111 um, 76,219 | 401,650 um, 76,397 | |
+
+The LEF keeps the outline, the pin layers and the pin edges, but 235 of
+the 412 signal pins lie up to 11.9 um (median 1.15 um of those that
+moved) from their places in 1.2 along the same edge, since placement
+changed with the RTL. The chip must take the new LEF.
+
+The duplicate-track change prepared as a metal-only change on the layout
+of commit ad11016 (`doc/eco_seeding.rst`, `eco/`, `make eco-function`,
+`make eco-layout`) has not been run on this layout. Its scripts and
+patches stay in the tree outside the build and CI, and run at commit
+ad11016.
+
+Known weaknesses of 1.2.1:
+
+- The synchronized reset's assertion is resolved by one flop. The first
+  stage is set without a clock, and the output register takes it at the
+  next edge, so a reset pin that falls within the register's setup and
+  hold window can leave that register metastable for one cycle. A second
+  register would delay the assertion by a cycle, and the locked testbench
+  wants the ports low from the first edge after the pin falls.
+- The reset group sweeps run on generic gates of 20 ps, not on the routed
+  netlist, at one clock phase, with each reset alone, and with an added
+  200 ps only on the path into `enable_q[3]`. The clocked reset makes the
+  order a timed path, which sign-off's `slack` covers on the layout.
+- The core reset case of the command FIFO runs on RTL with two delays
+  added, and the lost-command case reaches its timing at one stream start
+  (four ring phases). On the RTL of 1.2 the latter fails partly through
+  changed timing rather than the stale yield alone. The FIFO fill test
+  runs without delays.
+- The sign-off mutant of the new pointer register (bit 1 held at 0) is
+  caught by `make fifo-fill` only, and the clock gate test enable mutant
+  by the extra bench only. The locked testbench catches 28 of 30 and 19
+  of 20, which meets the targets.
+- The flow's written stage SDC folds the reset's 891 ps maximum delay into
+  one exception from the reset ports and both reset output registers to
+  every endpoint, so the flow's own reports show about -9.2 ns at
+  `ring_out_*`. The repair stage, the views and sign-off read the
+  project's SDC, where the exception holds.
+- CI took 30 minutes, above the aim of 20.
 
 ## Release 1.2
 
@@ -459,7 +562,7 @@ database, the fault runs of the floorplan and spare cell checks and the
 message id check with its fault run, and ends with a count of passed and
 failed steps. On a clean clone of commit 540f273 with an empty HOME it
 passed 16 of 16 steps in 30 minutes on 6 threads, while the layout run of
-release 1.3 used 8 threads on the same machine. That is above the aim of
+release 1.2.1 used 8 threads on the same machine. That is above the aim of
 20 minutes. The reset group sweeps and the reset FIFO cases, added in that
 commit, take about 8 of those minutes. Later commits change only the
 sign-off script's option to skip the flow, documents, views and recorded
