@@ -156,15 +156,11 @@ layout is new, since the RTL changed. Changes in 1.2.1:
   asynchronous first stage at every edge. Each domain's reset therefore
   asserts at the first edge after its pin falls and releases at the
   second edge after it rises, and every register of the domain sees it
-  change at the same edge, on a timed path. Before, the reset asserted
-  without a clock into registers that take it through their own logic, so
-  at the first edge some registers of a group could take their reset
-  value and others their next value. On generic gates with delays that no
-  constraint forbade, that wrote a wrong coefficient SRAM row, forwarded
-  a ring word with its valid and data mixed, and drove a record beat with
-  `res_valid` high and zero data. `make reset-groups` sweeps each reset's
-  fall before a coefficient write (with the row address known), a
-  forwarded ring word (with a second sector in the chain) and a record
+  change at the same edge, on a timed path. No group of registers that an
+  SRAM, the next sector or the trigger reads can then leave the first
+  edge of a reset mixed. `make reset-groups` sweeps each reset's fall
+  before a coefficient write (with the row address known), a forwarded
+  ring word (with a second sector in the chain) and a record
   beat, and fails on the reset files of 1.2 (`runs/reset_groups.rst`).
 - The result and ring output registers are gated by the synchronized
   reset, so the ports are low from the first edge of a reset, as the
@@ -190,7 +186,7 @@ The runs of 1.2.1 are given below.
 
 | Run | Commit | What ran | Result |
 |---|---|---|---|
-| Layout run | 5501c33, checks at 8e347e8 | `make signoff-flow THREADS=8` on a fresh clone with an empty build folder (2 hours and 26 minutes), then `make signoff SIGNOFF_FLOW=none THREADS=8` at 8e347e8 on that build | Sign-off passed 28 checks and failed `rebuilt` (the committed views were 1.2's) and `faults` (the four-state reset fault patch no longer applied, fixed in 629c194). Setup +16.41 ps at SS, hold +14.96 ps at FF and +19.45 ps at SS. The project's checks passed up to the reset FIFO cases, except the stage fingerprints, which were 1.2's. The session ended before the rest ran. Its views, fingerprints and sign-off figures are committed in e02a7f5 |
+| Layout run | 5501c33, checks at 8e347e8 | `make signoff-flow THREADS=8` on a fresh clone with an empty build folder (2 hours and 26 minutes), then `make signoff SIGNOFF_FLOW=none THREADS=8` at 8e347e8 on that build | Sign-off passed 28 checks and failed `rebuilt` (the committed views were 1.2's) and `faults` (the four-state reset fault patch no longer applied, fixed in 629c194). Setup +16.41 ps at SS, hold +14.96 ps at FF and +19.45 ps at SS. The project's checks passed up to the reset FIFO cases, except the stage fingerprints, which were 1.2's. A restart of the machine stopped the run before the rest ran. Its views, fingerprints and sign-off figures are committed in e02a7f5 |
 
 The figures of 1.2.1 against 1.2 are given below.
 
@@ -198,7 +194,7 @@ The figures of 1.2.1 against 1.2 are given below.
 |---|---|---|---|
 | Setup at SS, func / shift | +18.3 / +136.4 ps | +16.4 / +217.1 ps | at least +10 ps |
 | Hold at FF / SS, both modes | +14.6 / +17.7 ps | +15.0 / +19.45 ps | at least +8 ps |
-| Worst output setup | +45.1 ps (`trk_*` group in the view check) | +33.1 ps, `res_data[40]` from the core reset register | at least 0 |
+| Worst setup at the `res_*` outputs (view check, flat) | +176.0 ps | +33.1 ps, at `res_data[40]` from the core reset register | at least 0 |
 | core_clk skew, own script, SS / FF | 77.7 / 68.8 ps | 72.4 / 65.1 ps | at most 80 ps |
 | Port register offset at FF, clock slew | 32.7 of 44.55 ps, 26.3 ps | 28.7 of 44.55 ps, 31.0 ps | within sign-off's limits |
 | Hold margin at the `mu_*` inputs (view check, FF) | 5.3 ps | 13.7 ps | |
