@@ -241,7 +241,7 @@ Known weaknesses of 1.2.1:
   every endpoint, so the flow's own reports show about -9.2 ns at
   `ring_out_*`. The repair stage, the views and sign-off read the
   project's SDC, where the exception holds.
-- CI took 30 minutes, above the aim of 20.
+- CI took 46 minutes beside the clean run's flow, above the aim of 20.
 
 ## Release 1.2
 
@@ -556,13 +556,12 @@ the proof of the operand set invariant (`make formal-sets`), the
 flow through global placement, `signoff run --early` on the placed
 database, the fault runs of the floorplan and spare cell checks and the
 message id check with its fault run, and ends with a count of passed and
-failed steps. On a clean clone of commit 540f273 with an empty HOME it
-passed 16 of 16 steps in 30 minutes on 6 threads, while the layout run of
-release 1.2.1 used 8 threads on the same machine. That is above the aim of
-20 minutes. The reset group sweeps and the reset FIFO cases, added in that
-commit, take about 8 of those minutes. Later commits change only the
-sign-off script's option to skip the flow, documents, views and recorded
-figures.
+failed steps. On a clean clone of commit 4b613cc with an empty HOME it
+passed 16 of 16 steps in 46 minutes on 6 threads, while the clean run of
+release 1.2.1 used 8 threads on the same machine (30 minutes at commit
+540f273 beside the layout run). That is above the aim of 20 minutes. The
+reset group sweeps and the reset FIFO cases take about 8 minutes of it.
+Later commits change only documents, views and recorded figures.
 
 `make signoff` rebuilds the block to GDS with the repair stage, compares
 the stage fingerprints with `runs/fingerprints.csv` and runs that
