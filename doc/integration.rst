@@ -24,12 +24,13 @@ project's own scripts. The sign-off failed ``rebuilt``, because the views
 committed before the run were those of release 1.2, and ``faults`` on the
 four-state reset check's fault patch, which no longer applied to the
 changed result port. The views of this run and the corrected patch were
-committed after it. The session of that run ended before the power run
-(``tests/power/run.sh``, the script of ``make power-ratio``), so the
-power figures of section 4.1 and the reference arrivals of section 7.1
-are still those of release 1.2 (signing run of commit d585b89, power run
-at commit 4da0961) and are marked so. The scripts that give each figure
-are named with it.
+committed after it. The clean run, ``make signoff-flow`` on a fresh
+clone of commit e02a7f5 with an empty build folder (on 2026-12-27)
+followed by the checks of ``make signoff`` at commit 1e93c7e on that
+build, repeated the layout digest of every stage and all nine views byte
+for byte, and its sign-off gave the same figures. The power figures of
+section 4.1 and the reference arrivals of section 7.1 come from the clean
+run alone. The scripts that give each figure are named with it.
 
 Release 1.2.1 differs from release 1.2 in its resets. Each reset
 synchronizer's output register is a plain flop, so each domain's reset
@@ -115,25 +116,25 @@ func mode, whose constraints hold it at 0.
 The standard-cell power at full load (four pairs per crossing) and idle
 (tracks streaming, no muons) is given below for TT (0.7 V, 25 C), SS
 (0.63 V, 100 C) and FF (0.77 V, 0 C). The figures come from the power
-run of release 1.2 at commit 4da0961 on the layout of commit d585b89,
-and have not been measured on the layout of release 1.2.1. That run simulates the
-testbench's workload on the final netlist and reads both windows at each
-corner with parasitics extracted from the routed database. The SRAMs are
-left out, and the total includes the two clock nets that the clock ports
-drive.
+run of the clean run (``tests/power/run.sh``, the script of
+``make power-ratio``, at commit 1e93c7e on the clean run's database). That
+run simulates the testbench's workload on the final netlist and reads both
+windows at each corner with parasitics extracted from the routed database.
+The SRAMs are left out, and the total includes the two clock nets that the
+clock ports drive.
 
 ======  ===========  ============  ==========  =========  ========
 Corner  Window       Sequential    Combin.     Clock      Total
 ======  ===========  ============  ==========  =========  ========
-TT      Full load    10.08 mW      16.20 mW    9.93 mW    36.22 mW
-TT      Idle         1.42 mW       0.46 mW     2.14 mW    4.02 mW
-SS      Full load    8.08 mW       12.93 mW    8.14 mW    29.16 mW
-SS      Idle         1.19 mW       0.62 mW     1.81 mW    3.61 mW
-FF      Full load    12.91 mW      21.60 mW    13.78 mW   48.28 mW
-FF      Idle         1.80 mW       0.56 mW     2.96 mW    5.33 mW
+TT      Full load    10.09 mW      16.15 mW    9.87 mW    36.11 mW
+TT      Idle         1.42 mW       0.42 mW     2.17 mW    4.01 mW
+SS      Full load    8.08 mW       12.88 mW    8.08 mW    29.05 mW
+SS      Idle         1.19 mW       0.59 mW     1.83 mW    3.61 mW
+FF      Full load    12.91 mW      21.52 mW    13.73 mW   48.16 mW
+FF      Idle         1.80 mW       0.52 mW     3.02 mW    5.34 mW
 ======  ===========  ============  ==========  =========  ========
 
-Idle power is 11.09% of full load at TT, 12.40% at SS and 11.04% at FF.
+Idle power is 11.12% of full load at TT, 12.41% at SS and 11.10% at FF.
 The specification's limit of 15% holds at TT, SS and FF, and
 ``make power-ratio`` fails when any corner exceeds it.
 
@@ -154,7 +155,7 @@ All eight                8      53.28 mW              16 mW
 =======================  =====  ====================  ==================
 
 The sign-off count is 3.3 times the specification's. The total is the
-sign-off figure of the release run of release 1.2 (53.28 mW), and the
+sign-off figure of the release run of release 1.2.1 (53.28 mW), and the
 split by macro is the per-instance power of the same sign-off run.
 
 5. Power Pins and Grid
@@ -283,18 +284,19 @@ ring_out\_\*    ring_clk    9,980 ps       0 ps           14,943 ps
 
 Each port is driven by a BUFx4 and loaded with 5 fF in the block's own
 constraints. In the resolved SDC each delay counts from one reference
-register, whose clock arrival in release 1.2 (signing run of commit
-d585b89) is given below. With the clock pin at 0 ps,
-a delay of the SDC is seen at the block's pins shifted by that arrival
-(late for setup, early for hold).
+register, whose clock arrival is given below. The arrivals were read in
+OpenSTA from the final database of the clean run of section 1, with the
+hand-off SPEF, the resolved SDC and one corner a session. With the clock
+pin at 0 ps, a delay of the SDC is seen at the block's pins shifted by
+that arrival (late for setup, early for hold).
 
 ==========  ======  ================  ================
 Clock       Corner  Early arrival     Late arrival
 ==========  ======  ================  ================
-core_clk    SS      255.0 ps          302.0 ps
-ring_clk    SS      87.2 ps           103.3 ps
-core_clk    FF      162.1 ps          191.8 ps
-ring_clk    FF      57.3 ps           67.3 ps
+core_clk    SS      256.4 ps          303.5 ps
+ring_clk    SS      87.1 ps           102.8 ps
+core_clk    FF      169.6 ps          199.4 ps
+ring_clk    FF      57.0 ps           66.8 ps
 ==========  ======  ================  ================
 
 7.2 Slack at the Ports

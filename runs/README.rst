@@ -60,6 +60,9 @@ Rebuild kind, repair (7)    c4a1d73   GDS, flow RC         +34.39   0        +13
 1.2 signing, repaired       d585b89   GDS, flow RC         +18.33   0        +12.53               0          80,804       reset_passage.rst
 1.2 signing, sign-off (12)  d585b89   GDS, sign-off        +18.33   0        +14.62   0           0 (4)      76,571       reset_passage.rst
 1.2 clean run, sign-off     4da0961   GDS, sign-off        +18.33   0        +14.62   0           0 (4)      76,571       reset_passage.rst
+1.2.1 layout, sign-off (13) 5501c33   GDS, sign-off        +16.41   0        +14.96   0           0 (4)      76,473       layout_1_2_1.rst
+1.2.1 clean, repaired (13)  e02a7f5   GDS, flow RC         +16.41   0        +15.01               0                   layout_1_2_1.rst
+1.2.1 clean, sign-off       1e93c7e   GDS, sign-off        +16.41   0        +14.96   0           0 (4)      76,473       layout_1_2_1.rst
 ==========================  ========  ===================  =======  =======  =======  ==========  =====  ===========  =======================
 
 Cells count the synthesized netlist at synthesis and the placed standard
@@ -120,3 +123,11 @@ block's own report after its repair), the repaired row is the repair
 stage's last figure on its own extraction, and the last row is
 sign-off's. Cells count the flow's standard cells, with taps and fill
 where the flow counts them, and sign-off's placed cells in the last row.
+
+(13) The layout of release 1.2.1, from ``make signoff-flow`` at 8 threads
+on fresh clones of 5501c33 (layout run) and e02a7f5 (clean run), with the
+checks of ``make signoff`` at 8e347e8 and 1e93c7e. Both runs gave the same
+stage digests. The flow's stage reports before the repair stage show
+about -9.27 ns at the ring output ports, from an exception that the
+flow's written SDC widens, so they are not listed. The repaired row is the
+repair stage's last figure on its own extraction.

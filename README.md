@@ -16,15 +16,16 @@ The picture shows the final layout by unit, with the regfiles T0 to T3,
 the SRAMs C0 to C3, the M9 power straps, the spare cell clusters and the
 pins on their edges. Its legend is in `runs/layout.rst`.
 
-Release 1.2.1 is **not yet signed off**. Its layout run (`make
-signoff-flow` at 8 threads on a fresh clone of commit 5501c33 with an
-empty build folder, then the checks of `make signoff` at commit 8e347e8
-on that build) built the block from RTL to GDS, wrote the views and ran
-the sign-off, which passed 28 checks and failed `rebuilt`, because the
-views committed before it were those of 1.2, and `faults`, on a fault
-patch that no longer applied and has since been corrected. The clean run
-and the release run of 1.2.1 have not been made yet. Release 1.2
-(commit 4da0961) is the last release that was signed off.
+Release 1.2.1 is **signed off by the sign-off command**, and the last of
+the project's own checks of its clean run were still running at this
+commit (see Sign-off checks). Its clean run (`make signoff-flow` at
+8 threads on a fresh clone of commit e02a7f5 with an empty build folder,
+then the checks of `make signoff` at commit 1e93c7e on that build)
+repeated the layout digest of every stage of the layout run (commit
+5501c33) and rebuilt all nine committed views byte for byte. The release
+run, `signoff run --release` of commit 1e93c7e on the clean run's
+database, ended SIGNOFF PASS with 31 checks passed and the list of
+open items empty.
 
 Release 1.2.1 makes both resets assert at a clock edge, so that no group
 of registers that an SRAM, the next sector or the trigger reads can leave
@@ -39,8 +40,10 @@ Layout, timing, clock, IR and cell figures come from the layout run of
 release 1.2.1 (`make signoff-flow` at 8 threads on a fresh clone of
 commit 5501c33, 2026-12-27, with the checks of `make signoff` at commit
 8e347e8 on that build), which sign-off and the project's scripts measured
-in that run. The bench, coverage and mutant figures are
-the layout run's sign-off's. The power ratio comes from the clean run.
+in that run. The clean run of 1.2.1 (`make signoff-flow` on a fresh clone
+of e02a7f5, checks at 1e93c7e) gave the same figures, and the power ratio
+comes from it alone. The bench, coverage and mutant figures are the layout
+run's sign-off's, and the release run gave the same.
 Sign-off times setup at SS and hold at FF with its own extraction.
 
 | Target | Limit | Measured | Status |
@@ -54,7 +57,7 @@ Sign-off times setup at SS and hold at FF with its own extraction.
 | Port register offset from the mean clock arrival | at most 44.6 ps | 28.7 ps at FF (sign-off `clocks`) | met |
 | Clock slew | at most 60 ps | 31.0 ps (sign-off `clocks`) | met |
 | Slew limits of the cells | none over | none over, worst 0.2914 ns at SS against 0.32 ns (sign-off `electrical`) | met |
-| Idle to full-load standard-cell power | at most 15% at TT, SS and FF | not measured on the layout of 1.2.1 yet (`make power-ratio`) | open |
+| Idle to full-load standard-cell power | at most 15% at TT, SS and FF | 11.12% at TT, 12.41% at SS, 11.10% at FF (`make power-ratio`, clean run) | met |
 | SLVT share of cells | at most 25% | 0.21%, 158 of 76,473 cells (`make check-slvt`) | met |
 | Static IR drop per rail | at most 3% | 1.46% VDD, 1.37% VSS (sign-off `ir`) | met |
 | Die area | at most 31,910 um2 | 31,909 um2 (177.984 x 179.280 um) | met |
@@ -66,9 +69,9 @@ Sign-off times setup at SS and hold at FF with its own extraction.
 
 ## Sign-off checks
 
-The release run of 1.2 (`signoff run --release` of commit 4da0961)
-ended SIGNOFF PASS with 31 checks passed. Its checks are summarized
-below. The release run of 1.2.1 has not been made yet.
+The release run of 1.2.1 (`signoff run --release` of commit 1e93c7e on
+the clean run's database) ended SIGNOFF PASS with 31 checks passed.
+Its checks are summarized below.
 
 | Check | Result |
 |---|---|
@@ -80,16 +83,22 @@ below. The release run of 1.2.1 has not been made yet.
 | goals, faults, rebuilt, record | pass |
 | antenna, frozen, levels | N/A (no antenna rules in the kit, nothing frozen, no hardened sub-block) |
 
-The project's own checks of the clean run of 1.2 passed in that run: the
-stage fingerprints against the signing run and their fault run, the
-repair stage's routing check and its fault run, the hand-off view check
-and its fault run, the clock latency report, the floorplan and scan
-check, the spare cell check and its fault run, the skew at SS and FF in
-both modes, the SLVT share, the four-state reset simulation, the
-gate-level reset passage sweep, the scan shift simulation and its fault
-runs, and the idle power ratio at TT, SS and FF and its fault run. The
-release run's fault entry saw the reset passage sweep fail on the old
-passages.
+The project's own checks of the clean run that had ended when these
+figures were committed all passed: the stage fingerprints against the
+layout run and their fault run, the repair stage's routing check and its
+fault run, the hand-off view check and its fault run, the clock latency
+report, the floorplan and scan check, the spare cell check and its fault
+run, the skew at SS and FF in both modes, the SLVT share, the four-state
+reset simulation, the gate-level reset passage sweep and the reset group
+sweeps. Its later steps (the reset group sweeps' fault run, the reset
+FIFO cases and their fault runs, the FIFO fill test and its fault run, the
+scan shift simulation and its fault runs, the power ratio and its fault
+run, the picture) were still running. The scan shift simulation with its
+two fault runs, the power ratio at TT, SS and FF and the layout picture
+were also run beside it, with the same scripts and commit on the same
+build, and passed. The release run's `faults` check saw the reset group
+sweeps, the reset FIFO cases and the FIFO fill test fail on their fault
+patches.
 
 ## Closed and open
 
@@ -105,7 +114,7 @@ clock tree and the repair stage on the routed database, the outline fixed
 at the frozen netlist's figures, the power grid with macro straps, timing
 in both modes at every corner, DRC and LVS, the hand-off views with the
 block's OCV in their port arcs and their check, the integration notes,
-sign-off of release 1.2, a flow that gives the same layout from the
+sign-off of release 1.2.1, a flow that gives the same layout from the
 committed files at 8 threads, with its stage fingerprints, and the idle
 power limit at TT, SS and FF.
 
@@ -140,7 +149,7 @@ its section below):
 
 | Version | Builds from | Sign-off | Rebuilt from a fresh clone |
 |---|---|---|---|
-| 1.2.1 | commit 5501c33 (views of its layout run in e02a7f5) | layout run: 28 passed, `rebuilt` and `faults` failed (see Release 1.2.1); no release run yet | not yet |
+| 1.2.1 | commit 1e93c7e (layout of 5501c33, whose layout run wrote the committed views and fingerprints) | clean run: SIGNOFF PASS (30 passed); `--release` of 1e93c7e on the clean run's database: SIGNOFF PASS (31 passed) | yes, here: the clean run equalled the layout run's digests at every stage and all nine views byte for byte |
 | 1.2 | commit 4da0961 (layout of d585b89, whose signing run wrote the committed views and fingerprints) | clean run SIGNOFF PASS (30 passed); `--release` of 4da0961 on the signing run's database: SIGNOFF PASS (31 passed) | yes, here: the clean run equalled the signing run's layout digests at every stage and all nine views byte for byte |
 | 1.1 | commit e8c8b31 | clean run SIGNOFF PASS (30 passed); `--release` on its database: SIGNOFF PASS (31 passed) | yes, here and on another machine of the same kind: both clean runs equalled the signing run's layout digests at every stage and all nine views byte for byte |
 | 1.0.1 | commit c4a1d73 | clean run SIGNOFF PASS (30 passed); `--release` of c4a1d73 on its database: SIGNOFF PASS (31 passed) | yes, here: the clean run equalled the signing run's fingerprints and views; a second clone gave the same figures at every stage and the same GDS, with other database checksums from the global route on |
@@ -186,19 +195,23 @@ The runs of 1.2.1 are given below.
 
 | Run | Commit | What ran | Result |
 |---|---|---|---|
-| Layout run | 5501c33, checks at 8e347e8 | `make signoff-flow THREADS=8` on a fresh clone with an empty build folder (2 hours and 26 minutes), then `make signoff SIGNOFF_FLOW=none THREADS=8` at 8e347e8 on that build | Sign-off passed 28 checks and failed `rebuilt` (the committed views were 1.2's) and `faults` (the four-state reset fault patch no longer applied, fixed in 629c194). Setup +16.41 ps at SS, hold +14.96 ps at FF and +19.45 ps at SS. The project's checks passed up to the reset FIFO cases, except the stage fingerprints, which were 1.2's. A restart of the machine stopped the run before the rest ran. Its views, fingerprints and sign-off figures are committed in e02a7f5 |
+| Layout run | 5501c33, checks at 8e347e8 | `make signoff-flow THREADS=8` on a fresh clone with an empty build folder (2 hours and 26 minutes), then `make signoff SIGNOFF_FLOW=none THREADS=8` at 8e347e8 on that build | Sign-off passed 28 checks and failed `rebuilt` (the committed views were 1.2's) and `faults` (the four-state reset fault patch no longer applied, fixed in 629c194). Setup +16.41 ps at SS, hold +14.96 ps at FF and +19.4 ps at SS. The project's checks passed up to the reset FIFO cases, except the stage fingerprints, which were 1.2's. A restart of the machine stopped the run before the rest ran. Its views, fingerprints and sign-off figures are committed in e02a7f5 |
+| Clean run | e02a7f5, checks at 1e93c7e | `make signoff-flow THREADS=8` on a fresh clone with an empty build folder (3 hours and 54 minutes, with CI on 6 threads beside it for 46 minutes), then `make signoff SIGNOFF_FLOW=none THREADS=8` at 1e93c7e on that build | Every stage layout digest equal to `runs/fingerprints.csv`, all nine views equal to `views/SHA256SUMS`. SIGNOFF PASS with 30 checks passed, `rebuilt` included, and its recorded figures equal to `runs/signoff.csv` to the last digit. The project's checks passed up to the reset group sweeps, and the later steps were still running at this commit |
+| Release run | 1e93c7e | `signoff run --release` (`make release THREADS=6`) on the clean run's database, beside the checks | SIGNOFF PASS with 31 checks passed, among them `rebuilt`, `record`, `goals` and `faults` (8 of 8, the reset group sweep, the reset FIFO cases and the FIFO fill test on their fault patches included), with the list of open items empty. Total power 62.94 mW at TT with the SRAMs |
+| Power ratio | 1e93c7e | `tests/power/run.sh` and `tests/power/fault.sh` (the scripts of `make power-ratio` and its fault run) on the clean run's database, beside the checks | Idle over full load 11.12% at TT (4.015 of 36.11 mW), 12.41% at SS (3.606 of 29.05 mW), 11.10% at FF (5.344 of 48.16 mW), spare leakage 0.0012 mW at SS. The fault run was still running at this commit |
+| CI | 4b613cc | `.ci/run` at 6 threads with an empty HOME on a fresh clone, beside the clean run's flow | 16 of 16 steps passed in 46 minutes, above the aim of 20 |
 
 The figures of 1.2.1 against 1.2 are given below.
 
-| Figure | 1.2 (signing run of d585b89) | 1.2.1 (layout run of 5501c33) | Target |
+| Figure | 1.2 (signing run of d585b89) | 1.2.1 (layout run of 5501c33; power from the clean run) | Target |
 |---|---|---|---|
 | Setup at SS, func / shift | +18.3 / +136.4 ps | +16.4 / +217.1 ps | at least +10 ps |
-| Hold at FF / SS, both modes | +14.6 / +17.7 ps | +15.0 / +19.45 ps | at least +8 ps |
+| Hold at FF / SS, both modes | +14.6 / +17.7 ps | +15.0 / +19.4 ps | at least +8 ps |
 | Worst setup at the `res_*` outputs (view check, flat) | +176.0 ps | +33.1 ps, at `res_data[40]` from the core reset register | at least 0 |
 | core_clk skew, own script, SS / FF | 77.7 / 68.8 ps | 72.4 / 65.1 ps | at most 80 ps |
 | Port register offset at FF, clock slew | 32.7 of 44.55 ps, 26.3 ps | 28.7 of 44.55 ps, 31.0 ps | within sign-off's limits |
 | Hold margin at the `mu_*` inputs (view check, FF) | 5.3 ps | 13.7 ps | |
-| Idle / full-load standard-cell power | 11.09% TT, 12.40% SS, 11.04% FF | not measured yet | at most 15% at each |
+| Idle / full-load standard-cell power | 11.09% TT, 12.40% SS, 11.04% FF | 11.12% TT, 12.41% SS, 11.10% FF | at most 15% at each |
 | SLVT share | 0.19% (145 of 76,571) | 0.21% (158 of 76,473) | at most 25% |
 | Static IR drop VDD / VSS | 1.38 / 1.76% | 1.46 / 1.37% | at most 3% |
 | Spare cells | 1,025 in 41 clusters, reach 20.2 um | 1,025 in 41 clusters, reach 20.9 um | at least 1%, 25 um |
@@ -242,6 +255,8 @@ Known weaknesses of 1.2.1:
   `ring_out_*`. The repair stage, the views and sign-off read the
   project's SDC, where the exception holds.
 - CI took 46 minutes beside the clean run's flow, above the aim of 20.
+- Reproduction was shown on this machine only, by the clean run at 8
+  threads.
 
 ## Release 1.2
 
@@ -576,8 +591,8 @@ fill test and its fault run, scan shift and its fault runs, idle power
 ratio at TT, SS and FF and its fault run), and draws `runs/layout.png`.
 `make signoff SIGNOFF_FLOW=eco` resumes it from the routed database of an
 earlier run, and `SIGNOFF_FLOW=none` runs its checks on the build as it
-is. The signing run
-of release 1.2 took 3 hours and 41 minutes, with other runs on the machine on 8 threads.
+is. The flow of the clean run of release 1.2.1 took 3 hours and 54
+minutes on 8 threads, with other runs on the machine.
 
 Other targets: `make place` (synthesis to detailed placement, then the
 floorplan and scan check), `make signoff-flow` (through GDS, with the
