@@ -89,14 +89,14 @@ layout run and their fault run, the repair stage's routing check and its
 fault run, the hand-off view check and its fault run, the clock latency
 report, the floorplan and scan check, the spare cell check and its fault
 run, the skew at SS and FF in both modes, the SLVT share, the four-state
-reset simulation, the gate-level reset passage sweep and the reset group
-sweeps. Its later steps (the reset group sweeps' fault run, the reset
-FIFO cases and their fault runs, the FIFO fill test and its fault run, the
-scan shift simulation and its fault runs, the power ratio and its fault
-run, the picture) were still running. The scan shift simulation with its
-two fault runs, the power ratio at TT, SS and FF and the layout picture
-were also run beside it, with the same scripts and commit on the same
-build, and passed. The release run's `faults` check saw the reset group
+reset simulation, the gate-level reset passage sweep, the reset group
+sweeps and their fault run, the reset FIFO cases and their fault runs,
+the FIFO fill test and its fault run, and the scan shift simulation. Its
+last steps (the scan shift fault runs, the power ratio and its fault run,
+the picture) were still running. The scan shift simulation with its two
+fault runs, the power ratio at TT, SS and FF with its fault run and the
+layout picture were also run beside it, with the same scripts and commit
+on the same build, and passed. The release run's `faults` check saw the reset group
 sweeps, the reset FIFO cases and the FIFO fill test fail on their fault
 patches.
 
@@ -196,9 +196,9 @@ The runs of 1.2.1 are given below.
 | Run | Commit | What ran | Result |
 |---|---|---|---|
 | Layout run | 5501c33, checks at 8e347e8 | `make signoff-flow THREADS=8` on a fresh clone with an empty build folder (2 hours and 26 minutes), then `make signoff SIGNOFF_FLOW=none THREADS=8` at 8e347e8 on that build | Sign-off passed 28 checks and failed `rebuilt` (the committed views were 1.2's) and `faults` (the four-state reset fault patch no longer applied, fixed in 629c194). Setup +16.41 ps at SS, hold +14.96 ps at FF and +19.4 ps at SS. The project's checks passed up to the reset FIFO cases, except the stage fingerprints, which were 1.2's. A restart of the machine stopped the run before the rest ran. Its views, fingerprints and sign-off figures are committed in e02a7f5 |
-| Clean run | e02a7f5, checks at 1e93c7e | `make signoff-flow THREADS=8` on a fresh clone with an empty build folder (3 hours and 54 minutes, with CI on 6 threads beside it for 46 minutes), then `make signoff SIGNOFF_FLOW=none THREADS=8` at 1e93c7e on that build | Every stage layout digest equal to `runs/fingerprints.csv`, all nine views equal to `views/SHA256SUMS`. SIGNOFF PASS with 30 checks passed, `rebuilt` included, and its recorded figures equal to `runs/signoff.csv` to the last digit. The project's checks passed up to the reset group sweeps, and the later steps were still running at this commit |
+| Clean run | e02a7f5, checks at 1e93c7e | `make signoff-flow THREADS=8` on a fresh clone with an empty build folder (3 hours and 54 minutes, with CI on 6 threads beside it for 46 minutes), then `make signoff SIGNOFF_FLOW=none THREADS=8` at 1e93c7e on that build | Every stage layout digest equal to `runs/fingerprints.csv`, all nine views equal to `views/SHA256SUMS`. SIGNOFF PASS with 30 checks passed, `rebuilt` included, and its recorded figures equal to `runs/signoff.csv` to the last digit. The project's checks passed up to the scan shift simulation, and its last steps were still running at this commit |
 | Release run | 1e93c7e | `signoff run --release` (`make release THREADS=6`) on the clean run's database, beside the checks | SIGNOFF PASS with 31 checks passed, among them `rebuilt`, `record`, `goals` and `faults` (8 of 8, the reset group sweep, the reset FIFO cases and the FIFO fill test on their fault patches included), with the list of open items empty. Total power 62.94 mW at TT with the SRAMs |
-| Power ratio | 1e93c7e | `tests/power/run.sh` and `tests/power/fault.sh` (the scripts of `make power-ratio` and its fault run) on the clean run's database, beside the checks | Idle over full load 11.12% at TT (4.015 of 36.11 mW), 12.41% at SS (3.606 of 29.05 mW), 11.10% at FF (5.344 of 48.16 mW), spare leakage 0.0012 mW at SS. The fault run was still running at this commit |
+| Power ratio | 1e93c7e | `tests/power/run.sh` and `tests/power/fault.sh` (the scripts of `make power-ratio` and its fault run) on the clean run's database, beside the checks | Idle over full load 11.12% at TT (4.015 of 36.11 mW), 12.41% at SS (3.606 of 29.05 mW), 11.10% at FF (5.344 of 48.16 mW), spare leakage 0.0012 mW at SS. The fault run failed the check, as it must, at a limit of 10% and on a cell without activity |
 | CI | 4b613cc | `.ci/run` at 6 threads with an empty HOME on a fresh clone, beside the clean run's flow | 16 of 16 steps passed in 46 minutes, above the aim of 20 |
 
 The figures of 1.2.1 against 1.2 are given below.
